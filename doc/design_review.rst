@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from a reading of the plan and the
+requirements. Each finding below has a failing case. The fixes are in the
+plan and the interface specification. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The second 8x8 row of a 16x16 quad reads its above-left after the
+       first row has overwritten that above-row column, so the list holds the
+       left neighbour twice and loses the true above-left.
+     - serious
+     - Corner store beside the left context, written at each update with the
+       old above-row value at the top row; the plan derives each position.
+     - bench run ``zorder``
+   * - DR-2
+     - Block N+1's reads started while N waited for its answer, but a
+       sequential parser sends header N+1 no earlier than answer N; the first
+       plan gave an interval of 19.
+     - serious
+     - Timed for header N+1 and answer N in the same cycle; cycle table
+       re-derived with beat 0 at C14.
+     - bench runs ``workload`` and ``gaps``
+   * - DR-3
+     - Registered list readies let the output learn one cycle late that beat
+       0 was taken, so the interval becomes 17 or a beat repeats.
+     - serious
+     - The readies drive the beat-advance enable and the per-consumer valid
+       flops directly.
+     - bench runs ``workload`` and ``consumer_stall``
+   * - DR-4
+     - An apply copied changing or reset values when ``presetn`` fell during
+       the handshake, and a copy in a mid-frame pause changed the set inside
+       a frame.
+     - serious
+     - Staging, pending and active sets; active loads only at a frame-start
+       header; software waits for the acknowledge.
+     - bench run ``config``
+   * - DR-5
+     - The column widths added to 147.6 of 162 um and left 14.4 um for the
+       warp channel and all halos.
+     - serious
+     - MV bank column inside the west band; widths add to 162 um with a
+       31 um warp channel.
+     - floorplan check in CI and the placed picture
+   * - DR-6
+     - Every fakeram input needs 50 ps of hold, against about 30 ps of
+       clock-to-output at FF, on all 1,788 macro inputs.
+     - serious
+     - Macro clock pins on the register tree at the leaf level, delay cells
+       in free rows in front of each pin face.
+     - hold at FF after the clock tree (not run yet)
+   * - DR-7
+     - Three buffer levels and a clock gate exceed a 100 ps leaf allowance,
+       so gated sinks reach 365 ps.
+     - serious
+     - 100 ps trunk, 80 ps H-tree, 150 ps leaves with one gate, 20 ps
+       reserve; free branches padded.
+     - insertion and skew script at SS (not run yet)
+   * - DR-8
+     - After a bank clear or a reset the write register still holds the last
+       insert, so the ECO's compare drops the first equal motion and the bank
+       stays empty.
+     - serious
+     - The ECO's flop is the write register's valid flag, set by an insert and
+       cleared by a bank clear or a ``clk`` reset; revision A drives write
+       enable, pointer and count from one insert net.
+     - bench run ``eco`` on both revisions
+   * - DR-9
+     - With one warp lane the sums take eight cycles and the interval is 20.
+     - serious
+     - ``WARP_LANES`` is 2 or 3.
+     - first synthesis counts for both, and the workload figure
+   * - DR-10
+     - The instance estimate left out about 8,200 fixed flops and 3,600 hold
+       cells.
+     - serious
+     - Both are carried in the estimate, and the count decides the lanes.
+     - placed instance count by class in runs/
+   * - DR-11
+     - ``lst_data`` left from gated registers, which moved port registers
+       away from the mean clock arrival.
+     - serious
+     - Port registers are never gated.
+     - clocks item of the first full sign-off (not run yet)
+   * - DR-12
+     - Block N+2 read N's bottom row before N's line-buffer write had a
+       cycle.
+     - minor
+     - N's writes at C2, N+2's reads after them.
+     - bench run ``zorder``
+   * - DR-13
+     - The ECO's scan flop inverts the rest of its chain and can break the
+       balance; the nearest leaf may be gated.
+     - minor
+     - Balance within two flops, an own shift expectation for revision B,
+       an ungated leaf.
+     - scan shift simulation on revision B (not run yet)
+   * - DR-14
+     - Scan-flop clock-to-output and derates leave about 900 ps per stage,
+       not 970.
+     - minor
+     - Budgets of 900 ps and 800 ps into gate enables.
+     - placed timing of the trial netlist
+   * - DR-15
+     - The warp bank has a pin on every M4 track over two 12 um windows, with
+       256 capture flops and their hold cells in front.
+     - minor
+     - 15 um of free rows on its pin face, temporal macros off it.
+     - congestion map at global route (not run yet)
+   * - DR-16
+     - The size cap of 100,000 cells lets synthesis reach 150,000 before the
+       size check fails.
+     - minor
+     - None: the cap only catches a runaway netlist; the project's own count
+       follows the planned size.
+     -
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Inter prediction that takes beat 0 of list N only after the parser's
+       answer for N deadlocks: beat 1 waits for both consumers to take beat
+       0, and the parser needs beat 1 to answer.
+     - serious
+     - The interface requires inter prediction to take both beats without
+       waiting for the answer; the plan no longer claims that a stalled
+       consumer leaves the answer path free.
+     - bench run ``consumer_stall`` (long stall on beat 0)
+   * - DR-18
+     - Software applies F+1's set, sees the acknowledge, then applies F+2's
+       before F+1's frame-start header arrives; F+1 starts with F+2's set.
+     - serious
+     - A waiting mark on the pending set, set by the copy and cleared by the
+       frame start or a ``clk`` reset, shown in ``STATUS``; an ``APPLY`` is
+       refused with ``apb_pslverr`` while it is set.
+     - bench run ``config``
+   * - DR-19
+     - An apply while ``rst_n`` is held low leaves the request open, and the
+       next configuration write waits with ``apb_pready`` low for as long as
+       the reset lasts, which can deadlock the APB bus.
+     - serious
+     - Configuration writes never wait; an ``APPLY`` while a request is open
+       is refused with ``apb_pslverr``.
+     - bench run ``config`` (apply with ``rst_n`` held low)
+
+Changes found while writing the specification
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Beat 0 was to carry the warp count, but the count is known only after
+       the fitted model is pruned against the other candidates, which ends in
+       C14, the cycle in which beat 0 leaves.
+     - minor
+     - Beat 0 has no warp count. Beat 1 packs the candidates from slot 0, and
+       each model's valid bit gives the count.
+     - every bench run compares beat 1
+   * - DR-21
+     - The workload was to give each 8x8 block eight least-squares samples,
+       but one above row and one left column at 4-pixel resolution hold only
+       two above, two left and one above-left position for an 8x8 block.
+     - minor
+     - The workload's 8x8 blocks use all five positions; a second phase of
+       16x16 blocks has eight samples, the lanes' full load.
+     - bench run ``workload``, both figures

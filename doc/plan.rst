@@ -1,0 +1,350 @@
+napoli plan
+===========
+
+napoli builds the motion vector list and the warp model list of one AV2
+decoder core. For each block header from the entropy parser it reads the
+above and left neighbours, adds a temporal candidate from the projected motion
+field, merges and ranks the candidates by weight and fills the list from the
+per-reference MV bank. The warp unit extends the neighbours' warp models to
+the block, fits one more model by least squares and prunes the set to four.
+The two lists leave as two 512-bit beats to the parser and to inter
+prediction, and the parser's answer updates the line buffers and banks before
+the next block is looked at. The block is ASAP7 at 850 MHz (1.176 ns), with 19
+SRAM macros and about 50,000 placed instances. A media chip has two decoder
+cores and so two copies.
+
+The ports, formats and the exact candidate rules are in the interface
+specification. This note gives the units, the pipeline, the memories, the
+floorplan and the clocking, with the main sizes derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``header_queue``
+     - two-entry skid buffer of headers
+   * - ``block_sequencer``
+     - block decode, access schedule, neighbour hazards, frame and row starts,
+       one open block at a time
+   * - ``spatial_scan``
+     - above, left and above-left samples, availability, forwarding of the
+       previous block's answer, candidate flags and weights
+   * - ``left_context``
+     - 32 motion records of the left column and the 32-entry corner store
+   * - ``above_motion_buffer``
+     - eight ``sram_256x64``: the above row, 8 adjacent columns a cycle
+   * - ``temporal_buffer``
+     - ``tmv_`` intake into two ``sram_256x34`` field buffers, temporal
+       candidate scaled by reference distance
+   * - ``mv_bank``
+     - four ``sram_128x64``, per-type write pointers and counts, write register
+   * - ``candidate_stack``
+     - merge with weight accumulation and duplicate pruning
+   * - ``candidate_rank``
+     - stable rank by weight, bank fill, beat 0
+   * - ``warp_unit``
+     - the warp path: ``above_warp_buffer`` (four ``sram_256x128``),
+       ``left_warp_context``, ``warp_bank`` (one ``sram_64x256``),
+       ``warp_extend``, ``warp_lane`` (``WARP_LANES`` copies),
+       ``warp_solver`` and ``warp_rank``
+   * - ``list_output``
+     - the output register and the two-consumer handshake
+   * - ``motion_update``
+     - ``sel_`` intake and all updates of the stores
+   * - ``apb_registers``, ``config_sync``
+     - register map and the three-set configuration crossing
+
+Pipeline
+--------
+
+One block is open at a time. Block N+1 depends on block N through the left
+neighbour, the bank and the warp samples, and a sequential parser sends header
+N+1 no earlier than its answer for N, so we time the design for both arriving
+in the same cycle (C0). For 8x8 blocks with a warp solve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - MV path
+     - Warp path
+     - Update of block N
+   * - C0
+     - header N+1 registered
+     -
+     - answer N registered
+   * - C1
+     - decode; line-buffer and temporal addresses
+     - warp line and bank addresses
+     - insert decision, write register, left and corner context written
+   * - C2
+     - line-buffer data registered
+     -
+     - bank, above-row and warp-line writes, after N+1's reads
+   * - C3
+     - candidates and weights, N's motion forwarded; bank read address
+     - samples selected
+     -
+   * - C4
+     - bank read data registered, five cycles from the port
+     - sums start
+     -
+   * - C5 to C9
+     - merge, prune, rank, bank fill
+     - sums end, solve
+     -
+   * - C10 to C13
+     - beat 0 assembled
+     - solve, extension, warp rank
+     -
+   * - C14, C15
+     - beat 0, beat 1 on the port
+     - beat 1 ready in C14
+     -
+
+The parser answers in the cycle after it takes beat 1, so the interval is 16.
+N+2's reads are issued only after N's writes at C2, and any neighbour value
+that N's update changes is taken from the forwarded answer. Larger blocks take
+more cycles: a block of ``w4`` columns writes ``w4/8`` rows of the above-row
+banks. The interval is a hard limit for any stage added inside this loop.
+
+The bank loop holds the insert decision, the pointer update and the write
+enable, and runs from the answer at the port (C0) to the next block's bank
+read data (C4). It cannot be pipelined away. One insert net drives the macro
+write enable, the pointer advance and the count advance, and the write
+register loads only on an insert, so that the functional ECO of revision B is
+a compare, a gate on that net and one flop.
+
+Neighbours in Z-order
+---------------------
+
+Each update overwrites the above row at the block's bottom edge and the left
+context at its right edge. In Z-order every block above a block's columns and
+every block left of its rows is coded before it, and nothing below or to the
+right, so the above row and the left context hold exactly the row above and
+the column to the left. The above-left position is the exception: by the time
+a block B at ``(row, col)`` is coded, the block L that holds ``(row, col-1)``
+has already overwritten column ``col-1`` of the above row.
+
+- If L starts above ``row``, position ``(row-1, col-1)`` lies inside L.
+- If L starts at ``row``, the value is the one that L overwrote in the above
+  row at its last column.
+
+The corner store therefore takes, at each update, the old above-row value of
+the block's last column at the block's top row, and the block's own motion at
+its other rows. Between L and B no block covers ``row``, so the corner entry
+of ``row`` still holds the right value when B reads it. The rule holds across
+superblock edges because the corner store, like the left context, persists
+along a superblock row. The testbench checks every Z-order position of 8x8
+blocks and of mixed sizes.
+
+Memories
+--------
+
+Each macro sits behind a wrapper. Macro outputs go straight into flops, and
+macro inputs come from flops through at most address and select logic. The
+kit has a typical view only, so every macro timing figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organisation
+   * - above-row motion
+     - fakeram_256x64
+     - 8
+     - column ``c`` in bank ``c mod 8`` at address ``c / 8``
+   * - above-row warp models
+     - fakeram_256x128
+     - 4
+     - pair of columns ``p`` in bank ``p mod 4`` at address ``p / 4``
+   * - temporal field
+     - fakeram7_256x34
+     - 2
+     - one superblock each, cell ``16y + x``
+   * - MV bank
+     - fakeram7_128x64
+     - 4
+     - entry ``i`` of type ``r`` in macro ``i mod 4`` at address ``4r + i/4``
+   * - warp model bank
+     - fakeram7_64x256
+     - 1
+     - entry ``i`` of single reference ``r`` at address ``8r + i``; model in
+       bits 127:0, bits 255:128 written as zero and not read
+
+The left context (32 motion records), the corner store (32) and the left warp
+context (16 models) are about 6,100 flops. The MV bank uses 112 of its 128
+words and the warp bank 56 of its 64.
+
+Warp solve
+----------
+
+The lanes accumulate the eleven sums of the interface specification, one
+sample per lane and cycle. Positions lie within -2 and 126 pixels, motion
+within 14 bits, and ``n`` is at most 8, which bounds the widths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits (signed)
+   * - ``Sx``, ``Sy``
+     - 1,008
+     - 11
+   * - ``Sxx``, ``Sxy``, ``Syy``
+     - 127,008
+     - 18
+   * - ``Su``, ``Sv``
+     - 65,536
+     - 18
+   * - ``Sxu`` to ``Syv``
+     - 8.3 million
+     - 24
+   * - ``Cxx``, ``Cxy``, ``Cyy``
+     - 1.0 million
+     - 22
+   * - ``Cxu`` to ``Cyv``
+     - 133 million
+     - 29
+   * - ``det``
+     - 2^41
+     - 42
+   * - ``P`` to ``S``
+     - 2.8 x 10^14
+     - 50
+   * - ``P L(i)``
+     - 2^64
+     - 65
+
+Sample positions depend only on the block and on which samples are
+candidates, so the position sums, the determinant and its reciprocal run
+ahead of the motion sums. With two lanes the eight sums of a 16x16 block take
+four cycles and with three lanes three; an 8x8 block has at most five samples
+(two above, two left, the corner). One lane would need eight cycles and an
+interval of about 20, so ``WARP_LANES`` is 2 or 3.
+
+Configuration crossing
+----------------------
+
+``pclk`` clocks only the APB registers and their side of the crossing. The
+set crosses in three stages. An ``APPLY`` copies the registers into a staging
+set, which is never reset, and raises a request. The ``clk`` side copies
+staging into its pending set on the level of the synchronized request while
+its acknowledge is low, marks the set waiting and acknowledges. The active set
+loads from pending when a frame-start header is taken, and at no other time.
+Status returns through two-flop synchronizers. The staging set is held stable
+while the request is open, so its crossing is qualified by the synchronized
+request.
+
+Configuration writes never wait, because they do not touch the staging set
+while a request is open. An ``APPLY`` is refused with ``apb_pslverr`` while a
+request is open or a set is waiting, so a set is never overwritten before a
+frame has used it, and an apply made while ``clk`` is held in reset cannot
+stall the APB bus.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` clocks the datapath and every macro. ``pclk`` (100 MHz) is
+  asynchronous to it.
+- In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1; in ``func``
+  ``scan_en`` is 0 by case analysis.
+- Every register has a synchronous reset or none, because the kit's scan
+  flops have no asynchronous pins. ``rst_n`` and ``presetn`` each enter a
+  two-flop synchronizer in their own domain, and nothing else reads them.
+- Eight scan chains: 0 to 6 on ``clk``, balanced within two flops, and 7 on
+  ``pclk``. No chain mixes clocks or ends on a synchronizer's first stage. The
+  scan flop has only QN, so the chains invert.
+- Clock gates (``clock_gate``, test enable on ``scan_en``) sit on register
+  groups that load at most once per block: left and corner context, warp lanes
+  and solver, candidate stack and the temporal write path. Port registers are
+  never gated.
+
+Floorplan
+---------
+
+The first estimate was 6,900 um2 of cells and 14,990 um2 of macros, which at
+52% utilisation and 1.6:1 gives a core of about 162 by 259 um. Macro pins all
+lie on one vertical edge (M4), so the macros stand in columns, each facing
+logic, and back-to-back columns abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west
+     - Width (um)
+     - Contents
+   * - west band
+     - 44
+     - port registers, sequencer, update, stack, rank, list output; the MV
+       bank column (R0) at its east side at mid height
+   * - above-row motion
+     - 16.7
+     - four fakeram_256x64, MY, back to back with the MV bank
+   * - scan channel
+     - 20
+     - spatial scan and read capture
+   * - above-row motion
+     - 16.7
+     - four fakeram_256x64, R0
+   * - above-row warp
+     - 16.7
+     - two fakeram_256x128, MY
+   * - warp channel
+     - 31
+     - warp read capture, extension, lanes and solver
+   * - above-row warp
+     - 16.7
+     - two fakeram_256x128, R0, at the east edge
+
+The columns stand between a south band of about 35 um and a north band of
+about 50 um. The north band holds the temporal macros and the warp model bank
+under the ``tmv_`` pins, with about 15 um of free rows in front of the bank's
+pin face. The south band carries APB, the crossing, the scan ports, the warp
+rank and beat 1's path west. About 777 pins sit on the west edge, 130 on the
+north and 102 on the south.
+
+Clock and power
+---------------
+
+The clock enters at the southeast corner, so the far sinks in the northwest
+are about 420 um away. A trunk of two or three hops of large SLVT buffers on
+double-width M6 and M7 runs to the core centre, and an H-tree feeds four
+quadrant taps, the east ones in the warp channel. The budget at SS is 100 ps
+trunk, 80 ps H-tree, 150 ps leaves with one clock gate and 20 ps reserve, for
+at most 350 ps insertion and 80 ps skew. Macro clock pins hang on the register
+tree at the leaf level.
+
+The grid has M1 and M2 rails, M5 and M6 straps over the macros (whose supply
+pins are M4 stripes) and an M8 and M9 mesh with the block's supply pins on M9.
+Signal routing stops at M7. The static IR drop limit is 3% per rail with
+1.2 mW per SRAM.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - flop to flop at SS
+     - about 900 ps of logic and wire after 35 ps uncertainty, 5% derates,
+       scan-flop setup and clock-to-output
+   * - into a clock-gate enable
+     - about 800 ps
+   * - input port path
+     - about 600 ps for buffer, wire and register
+   * - macro read
+     - 218 ps typical, 240 ps with the 10% typical-only derate, then wire
+   * - placed trial netlist
+     - WNS at SS within 59 ps (5%) of the period
+   * - SLVT
+     - at most 28% of instances
