@@ -607,9 +607,9 @@ header with ``frame_start`` is taken. The steps are:
    clears the waiting mark. Without a waiting set, a frame start keeps the
    active set.
 
-An ``APPLY`` write completes with ``apb_pslverr`` high and has no effect while
-a request is open, while the acknowledge is still high, or while
-``STATUS[2]`` shows a waiting set. Software therefore applies the set of frame
+An ``APPLY`` write, whatever the value of bit 0, completes with
+``apb_pslverr`` high and has no effect while a request is open, while the
+acknowledge is still high, or while ``STATUS[2]`` shows a waiting set. Software therefore applies the set of frame
 F+1 once ``STATUS`` reads 0, and sends F+1's first header only after
 ``STATUS[2]`` has read 1. A set is never overwritten before a frame has used
 it.
@@ -620,6 +620,10 @@ Resets
 ``rst_n`` and ``presetn`` act after a two-flop synchronizer in their own
 domain, so each takes effect two or three cycles after the port falls and ends
 two or three cycles after it rises.
+The ready outputs (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
+``apb_pready``) and both list valids are registered, so each is low from one
+cycle after its domain's reset takes effect until one cycle after the reset
+ends. An access phase in that last cycle completes one cycle later.
 
 A reset of ``clk`` alone drops every header, list and answer in flight, empties
 both field buffers, clears ``open``, all bank pointers and counts (and in

@@ -1,0 +1,66 @@
+// Two-entry skid buffer of block headers in front of the sequencer.
+module header_queue (
+  input  logic        clk,
+  input  logic        reset,
+
+  // HEADER PORT
+  input  logic        hdr_valid,
+  output logic        hdr_ready,
+  input  logic [63:0] hdr_data,
+
+  // HEAD ENTRY
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        head_taken
+);
+
+  logic        skid_valid;
+  logic [63:0] skid_data;
+
+  logic push;
+  logic head_load;
+  logic skid_load;
+  logic skid_valid_next;
+
+  // TRANSFERS
+  assign push = hdr_valid & hdr_ready;
+  assign head_load = (~head_valid | head_taken) & (skid_valid | push);
+  assign skid_load = push & head_valid & ~head_taken;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (head_taken) begin
+      skid_valid_next = 1'b0;
+    end else if (skid_load) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // CONTROL
+  // The ready flop looks at the next fill, so a header can arrive in every
+  // cycle in which the sequencer takes one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      hdr_ready <= 1'b0;
+    end else begin
+      if (~head_valid | head_taken) begin
+        head_valid <= skid_valid | push;
+      end
+      skid_valid <= skid_valid_next;
+      hdr_ready <= ~skid_valid_next;
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= skid_valid ? skid_data : hdr_data;
+    end
+    if (skid_load) begin
+      skid_data <= hdr_data;
+    end
+  end
+
+endmodule
