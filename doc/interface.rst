@@ -409,14 +409,16 @@ A block gets warp candidates only if its header has ``warp`` set and its
 ``ref`` is below 7; otherwise beat 1 is all zero. Its candidates, in this order, are:
 
 #. the left warp model ``leftwarp[((row + h4 - 1) / 2) mod 16]``, if the left
-   context is available, ``row + h4 - 1 <= hmax``, and the model is valid with
-   the block's ``ref``; extended to the block;
+   context is available, ``row + h4 - 1 <= hmax``, and the model has ``valid``
+   set and its ``ref`` equal to the block's; extended to the block;
 #. the above warp model ``abovewarp[(col + w4 - 1) / 2]``, if the above row
-   is available, ``col + w4 - 1 <= wmax``, and the model is valid with the
-   block's ``ref``; extended to the block;
+   is available, ``col + w4 - 1 <= wmax``, and the model has ``valid`` set and
+   its ``ref`` equal to the block's; extended to the block;
 #. the fitted model, if it is valid;
 #. for ``k = 0 .. min(count, 2) - 1``, the warp bank model of the block's
    reference at index ``(pointer - 1 - k) mod 8``, extended to the block.
+   A bank model is taken as stored, whatever its own ``valid`` and ``ref``
+   fields hold.
 
 A candidate whose parameter key equals that of an earlier one is dropped. The
 first four remain.
@@ -623,7 +625,9 @@ two or three cycles after it rises.
 The ready outputs (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
 ``apb_pready``) and both list valids are registered, so each is low from one
 cycle after its domain's reset takes effect until one cycle after the reset
-ends. An access phase in that last cycle completes one cycle later.
+ends. An access phase in that last cycle completes one cycle later. Once a reset of
+``clk`` ends, ``hdr_ready`` and ``tmv_ready`` are high, and ``sel_ready``,
+both list valids and ``lst_last`` are low until a transfer changes them.
 
 A reset of ``clk`` alone drops every header, list and answer in flight, empties
 both field buffers, clears ``open``, all bank pointers and counts (and in
