@@ -136,7 +136,8 @@ The block is ``w4 = 2 << wcode`` columns wide and ``h4 = 2 << hcode`` rows
 tall. The parser sends the blocks of a frame in the order of its partition
 tree (Z-order inside each superblock, superblocks in raster order), each block
 aligned to its own size and inside one superblock, and the blocks cover the
-frame. Results
+frame. A header with ``frame_start`` may follow any block, and the blocks of a
+frame that ends this way need not cover it. Results
 for headers that break these rules are not specified.
 
 Motion record
@@ -267,12 +268,15 @@ Beat 0:
      - Field
    * - 56k+55 : 56k
      - vector key of MV candidate ``k`` (k = 0 to 7), zero past ``mv_count``
+   * - 455:448
+     - zero
    * - 459:456
      - ``mv_count``, 0 to 8
    * - 467:460
-     - ``context``: 2:0 above candidates (up to 7), 5:3 left candidates
-       (up to 7), 6 above-left was a candidate, 7 a temporal candidate was
-       added
+     - ``context``: 2:0 the number of above candidates, limited to 7; 5:3
+       the number of left candidates, limited to 7; 6 the above-left sample
+       was a candidate; 7 the block has a temporal candidate, whether or not
+       it became an entry of its own
    * - 472:468
      - ``ref`` of the block, after the reserved codes are mapped
    * - 500:473
@@ -309,7 +313,8 @@ napoli keeps one block open at a time. For block N:
 #. header N is taken (``hdr_ready`` is a skid buffer of two headers, so it may
    be taken early);
 #. list N goes out, once the answer of block N-1 has been taken;
-#. ``sel_ready`` rises once the parser has taken beat 1 of list N;
+#. ``sel_ready`` rises once the parser has taken beat 1 of list N, and is
+   low at all other times;
 #. the answer of block N is taken, and its updates are applied before the
    list of block N+1 is built.
 
@@ -607,11 +612,15 @@ header with ``frame_start`` is taken. The steps are:
    and acknowledges; the request closes once the acknowledge is seen;
 #. the next header with ``frame_start`` makes the pending set active and
    clears the waiting mark. Without a waiting set, a frame start keeps the
-   active set.
+   active set. The pending set becomes active when the header leaves the
+   skid buffer to start its block; while software keeps the ``STATUS[2]``
+   rule below, this cannot be told from the port transfer.
 
 An ``APPLY`` write, whatever the value of bit 0, completes with
 ``apb_pslverr`` high and has no effect while a request is open, while the
-acknowledge is still high, or while ``STATUS[2]`` shows a waiting set. Software therefore applies the set of frame
+acknowledge is still high, or while ``STATUS[2]`` shows a waiting set. After a reset of either side ends, ``STATUS``
+settles within 8 ``pclk`` cycles, and software reads it only after that.
+Software therefore applies the set of frame
 F+1 once ``STATUS`` reads 0, and sends F+1's first header only after
 ``STATUS[2]`` has read 1. A set is never overwritten before a frame has used
 it.
