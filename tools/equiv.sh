@@ -1,0 +1,68 @@
+#!/bin/bash
+set -euo pipefail
+dir=$(realpath -m "$1")
+netlist=$2
+stages=$3
+lanes=$4
+threads=$5
+shift 5
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# eqcheck refuses links and inputs beside its job, so the job runs in the real folder and reads from in/
+rm -rf "$dir"
+mkdir -p "$dir/in"
+libs=()
+for flavour in L R SL; do
+  libs+=("$lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib")
+  for group in AO OA SIMPLE; do libs+=("$lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_211120.lib.gz"); done
+  libs+=("$lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz")
+done
+for macro in fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256; do
+  libs+=("$lib_dir/$macro.lib")
+done
+
+# The stages of synthesis guide the pairing of registers
+cp -r "$stages" "$dir/in/stages"
+
+# REFERENCE
+# The RTL ties scan_out low and the netlist drives it from the chains, so the port leaves both sides
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+gatesyn ref --top napoli "${lib_args[@]}" -G WARP_LANES="$lanes" --remove-port scan_out \
+  --findings "$dir/in/findings.txt" -o "$dir/in/ref.v" "$@" > "$dir/ref.log" 2>&1
+
+# NETLIST WITHOUT SCAN OUTPUTS
+sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+    -e '/^module napoli/,/);/s/\bscan_out,\s*//; /^module napoli/,/);/s/,\s*scan_out\b//' \
+    "$netlist" > "$dir/in/net.v"
+
+# JOB
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$dir/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'napoli'
+verilog_design2_top: 'napoli'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 4
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: 1200
+report_json: 'report.json'
+log_file: 'equiv.log'
+JOB
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$dir/in/findings.txt"; then
+  sed -i 's/^golden_x: free/golden_x: dont_care/' "$dir/job.yaml"
+fi
+
+cd "$dir"
+eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+tail -3 run.log

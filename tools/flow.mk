@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTH_EXE = gatesyn
+
+$(SYNTH_DIR)/napoli.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(WARP_LANES) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# PLACE AND ROUTE
+PNR_EXE = /usr/local/bin/laypnr
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+
+# Messages that fail the flow: a constraint that matches nothing
+FLOW_LOG_ERRORS = WARNING STA-[0-9]+\] .*(not found|nothing is named)
+
+# EQUIVALENCE
+$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh
+	tools/equiv.sh $(EQUIV_DIR) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(RTL_FILES)
+	touch $@
