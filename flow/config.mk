@@ -1,0 +1,48 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = napoli
+export DESIGN_NICKNAME = napoli
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/napoli.v
+# Placement and repair give the same result only on the same thread count
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# LIBRARIES AND CORNERS
+MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x34 fakeram7_128x64 fakeram7_64x256
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# FLOORPLAN
+# The core is sized for 52% of cells and macros at the start, 1.6 times as tall as wide, 2.16 um inside the die. The
+# scan swap and the taps come after the sizing and add 4.3% to the area (0.073 um2 for each of 13,300 flops, and
+# 7,000 taps), so the netlist as synthesized fills 52 / 1.043 = 49.8% of the core.
+export CORE_UTILIZATION = 49.8
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/eco_room.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
