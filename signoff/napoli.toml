@@ -44,6 +44,24 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into a two-flop synchronizer of its own domain"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "tmv_data[111]", "tmv_data[112]", "tmv_data[113]", "tmv_data[114]", "tmv_data[115]", "tmv_data[116]", "tmv_data[117]", "tmv_data[118]", "tmv_data[119]", "tmv_data[120]", "tmv_data[121]", "tmv_data[122]", "tmv_data[123]", "tmv_data[124]", "tmv_data[125]", "tmv_data[126]", "tmv_data[127]"]
+reason = "the interface specification ignores these bits: APB word addresses, write data bits that no register holds, and the unused top of a tmv_ beat"
+
+# CONFIGURATION CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.waiting"]
+reason = "request, acknowledge and waiting mark of the configuration handshake, each a level from a flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.staging_temporal_enable", "u_config_sync.staging_ref_dist", "u_config_sync.staging_frame_wmax", "u_config_sync.staging_frame_hmax"]
+to = ["u_config_sync.pending_temporal_enable", "u_config_sync.pending_ref_dist", "u_config_sync.pending_frame_wmax", "u_config_sync.pending_frame_hmax"]
+reason = "the staging set is held while the request is open, and the clk side loads pending only on the synchronized request"
+
 # PORTS OUTSIDE THE LOCKED TABLE
 [[timing.port]]
 name = "scan_*"
