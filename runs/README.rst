@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run. Figures at SS are with scan flops, clock gates, 5%
+derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - T1
+     - before 37e9481
+     - synthesis, lanes 2 and 3
+     - 7 (estimate)
+     -
+     -
+     -
+     -
+     - 10,760 (lanes 2)
+     - `trial_synthesis.rst`
+   * - P0
+     - before 37e9481
+     - detailed placement
+     - -58.8
+     - -1,552.7
+     - not run
+     - 1% of gcells over 100%
+     -
+     - 14,285
+     - `first_placement.rst`
+   * - P1
+     - fbf34a4
+     - detailed placement
+     - -9.1
+     - -10.6
+     - not run
+     - 1% of gcells over 100%
+     -
+     - 13,124
+     - `first_placement.rst`
+
+Bench, mutants and coverage
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - B1
+     - b8eefb6
+     - ``signoff run signoff/napoli.toml --only lock,design,bench``
+     - PASS, 11 runs, ``bench_list_interval_cycles`` 16
+   * - M1
+     - b8eefb6
+     - ``signoff run signoff/napoli.toml --only mutants,coverage``
+     - PASS; 2 survivors in the warp bank
+   * - S1
+     - 64f2756
+     - ``--only size,structure,crossings`` on the placed DEF of P1
+     - PASS
