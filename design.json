@@ -79,7 +79,8 @@
       "+test=large +seed=1 +verilator+quiet",
       "+test=resets +seed=1 +verilator+quiet",
       "+test=apb +seed=1 +verilator+quiet",
-      "+test=eco +seed=1 +verilator+quiet"
+      "+test=eco +seed=1 +verilator+quiet",
+      "+test=warp_bank +seed=1 +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

@@ -252,7 +252,9 @@ Fields are sent in superblock order, one for every superblock of every frame,
 as long as temporal candidates are enabled. napoli holds the field of the
 current superblock and takes the next one while it works. ``tmv_ready`` is low
 while the next field is complete and not yet in use, and for two of every
-three cycles while a beat is written.
+three cycles while a beat is written. Each transfer is followed by two cycles with
+``tmv_ready`` low. Apart from these and a waiting complete field,
+``tmv_ready`` is high once the ``clk`` reset has ended.
 
 Candidate list
 --------------
@@ -297,7 +299,10 @@ Both beats are presented on ``lst_data`` with ``lst_last`` low for beat 0 and
 high for beat 1. Each consumer has its own valid. A consumer's valid is high
 while the beat on the bus is one that this consumer has not taken yet. The bus
 moves to the next beat in the cycle after both consumers have taken the
-current one. A consumer takes a beat exactly once.
+current one, except that beat 1 may wait for the warp result. The warp result
+is ready by the second cycle after beat 0 is first presented, so beat 1 is on
+the bus by the third cycle after beat 0 appeared, or in the cycle after both
+consumers took beat 0 if that is later. A consumer takes a beat exactly once.
 
 Inter prediction must accept both beats of a list without waiting for
 anything that the parser does for that block, its answer in particular. The
@@ -310,8 +315,9 @@ Order of headers, lists and answers
 
 napoli keeps one block open at a time. For block N:
 
-#. header N is taken (``hdr_ready`` is a skid buffer of two headers, so it may
-   be taken early);
+#. header N is taken (``hdr_ready`` is a skid buffer of two headers besides
+   the open block, so headers N+1 and N+2 can be taken while block N waits for
+   its answer);
 #. list N goes out, once the answer of block N-1 has been taken;
 #. ``sel_ready`` rises once the parser has taken beat 1 of list N, and is
    low at all other times;

@@ -12,6 +12,7 @@ package napoli_stimulus_pkg;
   localparam int REFS_SINGLE = 2;
   localparam int REFS_ALL = 3;
   localparam int REFS_FEW = 4;
+  localparam int REFS_SWEEP = 5;
 
   typedef struct packed {
     logic [63:0]  header;
@@ -115,6 +116,9 @@ package napoli_stimulus_pkg;
     int warp_fresh_percent = 20;
     int repeat_percent = 0;
     int temporal_valid_percent = 85;
+    bit foreign_warp_ref = 1'b0;     // answer models carry a ref field other than the block's
+    int sweep_length = 19;           // blocks of one type in a row for REFS_SWEEP
+    int sweep_count = 0;
 
     // QUEUES
     block_item_t     send_queue [$];
@@ -146,6 +150,10 @@ package napoli_stimulus_pkg;
           if (pick < 5) return 9;
           if (pick < 7) return 30;
           return stim_range(0, 31);
+        end
+        REFS_SWEEP: begin
+          sweep_count++;
+          return ((sweep_count - 1) / sweep_length) % 28;
         end
         default:     return stim_range(0, 31);
       endcase
@@ -388,6 +396,8 @@ package napoli_stimulus_pkg;
         model_bits[117:107] = 11'(item.row + drive_range(-40, 40));
       end
       model_bits[120:118] = (mapped < 7 && drive_chance(90)) ? 3'(mapped) : 3'(drive_range(0, 7));
+      if (foreign_warp_ref && int'(model_bits[120:118]) == mapped)
+        model_bits[120:118] = 3'(mapped + drive_range(1, 7));
       model_bits[121] = 1'b1;
       model_bits[127:122] = drive_chance(20) ? 6'(drive_bits()) : 6'd0;
       return model_bits;

@@ -144,6 +144,18 @@ module napoli_tb;
   int     warp_slots_seen = 0;
   int     temporal_seen = 0;
 
+  // Ready timing
+  longint last_tmv_fire = -100;
+  longint beat1_due = -1;
+  bit     skid_probe = 1'b0;
+  int     skid_wait = 0;
+  int     skid_peak = 0;
+
+  // Warp bank probes: lists that show every bank model they should, by inserts since the last clear
+  int     bank_inserts [7];
+  bit     bank_cleared [7];
+  int     bank_probes [5];
+
   // BEAT COMPARISON
 
   function automatic int warp_field_low(int f);
@@ -221,6 +233,51 @@ module napoli_tb;
     end
   endfunction
 
+  function automatic void note_bank_clear();
+    for (int r = 0; r < 7; r++) begin
+      if (bank_inserts[r] > 0) bank_cleared[r] = 1'b1;
+      bank_inserts[r] = 0;
+    end
+  endfunction
+
+  // Called after the model built the list, so its bank state is the one the list read
+  function automatic void note_bank(block_t block, beat_t beat1);
+    int kind, count, shown, inserts;
+    warp_t stored;
+    kind = block.ref_type;
+    if (!block.warp || kind >= 7) return;
+    count = (model.warp_count[kind] < 2) ? model.warp_count[kind] : 2;
+    if (count == 0) return;
+    shown = 0;
+    for (int k = 0; k < count; k++) begin
+      stored = extend_model(model.warp_bank[kind][(model.warp_pointer[kind] - 1 - k + 16) % 8], block.col, block.row);
+      for (int m = 0; m < 4; m++) begin
+        if (beat1[128*m + 121] && beat1[128*m +: 96] == stored[95:0]) begin
+          shown++;
+          break;
+        end
+      end
+    end
+    if (shown < count) return;
+    inserts = bank_inserts[kind];
+    if (inserts == 1) bank_probes[0]++;
+    if (inserts == 2) bank_probes[1]++;
+    if (inserts == 5) bank_probes[2]++;
+    if (inserts >= 9) bank_probes[3]++;
+    if (bank_cleared[kind] && inserts <= 2) bank_probes[4]++;
+  endfunction
+
+  // The next field is complete and no taken superblock start can have made it current yet
+  function automatic bit field_waiting();
+    if (model.fields_complete.size() == 0) return 1'b0;
+    foreach (model.headers[k]) begin
+      if (model.headers[k].col % 32 == 0 && model.headers[k].row % 32 == 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  bit reset_acted = 1'b0;
+
   // CLK SIDE: MONITOR, MODEL AND DRIVERS
   always @(posedge clk) begin : clk_side
     bit   valid [2];
@@ -229,6 +286,8 @@ module napoli_tb;
     bit   hdr_fire, sel_fire, tmv_fire;
     int   parser_before;
     beat_t beat0, beat1;
+    block_t upcoming;
+    int   pointer_before [7];
 
     cycle++;
     valid[0] = lst_parser_valid === 1'b1;
@@ -238,6 +297,17 @@ module napoli_tb;
     hdr_fire = hdr_valid && hdr_ready === 1'b1;
     sel_fire = sel_valid && sel_ready === 1'b1;
     tmv_fire = tmv_valid && tmv_ready === 1'b1;
+
+    // Outputs are judged only once the first clk reset has acted, because registers start at random in gate simulation
+    if (!rst_n && rst_low_edges >= 4)
+      reset_acted = 1'b1;
+    if (!reset_acted) begin
+      valid[0] = 1'b0;
+      valid[1] = 1'b0;
+      hdr_fire = 1'b0;
+      sel_fire = 1'b0;
+      tmv_fire = 1'b0;
+    end
 
     // RESET WINDOW
     if (!rst_n) begin
@@ -267,6 +337,25 @@ module napoli_tb;
         fail("unknown value on a ready or list valid");
     end
 
+    // READY RULES
+    if (rst_n && rst_high_edges > 3 && sel_ready !== 1'b1 && taken_count[0] >= 2 * (answers_taken + 1))
+      fail($sformatf("sel_ready low after the parser took beat 1 of block %0d and before its answer",
+                     serial_base + answers_taken));
+    if (rst_n && rst_high_edges > 5) begin
+      if (cycle - last_tmv_fire <= 2 && tmv_ready !== 1'b0)
+        fail($sformatf("tmv_ready high %0d cycles after a beat was taken", cycle - last_tmv_fire));
+      if (field_waiting() && tmv_ready !== 1'b0)
+        fail("tmv_ready high while the next field is complete and not yet in use");
+      if (cycle - last_tmv_fire > 2 && model.fields_complete.size() == 0 && tmv_ready !== 1'b1)
+        fail("tmv_ready low with no beat being written and no complete field waiting");
+    end
+    if (beat1_due > 0 && (valid[0] || valid[1]) && lst_last === 1'b1) begin
+      beat1_due = -1;
+    end else if (cycle == beat1_due && rst_n && rst_high_edges > 3) begin
+      fail($sformatf("beat 1 of block %0d not on the bus %0d cycles after beat 0 appeared",
+                     serial_base + blocks_built - 1, cycle - first_beat_cycle[$]));
+    end
+
     // LIST BEATS
     parser_before = taken_count[0];
     for (int c = 0; c < 2; c++) begin
@@ -287,7 +376,11 @@ module napoli_tb;
           if (answers_taken != blocks_built)
             fail($sformatf("list of block %0d left before the answer of block %0d was taken",
                            serial_base + blocks_built, serial_base + blocks_built - 1));
+          if (model.headers.size() > 0 && (model.headers[0].frame_start || model.headers[0].row_start))
+            note_bank_clear();
+          upcoming = model.headers.size() > 0 ? model.headers[0] : '0;
           if (!model.next_list($realtime, beat0, beat1)) fail(model.error_text);
+          note_bank(upcoming, beat1);
           expected_beats.push_back(beat0);
           expected_beats.push_back(beat1);
           blocks_built++;
@@ -309,6 +402,10 @@ module napoli_tb;
       valid_before[c] = valid[c];
       ready_before[c] = ready[c];
     end
+
+    // Beat 1 follows at once, but a warp result still on its way may hold it to the third cycle after beat 0 appeared
+    if ((fire[0] || fire[1]) && taken_count[0] == taken_count[1] && taken_count[0] % 2 == 1)
+      beat1_due = (first_beat_cycle[$] + 3 > cycle + 1) ? first_beat_cycle[$] + 3 : cycle + 1;
     while (expected_beats.size() > 4 && beats_base + 2 <= taken_count[0] && beats_base + 2 <= taken_count[1]) begin
       void'(expected_beats.pop_front());
       void'(expected_beats.pop_front());
@@ -340,6 +437,7 @@ module napoli_tb;
         fail("tmv beat taken while the next field was complete and not yet in use");
       model.tmv_taken(tmv_data);
       tmv_beats_sent++;
+      last_tmv_fire = cycle;
       last_progress = cycle;
     end
     if (hdr_fire) begin
@@ -350,7 +448,9 @@ module napoli_tb;
     if (sel_fire) begin
       if (parser_before < 2 * (answers_taken + 1))
         fail($sformatf("answer taken before the parser took beat 1 of block %0d", serial_base + answers_taken));
+      for (int r = 0; r < 7; r++) pointer_before[r] = model.warp_pointer[r];
       if (!model.answer_taken(sel_data)) fail(model.error_text);
+      for (int r = 0; r < 7; r++) if (model.warp_pointer[r] != pointer_before[r]) bank_inserts[r]++;
       if (sel_data[61]) stim.last_answer = sel_data;
       answers_taken++;
       if (stim.taken_queue.size() > 0) void'(stim.taken_queue.pop_front());
@@ -361,6 +461,11 @@ module napoli_tb;
       item = stim.send_queue.pop_front();
       stim.taken_queue.push_back(item);
     end
+
+    // Header skid: the open block and two headers behind it
+    if (stim.taken_queue.size() > skid_peak) skid_peak = stim.taken_queue.size();
+    if (stim.taken_queue.size() > 3)
+      fail($sformatf("%0d headers taken and not answered, the skid buffer holds two", stim.taken_queue.size()));
 
     // DEADLOCK WATCH
     if (rst_n && (stim.send_queue.size() > 0 || stim.taken_queue.size() > 0) && cycle - last_progress > 30000)
@@ -373,6 +478,8 @@ module napoli_tb;
       in_clk_reset = 1'b1;
       clk_reset_count = 0;
       model.clk_reset_begin($realtime);
+      note_bank_clear();
+      beat1_due = -1;
       stim.send_queue.delete();
       stim.tmv_queue.delete();
     end else if (in_clk_reset) begin
@@ -432,7 +539,12 @@ module napoli_tb;
 
       // ANSWER
       if (answer_pending && !sel_on) begin
-        if (answer_wait > 0) begin
+        if (skid_probe && stim.taken_queue.size() < 3 && stim.send_queue.size() > 0) begin
+          skid_wait++;
+          if (skid_wait > 16)
+            fail($sformatf("only %0d headers taken while block %0d waits for its answer",
+                           stim.taken_queue.size(), serial_base + answers_taken));
+        end else if (answer_wait > 0) begin
           answer_wait--;
         end else begin
           sel_valid <= 1'b1;
@@ -440,6 +552,7 @@ module napoli_tb;
           sel_on = 1'b1;
           answer_pending = 1'b0;
           answers_offered++;
+          skid_wait = 0;
         end
       end
       if (!sel_on) sel_valid <= 1'b0;
@@ -852,6 +965,40 @@ module napoli_tb;
     stim.push_frame(next_frame_config(), MODE_MIXED);
     wait_idle();
 
+    // Frame start held for its field while the set of the next frame is applied
+    apply_set(stim.random_set(36, 20, 1'b1));
+    poll_status(3'b011, 3'b000);
+    stim.tmv_valid_percent = 0;
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    for (int k = 0; k < 100; k++) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[2:0] == 3'b000) break;
+    end
+    if (data[2:0] == 3'b000) begin
+      write_set(stim.random_set(28, 36, 1'b1));
+      apb_transfer(1'b1, ADDR_APPLY, 32'h1, data, slverr);
+      for (int k = 0; k < 100 && !slverr; k++) begin
+        apb_read(ADDR_STATUS, data);
+        if (data[2]) break;
+      end
+    end
+    repeat (20) @(posedge clk);
+    stim.tmv_valid_percent = 100;
+    wait_idle();
+    if (!model.waiting) apply_set(stim.random_set(28, 36, 1'b1));
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_idle();
+
+    // Frames back to back, each set applied while the frame before it runs
+    stim.hdr_lead = 2;
+    for (int k = 0; k < 4; k++) begin
+      stim.push_frame(next_frame_config(), MODE_MIXED);
+      apply_set(stim.random_set((k % 2 == 0) ? 18 : 56, (k % 2 == 0) ? 6 : 40, 1'b1));
+    end
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_idle();
+    stim.hdr_lead = 0;
+
     // pclk reset in the middle of the handshake
     write_set(stim.random_set(20, 36, 1'b1));
     poll_status(3'b111, 3'b000);
@@ -863,13 +1010,32 @@ module napoli_tb;
     wait_idle();
   endtask
 
+  // Reads of every address, and writes that must be refused or have no effect
   task automatic apb_noise_until_idle();
     logic [31:0] data;
     logic [11:0] addresses [8];
+    logic [11:0] address;
+    logic slverr;
     addresses = '{ADDR_ID, ADDR_CTRL, ADDR_FRAME_SIZE, ADDR_REF_DIST0, ADDR_REF_DIST1, ADDR_APPLY, ADDR_STATUS,
                   12'h040};
     while (!traffic_idle()) begin
-      apb_read(addresses[stim.apb_bits() % 8] | 12'(stim.apb_bits() % 4), data);
+      address = addresses[stim.apb_bits() % 8] | 12'(stim.apb_bits() % 4);
+      if (stim.apb_bits() % 4 != 0) begin
+        apb_read(address, data);
+      end else begin
+        case (stim.apb_bits() % 4)
+          0: address = ADDR_ID | 12'(stim.apb_bits() % 4);
+          1: address = ADDR_STATUS;
+          2: address = 12'h028 + 12'(4 * (stim.apb_bits() % 500));
+          default: address = ADDR_APPLY;
+        endcase
+        // The model learns that a request has closed only from a STATUS read, so it reads STATUS instead
+        if (address == ADDR_APPLY && model.request_busy)
+          apb_read(ADDR_STATUS, data);
+        else
+          apb_transfer(1'b1, address, (address == ADDR_APPLY) ? stim.apb_bits() & 32'hFFFF_FFFE : stim.apb_bits(),
+                       data, slverr);
+      end
       repeat (stim.apb_bits() % 4) @(posedge pclk);
     end
   endtask
@@ -929,6 +1095,16 @@ module napoli_tb;
     stim.ref_mode = REFS_ALL;
     apply_set(stim.random_set(24, 24, 1'b1));
     stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_idle();
+
+    // Every type inserted past sixteen without a clear
+    stim.ref_mode = REFS_SWEEP;
+    stim.intra_percent = 0;
+    stim.other_ref_percent = 0;
+    stim.repeat_percent = 0;
+    stim.warp_percent = 30;
+    apply_set(stim.random_set(80, 32, 1'b0));
+    stim.push_frame(next_frame_config(), MODE_8);
     wait_idle();
   endtask
 
@@ -1083,6 +1259,74 @@ module napoli_tb;
     wait_idle();
   endtask
 
+  task automatic run_warp_bank();
+    stim.ref_mode = REFS_FIXED;
+    stim.fixed_ref = 3;
+    stim.warp_percent = 100;
+    stim.warped_percent = 100;
+    stim.warp_pick_percent = 0;
+    stim.warp_fresh_percent = 100;
+    stim.foreign_warp_ref = 1'b1;
+    stim.pick_percent = 20;
+    stim.random_motion_percent = 30;
+
+    // Top row only, so no above models and at most two fit samples
+    apply_set(stim.random_set(64, 2, 1'b0));
+    stim.push_frame(next_frame_config(), MODE_8);
+    wait_idle();
+
+    // Other references in between, some answers not warped, slow temporal field
+    stim.ref_mode = REFS_MOSTLY;
+    stim.fixed_ref = 5;
+    stim.warped_percent = 75;
+    stim.tmv_valid_percent = 15;
+    apply_set(stim.random_set(96, 2, 1'b1));
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_idle();
+    stim.tmv_valid_percent = 100;
+
+    // Row starts clear the banks, headers two ahead of the answers
+    stim.fixed_ref = 3;
+    stim.warped_percent = 90;
+    stim.hdr_lead = 2;
+    skid_probe = 1'b1;
+    apply_set(stim.random_set(40, 70, 1'b1));
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_idle();
+    skid_probe = 1'b0;
+    stim.hdr_lead = 0;
+
+    // Large blocks with some neighbours of other types, so fits use far samples
+    stim.other_ref_percent = 35;
+    stim.warp_fresh_percent = 60;
+    stim.warp_pick_percent = 30;
+    stim.foreign_warp_ref = 1'b0;
+    apply_set(stim.random_set(96, 64, 1'b0));
+    stim.push_frame(next_frame_config(), MODE_LARGE);
+    wait_idle();
+    stim.other_ref_percent = 0;
+    stim.foreign_warp_ref = 1'b1;
+    stim.warp_fresh_percent = 100;
+    stim.warp_pick_percent = 0;
+
+    // clk reset with the banks filled
+    stim.ref_mode = REFS_FIXED;
+    apply_set(stim.random_set(64, 2, 1'b1));
+    stim.push_frame(next_frame_config(), MODE_8);
+    wait_answers(stim.stim_range(10, 20));
+    clk_reset_enter(6);
+    stim.push_frame(next_frame_config(), MODE_16, 1);
+    clk_reset_leave(1'b0);
+    wait_idle();
+    apply_set(stim.random_set(64, 2, 1'b0));
+    stim.push_frame(next_frame_config(), MODE_8);
+    wait_idle();
+
+    for (int k = 0; k < 5; k++) begin
+      if (bank_probes[k] == 0) fail($sformatf("no list showed the warp bank in probe class %0d", k));
+    end
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     real limit_ns;
@@ -1119,6 +1363,7 @@ module napoli_tb;
       "resets":         run_resets();
       "apb":            run_apb();
       "eco":            run_eco();
+      "warp_bank":      run_warp_bank();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
@@ -1129,6 +1374,8 @@ module napoli_tb;
              model.fit_outcomes[0], model.fit_outcomes[1], model.fit_outcomes[2], model.fit_outcomes[3]);
     $display("warp slots %0d, temporal candidates %0d, bank fills %0d", warp_slots_seen, temporal_seen,
              model.bank_fills);
+    $display("warp bank shown after 1, 2, 5, 9 or more inserts and after a clear: %0d %0d %0d %0d %0d, skid peak %0d",
+             bank_probes[0], bank_probes[1], bank_probes[2], bank_probes[3], bank_probes[4], skid_peak);
     $display("BENCH PASS");
     running = 1'b0;
   end
