@@ -16,6 +16,10 @@ EQUIV_DIR = $(BUILD)/equiv
 CHECK_DIR = $(BUILD)/floorplan-check
 PLACED_DEF = $(PLACE_DIR)/napoli.def
 PLACED_NETLIST = $(PLACE_DIR)/napoli.v
+LAYOUT_DIR = $(BUILD)/layout
+FINAL_DEF = $(LAYOUT_DIR)/napoli_final.def
+FINAL_GDS = $(LAYOUT_DIR)/napoli_final.gds
+FINAL_NETLIST = $(LAYOUT_DIR)/napoli_final.v
 
 include tools/flow.mk
 include tools/checks.mk
@@ -29,10 +33,21 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/scan_stitch.tcl
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
+ROUTE_FILES = flow/config.mk flow/global_route.tcl
+FINAL_FILES = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
 
-.PHONY: all synth floorplan place ci-flow test clean check-floorplan check-floorplan-fails picture
+# Placement and repair are pinned to four threads, so that a rerun gives the same layout. Detailed routing takes eight.
+ROUTE_THREADS = 8
 
-all: place
+# The plan's bounds on the clock tree at the slow corner, in ps
+CLOCK_INSERTION_LIMIT = 350
+CLOCK_SKEW_LIMIT = 80
+
+.PHONY: all synth floorplan place cts route final layout signoff ci-flow test clean check-floorplan check-floorplan-fails \
+  check-clock check-clock-fails picture
+
+all: layout
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/napoli.v
@@ -68,6 +83,70 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/report_place.tcl
 
 place: $(PLACED_DEF)
 
+# CLOCK TREE
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_FILES)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) cts
+	! grep -E '$(FLOW_LOG_ERRORS)' $(LOGS)/4_*.log
+
+cts: $(RESULTS)/4_cts.odb $(LAYOUT_DIR)/clock_tree.txt
+
+$(LAYOUT_DIR)/clock_tree.txt: $(RESULTS)/4_cts.odb scripts/clock_tree.tcl
+	mkdir -p $(LAYOUT_DIR)
+	CLOCK_STAGE=4_cts INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl > $(LAYOUT_DIR)/clock_tree.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(LAYOUT_DIR)/clock_tree.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(LAYOUT_DIR)/clock_tree.log | tee $@
+
+# ROUTING
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_FILES)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) grt
+	! grep -E '$(FLOW_LOG_ERRORS)' $(LOGS)/5_1_*.log
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) route NUM_CORES=$(ROUTE_THREADS)
+
+route: $(RESULTS)/5_route.odb
+
+# FINAL
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_FILES)
+	rm -f $(RESULTS)/6_* $(LAYOUT_DIR)/eco.done
+	$(FLOW) finish
+	! grep -E '$(FLOW_LOG_ERRORS)' $(LOGS)/6_*.log
+	cat $(FLOW_DIR)/reports/asap7/napoli/base/6_timing.txt
+
+# ECO
+# A round of repair on the extracted, routed layout. It is written back as the fill stage's result, and the final
+# report and the GDS are made again from it.
+$(LAYOUT_DIR)/eco.done: $(RESULTS)/6_final.gds flow/eco.tcl
+	mkdir -p $(LAYOUT_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ROUTE_THREADS) > $(LAYOUT_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
+	$(FLOW) do-6_report do-gds
+	cat $(FLOW_DIR)/reports/asap7/napoli/base/6_timing.txt
+	touch $@
+
+final: $(LAYOUT_DIR)/eco.done
+
+$(FINAL_DEF): $(LAYOUT_DIR)/eco.done
+	mkdir -p $(LAYOUT_DIR)
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(LAYOUT_DIR)/eco.done
+	mkdir -p $(LAYOUT_DIR)
+	cp $(RESULTS)/6_final.gds $@
+
+$(FINAL_NETLIST): $(LAYOUT_DIR)/eco.done
+	mkdir -p $(LAYOUT_DIR)
+	cp $(RESULTS)/6_final.v $@
+
+$(LAYOUT_DIR)/napoli_routed.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$@ openroad -exit -no_init flow/picture.tcl \
+	  > $(LAYOUT_DIR)/picture.log 2>&1
+
+layout: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(LAYOUT_DIR)/napoli_routed.png
+
 $(PLACE_DIR)/floorplan.def: $(RESULTS)/2_floorplan.odb flow/write_floorplan.tcl
 	mkdir -p $(PLACE_DIR)
 	PLACE_DIR=$(abspath $(PLACE_DIR)) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_floorplan.tcl > $(PLACE_DIR)/floorplan.log 2>&1
@@ -100,10 +179,30 @@ ci-flow: $(PLACED_DEF)
 test:
 	signoff run signoff/napoli.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
 
+check-clock: $(LAYOUT_DIR)/clock_tree.txt
+
+# Bounds of 300 ps and 20 ps must fail the clock tree
+check-clock-fails: $(RESULTS)/4_cts.odb
+	mkdir -p $(LAYOUT_DIR)
+	! CLOCK_STAGE=4_cts INSERTION_LIMIT=300 SKEW_LIMIT=20 $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl \
+	  > $(LAYOUT_DIR)/clock_tree_tight.log 2>&1
+	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log
+
+# SIGN-OFF
+# From a clean checkout: the layout, the whole sign-off on it, equivalence of the final netlist and the own checks on
+# the final netlist and DEF
+signoff: layout
+	signoff run signoff/napoli.toml
+	$(MAKE) $(BUILD)/equiv-final/pass EQUIV_DIR=$(BUILD)/equiv-final PLACED_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) check-floorplan check-floorplan-fails check-clock check-clock-fails
+	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	  LAYOUT_DEF=$(FINAL_DEF)
+	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
+
 picture: $(PLACE_DIR)/napoli.png
 
 $(PLACE_DIR)/napoli.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(LAYOUT_DIR) $(BUILD)/equiv-final
