@@ -48,6 +48,27 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 13,124
      - `first_placement.rst`
 
+   * - R1
+     - 780538c
+     - routed, filled, GDS, one ECO round
+     - 34.2
+     - 0
+     - 9.9 (FF)
+     - none left
+     - 13 M4 markers between abutting macro obstructions
+     - 13,684
+     - `first_routing.rst`
+   * - L1
+     - 780538c
+     - sign-off subset on the routed layout before the ECO round
+     - 44.6
+     - 0
+     - 9.4 (FF)
+     -
+     - routing check pass
+     - 13,684
+     - `first_routing.rst`
+
 Bench, mutants and coverage
 ---------------------------
 
@@ -70,3 +91,11 @@ Bench, mutants and coverage
      - 64f2756
      - ``--only size,structure,crossings`` on the placed DEF of P1
      - PASS
+   * - S2
+     - 64f2756
+     - ``--only equiv,rtl,gatesim`` on the placed DEF of P1
+     - equiv and rtl PASS; gatesim FAIL, the bench judged list outputs before the first reset had acted
+   * - B2, M2
+     - 32805a8 (bench)
+     - ``--only lock,design,bench,mutants,coverage`` with seeds 1, 2, 3
+     - PASS; seed 1 survivors 14 and 28 in the warp bank shown unobservable at the ports
