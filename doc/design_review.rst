@@ -55,21 +55,21 @@ First review
      - serious
      - MV bank column inside the west band; widths add to 162 um with a
        31 um warp channel.
-     - floorplan check in CI and the placed picture
+     - floorplan check in CI, run P1
    * - DR-6
      - Every fakeram input needs 50 ps of hold, against about 30 ps of
        clock-to-output at FF, on all 1,788 macro inputs.
      - serious
      - Macro clock pins on the register tree at the leaf level, delay cells
        in free rows in front of each pin face.
-     - hold at FF after the clock tree (not run yet)
+     - runs R1 and L1: 6,676 hold cells, FF hold +9.4 ps
    * - DR-7
      - Three buffer levels and a clock gate exceed a 100 ps leaf allowance,
        so gated sinks reach 365 ps.
      - serious
      - 100 ps trunk, 80 ps H-tree, 150 ps leaves with one gate, 20 ps
        reserve; free branches padded.
-     - insertion and skew script at SS (not run yet)
+     - run L1: 281 ps insertion, 55 ps skew (stock tree, not the plan's trunk)
    * - DR-8
      - After a bank clear or a reset the write register still holds the last
        insert, so the ECO's compare drops the first equal motion and the bank
@@ -89,13 +89,13 @@ First review
        cells.
      - serious
      - Both are carried in the estimate, and the count decides the lanes.
-     - placed instance count by class in runs/
+     - runs T1 and P1 (counts by class; 87,834 placed, over the estimate)
    * - DR-11
      - ``lst_data`` left from gated registers, which moved port registers
        away from the mean clock arrival.
      - serious
      - Port registers are never gated.
-     - clocks item of the first full sign-off (not run yet)
+     - clocks check of run L1, pass
    * - DR-12
      - Block N+2 read N's bottom row before N's line-buffer write had a
        cycle.
@@ -114,7 +114,7 @@ First review
        not 970.
      - minor
      - Budgets of 900 ps and 800 ps into gate enables.
-     - placed timing of the trial netlist
+     - run P1, WNS -9.1 ps at SS
    * - DR-15
      - The warp bank has a pin on every M4 track over two 12 um windows, with
        256 capture flops and their hold cells in front.
