@@ -99,3 +99,11 @@ Bench, mutants and coverage
      - 32805a8 (bench)
      - ``--only lock,design,bench,mutants,coverage`` with seeds 1, 2, 3
      - PASS; seed 1 survivors 14 and 28 in the warp bank shown unobservable at the ports
+
+Survivors still open after M2: seed 2 numbers 0 (the weight of one pair of
+left samples, seen only where it breaks a tie), 6 (lane 1 position bit 5,
+which needs 32-unit blocks with a valid fit), 7 (one bit of one rank slot),
+23, 94 and 101 (thought unobservable under legal traffic, not proved); seed 3
+numbers 25 (thought unobservable), 31 (one rank slot bit), and 94, 98 and 103,
+for which the bench of 32805a8 adds stimulus that was not re-run under the
+sign-off's mutants.
