@@ -81,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_list_interval_cycles"
 max = 16.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 54466.0
