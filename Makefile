@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/scan_stitch.tcl
-CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
 ROUTE_FILES = flow/config.mk flow/global_route.tcl
 FINAL_FILES = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
 
@@ -46,7 +46,7 @@ CLOCK_INSERTION_LIMIT = 350
 CLOCK_SKEW_LIMIT = 80
 
 .PHONY: all synth floorplan place cts route final layout signoff ci-flow test clean check-floorplan check-floorplan-fails \
-  check-clock check-clock-fails picture doc-picture
+  check-clock check-clock-fails picture doc-picture size
 
 all: layout
 
@@ -206,6 +206,15 @@ signoff: layout
 	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
+
+# Instances by class and unit, and the clock tree by level with the clock wire by layer, for the plan's Size and
+# Clock and power sections
+size: $(FINAL_DEF)
+	python3 scripts/size_by_class.py --netlist $(SYNTH_DIR)/napoli.v --def $(FINAL_DEF) | tee $(LAYOUT_DIR)/size.txt
+	CLOCK_SPEF=$(RESULTS)/6_final.spef $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_structure.tcl \
+	  > $(LAYOUT_DIR)/clock_structure.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_structure.log; exit 1; }
+	grep -E '^(root|level|tree|sinks|arrival)' $(LAYOUT_DIR)/clock_structure.log
+	python3 scripts/clock_wire.py $(FINAL_DEF)
 
 picture: $(PLACE_DIR)/napoli.png
 

@@ -221,10 +221,10 @@ Changes found in the layout runs
        arms, taps, leaf trees and clock gates bring the latest leaf near
        500 ps, against 350 ps of insertion.
      - major
-     - The tree builder's own tree stays, with the SRAM clock pins on
-       register leaves; it meets the plan's insertion and skew bounds. The
-       trunk and H-tree remain in the flow behind ``CLOCK_TRUNK = 1`` and are
-       listed as open.
+     - The tree builder's own tree, with the SRAM clock pins on register
+       leaves, is now the plan's clock structure (plan, Clock and power); it
+       meets the insertion and skew bounds. The trunk and H-tree scripts
+       left the flow; the trials stand in the history.
      - trials C1 and C2 (``clock_trials.rst``); the clock check and the
        sign-off clocks item on each layout
    * - DR-23

@@ -49,9 +49,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-# 1 builds the plan's trunk and H-tree with padded branches (trials C1 and C2 in runs/); 0 leaves the whole tree to
-# the tree builder
-export CLOCK_TRUNK ?= 0
 # The leaf clusters are bounded: unbounded, one leaf took 65 sinks and a clock slew of 59.2 ps against 60 (F2)
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -max_skew 30 -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40
 # Timing repair runs in POST_CTS_TCL, once the port budgets follow the tree

@@ -73,10 +73,3 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "sram clock pins taken off the tree: [llength $::sram_clock_pins]"
-
-# TRUNK AND H-TREE
-# Only with CLOCK_TRUNK = 1: the plan's structure missed the insertion budget by far in trials C1 and C2 (runs/),
-# so the tree builder's own tree is the default
-if {$::env(CLOCK_TRUNK)} {
-  source [file join [file dirname [info script]] clock_trunk.tcl]
-}

@@ -67,12 +67,6 @@ foreach entry $::sram_clock_pins {
 }
 puts "sram clock pins put back on the tree: $moved"
 
-# GATED AND FREE BRANCHES
-# Padding of the early branches, with the trunk and H-tree only (CLOCK_TRUNK = 1)
-if {$::env(CLOCK_TRUNK)} {
-  source [file join [file dirname [info script]] cts_balance.tcl]
-}
-
 # CONSTRAINTS AFTER THE TREE
 # The port budgets take the mean arrival of the built tree, and scan_en stays free for hold repair in both modes
 set ::clock_tree_built 1

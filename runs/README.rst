@@ -128,7 +128,8 @@ Clock tree trials
 C1 and C2 built the plan's trunk and H-tree on the placement of the current
 netlist (``make cts CLOCK_TRUNK=1``) and missed the insertion budget:
 546 and 569 ps against 350 at the tree stage. C2 was built from the
-committed scripts; see `clock_trials.rst`.
+committed scripts; see `clock_trials.rst`. The builder's tree became the
+plan's structure, and the trial scripts left the flow (they stand at f3ec11f).
 
 Bench, mutants and coverage
 ---------------------------

@@ -51,7 +51,9 @@ gives 323 ps of insertion and 42 ps of skew at the same stage (clock check
 PASS). The builder's tree has no single centre: its top levels run from the
 pin straight to the sink clusters.
 
-The default stays ``CLOCK_TRUNK = 0``: the tree builder's tree, with the
-SRAM clock pins hung on register leaves as the plan asks (DR-6). The plan's
-structure is open in ``signoff/pending`` (``clock_structure``), and DR-22 in
-the review table records why.
+The tree builder's tree, with the SRAM clock pins hung on register leaves
+(DR-6), became the plan's clock structure (plan, Clock and power), and DR-22
+in the review table records why. The two trial scripts and the
+``CLOCK_TRUNK`` switch left the flow after that, since no build used them;
+they stand at commit f3ec11f in the history, where ``make cts CLOCK_TRUNK=1``
+repeats C2.
