@@ -10,7 +10,8 @@ the block, fits one more model by least squares and prunes the set to four.
 The two lists leave as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks before
 the next block is looked at. The block is ASAP7 at 850 MHz (1.176 ns), with 19
-SRAM macros and about 50,000 placed instances. A media chip has two decoder
+SRAM macros and about 94,000 placed instances (the requirements estimated
+about 50,000, see Size). A media chip has two decoder
 cores and so two copies.
 
 The ports, formats and the exact candidate rules are in the interface
@@ -180,7 +181,25 @@ kit has a typical view only, so every macro timing figure is an estimate.
 
 The left context (32 motion records), the corner store (32) and the left warp
 context (16 models) are about 6,100 flops. The MV bank uses 112 of its 128
-words and the warp bank 56 of its 64.
+words.
+
+The warp model bank is deeper and wider than the list reads. The interface
+specification keeps eight models for each single reference, with a pointer
+and a count, but the warp list takes only the newest two (index
+``pointer - 1`` and ``pointer - 2``), so 14 of the 56 words in use can ever
+reach a port. The other 42 are written and never read, and the upper 128 bits
+of every word are written as zero. We keep the macro as the requirements
+name it (one 64x256), because a 128-bit model fits its word and the kit's
+other 64-word macros are 28 bits wide or less. The list has four warp slots, and the left, above and
+fitted models come before the bank, so a third bank model could reach the list
+only when two of those are missing or dropped as duplicates, and each bank
+model costs a read of the macro in the block's schedule. The eight entries stay
+in the specification, so that a revision that reads deeper needs no change to
+the pointers, the counts or the macro.
+Because the older six entries are unseen, a fault that folds address bit 2 of
+the bank, or that corrupts the upper half of a word, cannot be seen at the
+ports. The mutation record in runs/ lists the two such mutants with the
+argument.
 
 Warp solve
 ----------
@@ -315,23 +334,223 @@ Clock and power
 ---------------
 
 The clock enters at the southeast corner, so the far sinks in the northwest
-are about 420 um away. A trunk of two or three hops of large SLVT buffers on
-double-width M6 and M7 runs to the core centre, and an H-tree feeds four
-quadrant taps, the east ones in the warp channel. The budget at SS is 100 ps
-trunk, 80 ps H-tree, 150 ps leaves with one clock gate and 20 ps reserve, for
-at most 350 ps insertion and 80 ps skew. Macro clock pins hang on the register
-tree at the leaf level.
+are about 420 um away by Manhattan distance. The first plan was a trunk of two
+or three hops of large SLVT buffers on double-width M6 and M7 to the core
+centre and an H-tree to four quadrant taps. Built in trials C1 and C2, it gave
+546 and 569 ps of insertion at the tree stage against 350 (DR-22), because
+each trunk hop cost about 35 ps and every branch was padded to the latest leaf
+behind a clock gate. It is dropped.
 
-As built, the tree builder makes the whole tree from the pin: the trunk and
-H-tree missed the insertion budget by about 200 ps in trials C1 and C2
-(DR-22), while the builder's tree meets both bounds. The SRAM clock pins are
-still hung on register leaves after it.
+The tree is built by the tree builder from the ``clk`` pin, with our hooks
+around it:
+
+- Before the tree, the clock wire estimate is set to M5, the SRAM clock pins
+  are taken off the clock net, and the tree builder gets a BUFx24 SLVT root,
+  BUFx16f to BUFx4f SLVT buffers, a skew target of 30 ps and leaf clusters of
+  at most 30 sinks within 40 um.
+- The tree builder treats each clock gate as a sink of the tree above it and
+  builds the tree behind it, so gated and free registers are balanced by its
+  own levels and no padding is added.
+- After the tree, each SRAM clock pin is hung on the register leaf net
+  nearest to it, so the macros are clocked with the flops that drive and
+  capture them.
+- The clock nets are routed by the router like other nets. The 27 nets in
+  the upper four levels of the ``clk`` tree, the roots of both clocks and the
+  first nets behind five clock gates keep the tree builder's rule of double
+  spacing. On R3 the clock wire was 42,000 um, 40% of it
+  on M6 and M7, 44% on M3 and M4 and the rest on M2 and M5.
+
+As built on R3, the root buffer stands at (171, 2) um beside the pin, and the
+tree has ten levels: three buffers from the corner to the middle of the west
+half, one branch buffer, five regional levels (a clock gate takes the place of
+a buffer on gated paths) and the leaf buffer. 13,190 sinks hang on 1,079
+tree cells (985 buffers and 94 clock gates), 7 to 10 cells deep. At SS with
+the extracted parasitics, the free registers arrive at 306.0 ps on average,
+the gated ones at 303.7 ps and the SRAMs at 313.3 ps.
+
+The latest sink, an MV bank SRAM in the northwest, sets the budget at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Latest sink (ps)
+     - Budget (ps)
+   * - pin and root buffer
+     - 1
+     - 39
+     - 40
+   * - spine to the west half (about 200 um)
+     - 2
+     - 77
+     - 80
+   * - branch
+     - 1
+     - 45
+     - 50
+   * - regional levels, one clock gate on gated paths
+     - 5
+     - 124
+     - 125
+   * - leaf buffer and leaf wire
+     - 1
+     - 49
+     - 55
+   * - total
+     - 10
+     - 334
+     - 350
+
+So only about 16 ps of insertion margin is left at SS, and a change that adds
+a level anywhere on the latest path spends all of it. Skew is 44.6 ps against
+80, and the worst clock slew 44.0 ps against 60 (F3). The figures come from
+scripts/clock_structure.tcl and the own clock check on R3.
 
 The grid has M1 and M2 rails, M5 and M6 straps over the macros (whose supply
 pins are M4 stripes) and an M8 and M9 mesh with the block's supply pins on M9.
 Signal routing stops at M7. The static IR drop limit is 3% per rail with
 1.2 mW per SRAM. As built, M7 straps under the M9 straps join M6 to M8, since
 M6 and M8 both run east to west (DR-23).
+
+Size
+----
+
+The requirements estimated about 50,000 placed instances, and the first
+plan counted about 8,200 flops: the left, corner and warp contexts and the
+port registers. The trial synthesis T1 gave 75,731 cells with 13,328 flops,
+and the routed block R3 placed 94,076 (sign-off F3, taps and fill not
+counted), so the planned size is about 94,000.
+
+By unit, the synthesized netlist of the frozen RTL (the netlist of T1) holds
+the following. A logic cell counts to the unit of the nearest register or
+macro that it feeds, so logic shared between units is counted once, on one
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Inverters
+     - Other logic
+     - Total
+   * - candidate stack and merge
+     - 1,395
+     - 1,366
+     - 13,641
+     - 16,402
+   * - candidate rank and bank fill
+     - 805
+     - 1,997
+     - 12,030
+     - 14,832
+   * - warp solver with both gain channels
+     - 1,043
+     - 2,773
+     - 10,458
+     - 14,274
+   * - rest of the warp unit (lanes, bank, extension, rank, samples, result)
+     - 2,074
+     - 1,779
+     - 6,356
+     - 10,209
+   * - list output
+     - 516
+     - 1,098
+     - 3,358
+     - 4,972
+   * - line buffers, spatial scan, temporal buffer
+     - 762
+     - 637
+     - 2,077
+     - 3,476
+   * - left warp context
+     - 2,176
+     - 127
+     - 1,129
+     - 3,432
+   * - left and corner context
+     - 2,996
+     - 97
+     - 231
+     - 3,324
+   * - MV bank
+     - 782
+     - 418
+     - 1,037
+     - 2,237
+   * - update, header queue, sequencer
+     - 500
+     - 173
+     - 626
+     - 1,299
+   * - APB and crossing
+     - 279
+     - 292
+     - 330
+     - 901
+   * - port inputs and ties
+     - 0
+     - 365
+     - 8
+     - 373
+   * - total
+     - 13,328
+     - 11,122
+     - 51,281
+     - 75,731
+
+Other logic includes the 94 clock gates and 77 buffers. The three largest
+parts are the ones that the first estimate left out:
+
+- The merge compares every pair of the 17 spatial samples on a 56-bit key
+  (136 compares) and accumulates their weights, about 16,400 cells with the
+  stack's registers.
+- The rank compares all 153 pairs of the 18 entries by weight to order them
+  stably, and checks the eight bank records against the list for duplicates,
+  about 14,800 cells.
+- The warp solver has two gain channels in parallel, because one shared
+  channel would add a cycle to the warp path and the interval. With the
+  2x2 solve, the divisor table and the clamps, the solver is about 14,300
+  cells.
+
+The context stores are 5,172 flops (left and corner context 2,996, left warp
+context 2,176) and nearly no logic, since they are written by enables and
+read through muxes.
+
+Of the 11,122 inverters, 5,132 read a flop's QN directly. The kit's flops,
+the scan flop included, have only QN, and synthesis keeps every register at
+its RTL polarity so that equivalence and the scan expectation hold, so a
+register whose true value is read needs an inverter unless the next gate can
+take the complement. About 39% of the flops have one. The other 5,990
+inverters are logic.
+
+From synthesis to the routed block, repair and the tree add cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in R3
+     - Count
+   * - from synthesis, after repair removed or merged 1,225
+     - 74,506
+   * - timing and electrical repair (buffers, inverter pairs, remapped cells)
+     - 13,286
+   * - hold delay cells
+     - 5,274
+   * - clock tree buffers
+     - 994
+   * - scan port buffers
+     - 16
+   * - placed instances, as sign-off counts them
+     - 94,076
+   * - taps and end caps, not counted
+     - 6,935
+
+The figures come from ``make size`` (scripts/size_by_class.py) on the
+synthesized netlist and on R3's final DEF. T1 with three lanes gave 1,021
+more cells, so the lane count is not where the size is.
 
 Budgets
 -------
@@ -354,3 +573,6 @@ Budgets
      - WNS at SS within 59 ps (5%) of the period
    * - SLVT
      - at most 28% of instances
+   * - instances
+     - about 94,000 placed (the requirements' estimate was about 50,000), see
+       Size
