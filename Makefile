@@ -219,3 +219,5 @@ $(PLACE_DIR)/napoli.png: $(PLACED_DEF) flow/picture.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(LAYOUT_DIR) $(BUILD)/equiv-final
+
+include pictures.mk
