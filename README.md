@@ -1,5 +1,17 @@
 # napoli
 
+<img src="doc/napoli_floorplan.png" alt="floorplan of napoli, routed layout of run R3">
+
+The picture is the floorplan of run R3 (commit 4f987b1), drawn from its
+final DEF without the wiring by `make doc-floorplan`. The five macro columns
+stand between the south and north bands, with the scan channel between the
+two above-row motion columns and the warp channel between the two above-row
+warp columns. The grey shade is the standard-cell density in bins of 2.16
+um, without fill, decap and tap cells, and the hatched boxes are placement
+blockages. The parser's ports take 777 pins on the west edge, and `clk`
+enters at the southeast corner. The [routed layout](doc/napoli_layout.png)
+of the same run is made by `make doc-picture`.
+
 napoli is the motion vector and warp candidate list builder of an AV2 decoder
 core. For each block header from the entropy parser it scans the above and
 left neighbours, adds a temporal candidate from the projected motion field,
@@ -8,12 +20,6 @@ MV bank, and builds up to four warp candidates, one of them fitted by least
 squares. Each list leaves as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks. It is
 a flat ASAP7 block at 850 MHz with 19 SRAM macros.
-
-<img src="doc/napoli_layout.png" width="300" alt="routed layout of napoli">
-
-The picture is the routed layout of run R3 (macro columns in green, parser
-ports on the west edge, the clock in the southeast corner), made by
-`make doc-picture`.
 
 **Status: SIGNOFF PASS in sign-off run F3** (`signoff run
 signoff/napoli.toml`, whole, on the layout of 4f987b1 with the bench of
@@ -80,7 +86,7 @@ in [signoff/pending](signoff/pending) with its figure.
 | `tests/` | own check benches (reset, scan shift) and their bad inputs in `tests/cases/` |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and the Tcl hooks |
-| `scripts/` | own checks of the floorplan, SLVT share, utilisation and scan chains |
+| `scripts/` | own checks of the floorplan, SLVT share, utilisation and scan chains, and the floorplan picture |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | plan, interface specification, integration notes, review table |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -100,6 +106,7 @@ step.
 | `make place` | floorplan and placement, with the placed DEF, timing by unit and congestion |
 | `make layout` | clock tree, routing, ECO round, final DEF, GDS, netlist and picture |
 | `make doc-picture` | the routed picture in `doc/` |
+| `make doc-floorplan` | the floorplan picture in `doc/`, drawn from the final DEF |
 | `make signoff` | the layout, the whole sign-off and the own checks on the final netlist |
 | `make ci-flow` | placement, equivalence of the placed netlist with the RTL, early sign-off, floorplan check |
 | `make check-reset`, `check-scan`, `check-vt`, `check-util` | own checks; each has a `-fails` target that shows it failing on a bad input |
