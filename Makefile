@@ -48,6 +48,7 @@ CLOCK_SKEW_LIMIT = 80
 .PHONY: all synth floorplan place cts route final layout signoff ci-flow test clean check-floorplan check-floorplan-fails \
   check-clock check-clock-fails picture doc-picture size
 
+.DEFAULT_GOAL := all
 all: layout
 
 # SYNTHESIS
