@@ -214,7 +214,7 @@ size: $(FINAL_DEF)
 	python3 scripts/size_by_class.py --netlist $(SYNTH_DIR)/napoli.v --def $(FINAL_DEF) | tee $(LAYOUT_DIR)/size.txt
 	CLOCK_SPEF=$(RESULTS)/6_final.spef $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_structure.tcl \
 	  > $(LAYOUT_DIR)/clock_structure.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_structure.log; exit 1; }
-	grep -E '^(root|level|tree|sinks|arrival)' $(LAYOUT_DIR)/clock_structure.log
+	grep -E '^(root|level|tree|sinks|arrival|SS|FF|SRAMs)' $(LAYOUT_DIR)/clock_structure.log
 	python3 scripts/clock_wire.py $(FINAL_DEF)
 
 picture: $(PLACE_DIR)/napoli.png

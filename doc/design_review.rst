@@ -237,3 +237,97 @@ Changes found in the layout runs
      - M7 straps, 0.544 um wide, under each M9 strap join M6 to M8 at their
        crossings, with cut pitches that keep 45 nm between cuts.
      - DRC of sign-off runs W1, F2 and F3: no marker
+
+Review of the clock structure change
+------------------------------------
+
+The change of the clock structure to the tree builder's tree (DR-22) and the
+corrected size were reviewed from the requirements and the changed plan
+alone. The review recomputed the budget, the counts and the margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The latest sink arrives at 334 ps at SS, so with the 5% late derate
+       it reads 350.7 ps against 350, and the budget column leaves nothing
+       for derates or the ECO.
+     - minor
+     - None in this revision. The insertion bound is judged at SS midway
+       between the early and the late arrival, as the own clock check has
+       always done, and the plan now says so and gives the derated figure.
+       The small margin is listed as open in the README.
+     - own clock check on each layout
+   * - CR-2
+     - The plan's rule "the register leaf nearest to it" would allow an
+       SRAM on a leaf behind a clock gate (temporal write path, candidate
+       stack, warp lanes), which clocks the macro only when that group
+       loads.
+     - minor
+     - No fault in the flow: the hook walks only buffers and inverters from
+       the root, so gated leaves are never candidates. The plan now states
+       the rule exactly, and ``make size`` reports the SRAMs behind a clock
+       gate (0 on R3).
+     - ``make size``; gate simulation of the final netlist in sign-off
+   * - CR-3
+     - The ECO flop goes beside the MV bank, where the latest sink (an MV
+       bank SRAM) hangs, and a frozen tree cannot be resized, so a load on
+       that leaf adds directly to the worst insertion.
+     - major
+     - The plan now states the rule: an ungated leaf near the bank control,
+       not the latest sink's leaf, within its cluster's 30 sinks, and the own
+       clock check judges the ECO layout against the same bounds.
+     - ECO stage and its own checks; own clock check on revision B
+   * - CR-4
+     - The temporal field leaves 1,176 - 590 - 35 = 551 ps inside, and with
+       the capture derate and an early port register about 520 ps, against
+       the plan's "about 600 ps" for an input path. The reference of the
+       port budgets was not stated.
+     - minor
+     - Budget rows split: about 600 ps behind the parser ports and about
+       500 ps behind the temporal field. The budgets count from the mean
+       arrival of all ``clk`` registers (306 ps at SS in F3), with port
+       registers within 5% of the period of it.
+     - sign-off slack and clocks; F3's worst setup path is ``tmv_valid``
+       at +35.0 ps
+   * - CR-5
+     - The floorplan still derived a core of 162 by 259 um from 6,900 um2 of
+       cells, while 13,328 flops alone take about 3,900 um2, so 52% could not
+       hold at the new size.
+     - minor
+     - The floorplan section now gives the core as built, sized from the
+       synthesized netlist for 52%: 180.954 by 289.440 um in a die of
+       185.313 by 293.909 um. The tree's figures were already measured on
+       that core, and the far corner is now given as about 470 um away.
+     - the floorplan check in CI; sign-off placement
+   * - CR-6
+     - Clock tree cells were 985 in one section and 994 in another, the
+       context stores about 6,100 flops in Memories and 5,172 in Size, and
+       the stores' "nearly no logic" did not follow the counting rule.
+     - minor
+     - Reconciled: 985 buffers on ``clk`` and 9 on ``pclk``; the corner
+       store keeps the even rows only, so the RTL has about 5,200 context
+       flops; the read muxes count to the reading units.
+     - ``make size``
+   * - CR-7
+     - The tree is balanced on an M5 wire estimate, but 44% of the routed
+       clock wire is on M3 and M4, and a rebuild could route the clock on
+       other layers against a 16 ps margin.
+     - note
+     - None. The flow is repeatable: R4, rebuilt from committed files,
+       gave a DEF equal to R3's. Each layout is judged by the own clock
+       check with its extracted parasitics and by sign-off's clocks item.
+     - own clock check and sign-off clocks on each layout
+   * - CR-8
+     - The plan gave no clock figures at FF, where hold must also be met.
+     - note
+     - Added: at FF the free, gated and SRAM sinks arrive at 203.3, 199.8
+       and 210.1 ps on average, at most 218.3 ps. Hold at FF is +9.7 ps in
+       F3.
+     - sign-off slack at FF

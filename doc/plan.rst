@@ -179,8 +179,10 @@ kit has a typical view only, so every macro timing figure is an estimate.
      - entry ``i`` of single reference ``r`` at address ``8r + i``; model in
        bits 127:0, bits 255:128 written as zero and not read
 
-The left context (32 motion records), the corner store (32) and the left warp
-context (16 models) are about 6,100 flops. The MV bank uses 112 of its 128
+The left context (32 motion records), the corner store and the left warp
+context (16 models) were estimated at about 6,100 flops. The corner store
+keeps only the even rows (16 records), so the RTL holds about 5,200 context
+flops, and synthesis keeps 5,172 of them (see Size). The MV bank uses 112 of its 128
 words.
 
 The warp model bank is deeper and wider than the list reads. The interface
@@ -290,7 +292,12 @@ Floorplan
 ---------
 
 The first estimate was 6,900 um2 of cells and 14,990 um2 of macros, which at
-52% utilisation and 1.6:1 gives a core of about 162 by 259 um. Macro pins all
+52% utilisation and 1.6:1 gave a core of about 162 by 259 um. As built, the
+core is sized from the synthesized netlist instead: its cells and macros,
+with the scan flops and taps that come after sizing (4.3% more area), fill
+52% of a core of 180.954 by 289.440 um at the floorplan. With 2.16 um around
+it, the die is 185.313 by 293.909 um (54,465 um2), the locked outline. The
+columns are scaled to the core. Macro pins all
 lie on one vertical edge (M4), so the macros stand in columns, each facing
 logic, and back-to-back columns abut.
 
@@ -334,7 +341,7 @@ Clock and power
 ---------------
 
 The clock enters at the southeast corner, so the far sinks in the northwest
-are about 420 um away by Manhattan distance. The first plan was a trunk of two
+are up to about 470 um away by Manhattan distance. The first plan was a trunk of two
 or three hops of large SLVT buffers on double-width M6 and M7 to the core
 centre and an H-tree to four quadrant taps. Built in trials C1 and C2, it gave
 546 and 569 ps of insertion at the tree stage against 350 (DR-22), because
@@ -351,9 +358,12 @@ around it:
 - The tree builder treats each clock gate as a sink of the tree above it and
   builds the tree behind it, so gated and free registers are balanced by its
   own levels and no padding is added.
-- After the tree, each SRAM clock pin is hung on the register leaf net
-  nearest to it, so the macros are clocked with the flops that drive and
-  capture them.
+- After the tree, each SRAM clock pin is hung on the nearest leaf net of
+  the ``clk`` tree that clocks registers, holds no other SRAM and has no
+  clock gate on its way from the root (the hook walks buffers and inverters
+  only), and the leaf's driver is raised to BUFx12f. The macros are then
+  clocked with registers nearby, not on a macro tree of their own. On R3 no
+  SRAM is behind a clock gate.
 - The clock nets are routed by the router like other nets. The 27 nets in
   the upper four levels of the ``clk`` tree, the roots of both clocks and the
   first nets behind five clock gates keep the tree builder's rule of double
@@ -366,7 +376,9 @@ half, one branch buffer, five regional levels (a clock gate takes the place of
 a buffer on gated paths) and the leaf buffer. 13,190 sinks hang on 1,079
 tree cells (985 buffers and 94 clock gates), 7 to 10 cells deep. At SS with
 the extracted parasitics, the free registers arrive at 306.0 ps on average,
-the gated ones at 303.7 ps and the SRAMs at 313.3 ps.
+the gated ones at 303.7 ps and the SRAMs at 313.3 ps. At FF the same
+groups arrive at 203.3, 199.8 and 210.1 ps on average, and at most at
+218.3 ps. The tree has 985 buffers on ``clk`` and 9 on ``pclk``.
 
 The latest sink, an MV bank SRAM in the northwest, sets the budget at SS:
 
@@ -403,7 +415,14 @@ The latest sink, an MV bank SRAM in the northwest, sets the budget at SS:
      - 350
 
 So only about 16 ps of insertion margin is left at SS, and a change that adds
-a level anywhere on the latest path spends all of it. Skew is 44.6 ps against
+a level anywhere on the latest path spends all of it. The bound is judged at
+SS without the timing derates (midway between the early and the late
+arrival). With the 5% late derate the latest sink would read about 350.7 ps.
+
+The ECO's new flop takes an existing ungated leaf near the bank control. It
+must not be the leaf of the latest sink, the leaf must stay within the 30
+sinks of its cluster, and the own clock check judges the ECO layout against
+the same 350 ps and 80 ps. Skew is 44.6 ps against
 80, and the worst clock slew 44.0 ps against 60 (F3). The figures come from
 scripts/clock_structure.tcl and the own clock check on R3.
 
@@ -516,8 +535,8 @@ parts are the ones that the first estimate left out:
   cells.
 
 The context stores are 5,172 flops (left and corner context 2,996, left warp
-context 2,176) and nearly no logic, since they are written by enables and
-read through muxes.
+context 2,176) with little logic of their own, because their read muxes count
+to the units that read them.
 
 Of the 11,122 inverters, 5,132 read a flop's QN directly. The kit's flops,
 the scan flop included, have only QN, and synthesis keeps every register at
@@ -565,14 +584,20 @@ Budgets
        scan-flop setup and clock-to-output
    * - into a clock-gate enable
      - about 800 ps
-   * - input port path
+   * - input port path, parser ports (470 ps outside)
      - about 600 ps for buffer, wire and register
+   * - input port path, temporal field (590 ps outside)
+     - about 500 ps for buffer, wire and register; its worst path
+       (``tmv_valid``) is the block's worst setup path in F3
    * - macro read
      - 218 ps typical, 240 ps with the 10% typical-only derate, then wire
    * - placed trial netlist
      - WNS at SS within 59 ps (5%) of the period
    * - SLVT
      - at most 28% of instances
+   * - port budgets
+     - counted from the mean arrival of all ``clk`` registers (306 ps at SS
+       in F3); port registers within 5% of the period of it (28 ps in F3)
    * - instances
      - about 94,000 placed (the requirements' estimate was about 50,000), see
        Size

@@ -7,8 +7,8 @@ foreach corner {slow fast} { read_spef -corner $corner $::env(CLOCK_SPEF) }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc ::arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+proc ::arrival {pin {corner slow}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival at $pin" }
   return [expr {($early + $late) / 2}]
 }
@@ -68,16 +68,17 @@ foreach depth [lsort -integer -unique $sink_level] {
 set free {}
 set gated {}
 set srams {}
+set free_fast {}
+set gated_fast {}
+set srams_fast {}
+set gated_srams 0
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
   set cell [$pin instance]
   if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
   set inst [$block findInst [get_full_name $cell]]
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams [::arrival $pin]
-    continue
-  }
+  set block_cell [[$inst getMaster] isBlock]
   set gated_path 0
-  set net [[$inst findITerm CLK] getNet]
+  set net [[$inst findITerm [expr {$block_cell ? "clk" : "CLK"}]] getNet]
   while {$net ne "NULL" && $net ne $root_net} {
     set driver ""
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
@@ -85,8 +86,24 @@ foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pin
     if {[string match ICG* [[$driver getMaster] getName]]} { set gated_path 1; break }
     set net [[$driver findITerm A] getNet]
   }
-  if {$gated_path} { lappend gated [::arrival $pin] } else { lappend free [::arrival $pin] }
+  if {$block_cell} {
+    lappend srams [::arrival $pin]
+    lappend srams_fast [::arrival $pin fast]
+    incr gated_srams $gated_path
+  } elseif {$gated_path} {
+    lappend gated [::arrival $pin]
+    lappend gated_fast [::arrival $pin fast]
+  } else {
+    lappend free [::arrival $pin]
+    lappend free_fast [::arrival $pin fast]
+  }
 }
+puts "SS"
 ::stats "free registers" $free
 ::stats "gated registers" $gated
 ::stats SRAMs $srams
+puts "FF"
+::stats "free registers" $free_fast
+::stats "gated registers" $gated_fast
+::stats SRAMs $srams_fast
+puts "SRAMs behind a clock gate: $gated_srams"
