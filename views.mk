@@ -17,12 +17,12 @@ REVISION_A_GDS = $(FINAL_GDS)
 REVISION_A_NETLIST = $(FINAL_NETLIST)
 REVISION_A_NAME = revision A's routed layout
 
-# Revision B: the MV bank insert ECO on revision A's routed layout
-REVISION_B_LAYOUT = $(BUILD)/eco/layout/napoli_eco_final.def
+# Revision B: the MV bank insert, an ECO on revision A's routed layout
+REVISION_B_LAYOUT = $(ECO_DIR)/layout/eco.done
 REVISION_B_ODB = $(FLOW_DIR)/results/asap7/napoli/eco/6_final.odb
-REVISION_B_SPEF = $(BUILD)/eco/layout/napoli_eco_final.spef
-REVISION_B_GDS = $(BUILD)/eco/layout/napoli_eco_final.gds
-REVISION_B_NETLIST = $(BUILD)/eco/layout/napoli_eco_final.v
+REVISION_B_SPEF = $(ECO_DIR)/layout/napoli_eco_final.spef
+REVISION_B_GDS = $(ECO_DIR)/layout/napoli_eco_final.gds
+REVISION_B_NETLIST = $(ECO_DIR)/layout/napoli_eco_final.v
 REVISION_B_NAME = revision B's routed layout
 
 .PHONY: views views-eco views-fails
@@ -85,7 +85,7 @@ $$($(2)_WORK)/model_%.lib: $$($(2)_WORK)/model_%.sdc $$($(2)_LAYOUT) flow/view_t
 	$$(FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/view_timing.tcl RUN_LOG_NAME_STEM=views$(1)_model_$$* CORNERS=$$* \
 	  VIEW_ODB=$$(abspath $$($(2)_ODB)) VIEW_SPEF=$$(abspath $$($(2)_SPEF)) VIEW_SDC=$$(abspath $$<) \
 	  VIEW_ARRIVAL=$$(abspath $$(@D))/insertion_$$*.txt VIEW_PORTS=$$(abspath $$(@D))/ports_$$*.txt \
-	  VIEW_SLACK=$$(abspath $$(@D))/slack_$$*.txt VIEW_SCRIPTS=$$(CURDIR)/scripts VIEW_LIB=$$(abspath $$@) \
+	  VIEW_SLACK=$$(abspath $$(@D))/slack_$$*.txt VIEW_SCRIPTS=$$(CURDIR)/scripts VIEW_LIB=$$(abspath $$@) VIEW_LIBRARY=napoli$(1)_$$* \
 	  > $$(@D)/model_$$*.log 2>&1 || { tail -20 $$(@D)/model_$$*.log; exit 1; }
 	cat $$(@D)/insertion_$$*.txt
 
@@ -152,10 +152,16 @@ endef
 $(eval $(call VIEW_RULES,,REVISION_A,revision_a))
 $(eval $(call VIEW_RULES,_eco,REVISION_B,revision_b))
 
-views: $(REVISION_A_DONE)
-	@cat $(REVISION_A_WORK)/*.pass
+# Revision B keeps revision A's outline, pins and grid, so both abstracts must be the same
+$(REVISION_B_WORK)/abstract.pass: $(VIEWS_DIR)/napoli.lef $(VIEWS_DIR)/napoli_eco.lef
+	diff <(grep -v generated-by $<) <(grep -v generated-by $(word 2,$^)) > $(REVISION_B_WORK)/abstract.diff \
+	  || { echo "FAIL  abstract: revision B's LEF differs from revision A's"; head -20 $(REVISION_B_WORK)/abstract.diff; exit 1; }
+	echo "PASS  abstract: revision B's LEF is revision A's" | tee $@
 
-views-eco: $(REVISION_B_DONE)
+views: $(REVISION_A_DONE) $(REVISION_B_DONE) $(REVISION_B_WORK)/abstract.pass
+	@for work in $(REVISION_A_WORK) $(REVISION_B_WORK); do echo "$$work"; cat $$work/*.pass; done
+
+views-eco: $(REVISION_B_DONE) $(REVISION_B_WORK)/abstract.pass
 	@cat $(REVISION_B_WORK)/*.pass
 
 # A copy of the func constraints that names a port the netlist lacks must fail the check

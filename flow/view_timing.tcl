@@ -1,5 +1,5 @@
 # Run through the flow's run target with one corner in CORNERS, and VIEW_ODB, VIEW_SPEF, VIEW_SDC, VIEW_ARRIVAL;
-# VIEW_LIB, VIEW_PORTS, VIEW_SLACK and VIEW_SCRIPTS add the timing model
+# VIEW_LIB, VIEW_LIBRARY, VIEW_PORTS, VIEW_SLACK and VIEW_SCRIPTS add the timing model
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
@@ -91,7 +91,7 @@ foreach clock [all_clocks] {
 close $out
 
 # TIMING MODEL
-write_timing_model -library_name napoli_$corner -cell_name napoli $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name napoli $::env(VIEW_LIB)
 
 # PORT SLACK
 # The model's check times the same ports against these
