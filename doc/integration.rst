@@ -2,60 +2,259 @@ Integration notes
 =================
 
 napoli is one hard block per decoder core, so the media chip places two
-copies. Each copy is a flat layout with its own clock tree, grid and scan
-chains. This note lists what the core integrator receives and what the core
-must do around the block. The interface specification has the port behaviour
-in full.
+copies. Each copy is a flat layout of 185.313 by 293.909 um with a clock tree,
+power grid and scan chains of its own, built in ASAP7 for 850 MHz. These notes
+give what the core integrator receives and what the core must provide around
+the block. Port behaviour is in the interface specification.
 
 Hand-off views
 --------------
 
-``make views`` builds them from a clean checkout, for revision A and
-revision B alike.
+``make views`` builds the views of both revisions from the routed layouts and
+checks that each one reads. The views are build results and are not
+committed. Revision B's files carry the suffix ``_eco`` after the design name
+(``napoli_eco.gds``, ``napoli_eco_slow.lib``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File in ``build/views/``
+     - Made by
+     - Size (V1)
    * - layout
-     - ``build/views/napoli.gds``
+     - ``napoli.gds``
+     - the flow's GDS merge
+     - 156.5 MB
    * - abstract
-     - ``build/views/napoli.lef``
-   * - timing
-     - ``build/views/napoli_slow.lib``, ``napoli_fast.lib``
-   * - netlist
-     - ``build/views/napoli.v``
+     - ``napoli.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the router's database
+     - 0.2 MB
+   * - timing models
+     - ``napoli_slow.lib``, ``napoli_fast.lib``
+     - ``write_timing_model``, one session a corner
+     - 2.4 MB each
+   * - netlist with scan
+     - ``napoli.v``
+     - the final netlist, 13,328 scan flops on 8 chains
+     - 12.6 MB
    * - parasitics
-     - ``build/views/napoli.spef``
+     - ``napoli.spef``
+     - the flow's extraction of the routed layout
+     - 178.9 MB
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``napoli_func_slow.sdc``, ``napoli_func_fast.sdc``,
+       ``napoli_shift_slow.sdc``, ``napoli_shift_fast.sdc``
+     - ``scripts/standalone_sdc.py`` from the project's constraints
+     - 4 kB each
 
-Revision B's views carry the suffix ``_eco``.
+The checks load the abstract in a fresh OpenROAD session and the GDS in
+KLayout with the abstract's outline, read each model into OpenSTA, and read
+each constraint file against the netlist, where any message fails the target.
+The abstract, the GDS labels and both models carry exactly the 1,009 ports of
+the netlist. Each model is also timed in a top that holds one instance of it,
+under the same constraints as the layout, and every port's worst setup and
+hold slack must match the routed layout's within 3 ps. They matched within
+1.01 ps in runs V1 and V2 (``runs/views.rst``).
 
-Placement in the core
----------------------
+Outline and pins
+----------------
 
-- The parser's ports (``hdr_``, ``sel_``, ``lst_``) are on the west edge,
-  the temporal field (``tmv_``) on the north edge, APB and scan on the south
-  edge. ``clk`` enters within 5 um of the southeast corner, where the core's
-  clock spine ends, with ``rst_n`` beside it.
-- The block's supply pins are on M9. Signal routing inside the block stops at
-  M7, so the core can route over it on M8 and M9 only where the grid leaves
-  room.
-- The static IR drop limit of 3% is the block's share. The core's own drop
-  down to the block's M9 pins adds to it and must be budgeted at the core
-  level.
+Signal pins are 0.024 by 0.084 um on the 48 nm tracks that M4 and M5 share.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` is 850 MHz. Port budgets are 470 ps on the parser ports and 590 ps
-  on ``tmv_``, counted from the mean clock arrival at the block's registers;
-  the block's insertion delay is at most 350 ps.
-- ``pclk`` is 100 MHz and asynchronous to ``clk``. APB budgets are 5 ns.
-- ``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
-  inside the block. Either can be asserted alone.
+   * - Edge
+     - Layer
+     - Pins
+     - Ports, in order along the edge
+   * - west
+     - M4
+     - 777
+     - ``lst_data`` from y = 2.16 um, the list handshakes, ``sel_``, then
+       ``hdr_`` up to y = 291.72 um
+   * - north
+     - M5
+     - 130
+     - ``tmv_valid``, ``tmv_ready``, ``tmv_data`` from x = 62.88 to
+       122.42 um
+   * - south
+     - M5
+     - 102
+     - ``presetn``, ``pclk``, APB, ``scan_en``, ``scan_in``, ``scan_out``
+       from x = 10.80 to 174.50 um, then ``rst_n`` at 181.87 um and ``clk``
+       at 183.31 um
+   * - east
+     -
+     - 0
+     -
+
+``clk`` enters 2 um from the southeast corner, where the core's clock spine
+ends. The abstract obstructs every layer from M1 to M9 over the whole outline,
+so no core wire crosses the block.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9, nine straps each, 1.6 um wide at a pitch
+of 20 um, running from y = 2.151 to 291.609 um. The ``VDD`` straps are centred
+at x = 8.76 + 20k um and the ``VSS`` straps at x = 6.16 + 20k um
+(k = 0 to 8). The models have no supply pins.
+
+The drop figure holds only if the core's grid joins every strap at least
+every 50 um along it. Sign-off judges the drop with the supplies held at those
+points (y = 25, 75 and so on
+up to 275 um, 54 points a rail), and F3 read a static drop of 2.49%
+(17.4 mV) against the specification's 3% a rail. The core's drop down to
+the M9 straps comes on top and must be budgeted at the core level.
+
+Clocks and insertion delay
+--------------------------
+
+``clk`` runs at 850 MHz (1,176 ps). ``pclk`` runs at 100 MHz and is
+asynchronous to ``clk``. Both are rising-edge clocks. In the ``shift`` mode
+both run at 10 ns with ``scan_en`` held at 1.
+
+The models carry the clock insertion delay as clock tree path arcs, so the
+core balances its own sinks to the block's pin arrival plus that delay. The
+table gives the clock tree path of the models for an ideal edge at the pin,
+and the mean arrival at the block's registers (macros and clock gates left
+out). The port budgets count from the mean arrival with the constraints'
+driver (``BUFx2_ASAP7_75t_R``) on the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Model, min to max (ps)
+     - Mean, ideal edge (ps)
+     - Mean with the driver (ps)
+   * - ``clk``, slow
+     - 263.3 to 318.4
+     - 284.62
+     - 304.06
+   * - ``clk``, fast
+     - 177.3 to 212.7
+     - 191.86
+     - 200.37
+   * - ``pclk``, slow
+     - 85.1 to 91.7
+     - 88.83
+     - 104.62
+   * - ``pclk``, fast
+     - 59.3 to 66.1
+     - 63.82
+     - 70.98
+
+The figures are from V1 with the flow's extraction. Revision B (V2) has one
+``clk`` register more. Its latest ``clk`` sink is 1.3 ps later at slow and
+1.7 ps later at fast, and its mean 0.12 ps and 0.07 ps later. Sign-off F3
+extracts afresh and read a mean arrival of 306.27 ps at SS and 203.58 ps at FF,
+and a skew of 42 ps at SS. The port registers lie within 28 ps of the mean
+(F3), against 58.8 ps allowed.
+
+We give one model for each corner because a session with both corners loaded
+gives the fast model the slow corner's clock-to-output times, which hides hold
+misses at the top. The models are written from constraints without
+``set_driving_cell``, since a driver on the clock port would be counted into
+every arc. Their arcs are not derated, so the core must apply the block's 5%
+cell and net derates, early and late, as the block's constraints do. With
+these, the model reproduced the layout's port slack within 1.01 ps.
+
+Port budgets
+------------
+
+A budget is the time that the outside may use on a port's path, counted from
+the mean clock arrival at the block's registers. A ``-min`` of 0 leaves the
+hold margin to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` budget (ps)
+     - ``shift`` budget (ps)
+   * - ``hdr_``, ``sel_``, ``lst_``
+     - ``clk``
+     - 470
+     - 2,000
+   * - ``tmv_``
+     - ``clk``
+     - 590
+     - 2,000
+   * - ``apb_``
+     - ``pclk``
+     - 5,000
+     - 2,000
+   * - ``scan_in``, ``scan_out`` of chains 0 to 6
+     - ``clk``
+     - 470
+     - 2,000
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 5,000
+     - 2,000
+
+The project's constraints set the budgets against a register nearest the mean
+arrival at run time. The standalone files state them as numbers from the edge
+at the clock pin, with propagated clocks. An input delay is the budget plus
+the mean arrival with the driver, and an output delay is the budget minus it.
+The arrival differs by corner, so each mode has one file for each corner, to
+be read with the model of the same corner. At the slow corner, for example,
+the parser's inputs get ``-max 774.06`` and ``-min 304.06``, and its outputs
+``-max 165.94`` and ``-min -304.06``.
+
+Resets
+------
+
+- ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are asynchronous and active
+  low, and each feeds only a two-flop synchronizer in its own domain. Either
+  can be asserted alone.
+- Inside the block the wire from each reset port to its first stage is bounded
+  to 1,176 ps by ``set_max_delay -ignore_clock_latency``, with no hold check.
+- The models leave out exceptions with ``-to`` or ``-through``, so their reset
+  arcs are setup checks (slack 1,019 ps through the slow model against 763 ps
+  in the layout). The core must bound its reset wires with a
+  ``set_max_delay`` of its constraints and not rely on the model for them.
+
+Power
+-----
+
+All figures are from sign-off F3, on the bench's workload at 1.176 ns with
+activity from a run without cell delays, so glitch power is left out. The
+macros' power is only what their Liberty states, so it and the total are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAM macros (estimate)
+     - 67.0
+   * - registers
+     - 2.7
+   * - clock tree
+     - 2.3
+   * - other logic
+     - 1.6
+   * - total (estimate)
+     - 73.5
+
+Revision A and revision B
+-------------------------
+
+The revisions differ only in the MV bank insert of the interface
+specification. Revision B adds a valid flag to the bank's write register and
+does not insert a record whose vector key and type equal those of the write
+register while the flag is set. It is made as an ECO on revision A's routed
+layout, which adds the flag's register and its compare and gating logic beside
+the MV bank. The outline, pins, macros, power grid and clock tree stay as they
+are, and the check of V2 found revision B's abstract equal to revision A's.
+Both revisions have the same ports, budgets and insertion delay to within the
+figures above.
 
 Rules the core must keep
 ------------------------
@@ -69,3 +268,26 @@ Rules the core must keep
   header. After a reset of ``clk`` alone, apply again.
 - With temporal candidates enabled, the projection unit sends one field per
   superblock, in superblock order.
+- ``scan_en`` is held at 0 in functional use.
+
+Known limits
+------------
+
+- The SRAM macros have typical views only. The block's constraints give them
+  twice the derate (10%). No port of either model is timed to or from a
+  macro, and no model's minimum period is set by a macro path, so no figure
+  of the models rests on those views. ``make views`` would mark any figure
+  that did as an estimate, in the model's header and in the pin's group.
+  The macros' power is an estimate.
+- The kit ships no layout for the macros. They are empty cells in the GDS,
+  and the chip's GDS will need their layout from elsewhere.
+- DRC was run on windows drawn by seed: 114 of the 570 windows of 10 um in
+  each of three draws (seeds 1, 2 and 3 in F3, D2 and D3), which may overlap.
+  No marker was found, but most of the area was not checked.
+- LVS traced the GDS's metal and vias to the cells' pins and compared nets
+  only. The kit has no device extraction, and the macros were black boxes
+  taken as their LEF pins.
+- There is no model at the typical corner, and the models give the clock
+  ports no supply pins.
+- V2 was built from the ECO stage's layout before that stage was committed,
+  and will be built again from a clean checkout.

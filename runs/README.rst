@@ -122,6 +122,14 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
 ``signoff.csv`` holds the main figures of F3, written by the sign-off
 command (``--record``); later whole runs are compared with it.
 
+Hand-off views
+--------------
+
+V1 and V2 are ``make views`` at 976f0eb on the layout of R3 (revision A) and
+on the ECO stage's layout (revision B). Every view read and every check
+passed, and each model gave the layout's port slack within 1.01 ps; see
+`views.rst`.
+
 Clock tree trials
 -----------------
 

@@ -103,5 +103,6 @@ step.
 | `make signoff` | the layout, the whole sign-off and the own checks on the final netlist |
 | `make ci-flow` | placement, equivalence of the placed netlist with the RTL, early sign-off, floorplan check |
 | `make check-reset`, `check-scan`, `check-vt`, `check-util` | own checks; each has a `-fails` target that shows it failing on a bad input |
+| `make views` | the hand-off views of both revisions in `build/views/`, each checked to read ([doc/integration.rst](doc/integration.rst)); `make views-fails` shows the constraints check failing on a bad input |
 
 `.ci/run` installs what it uses and runs `make test` and `make ci-flow`.
