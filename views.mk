@@ -80,7 +80,7 @@ $$($(2)_WORK)/model_%.sdc: $$($(2)_WORK)/arrival_func_%.txt scripts/standalone_s
 	  --no-driving-cell --out $$@
 
 # TIMING MODELS
-# One session for each corner: with both loaded, the fast model took the slow corner's clock-to-output times
+# One session for each corner, because with both corners loaded the fast model takes the slow clock-to-output times
 $$($(2)_WORK)/model_%.lib: $$($(2)_WORK)/model_%.sdc $$($(2)_LAYOUT) flow/view_timing.tcl scripts/port_slack.tcl
 	$$(FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/view_timing.tcl RUN_LOG_NAME_STEM=views$(1)_model_$$* CORNERS=$$* \
 	  VIEW_ODB=$$(abspath $$($(2)_ODB)) VIEW_SPEF=$$(abspath $$($(2)_SPEF)) VIEW_SDC=$$(abspath $$<) \
