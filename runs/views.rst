@@ -3,10 +3,12 @@ Hand-off views
 
 V1 and V2 are ``make views`` followed by ``make views-fails`` at 976f0eb.
 V1 is revision A, built from the routed layout of R3 (4f987b1). V2 is
-revision B, built from the ECO stage's routed layout as it stood in its own
-work at 355ecac, copied into the build folder, so V2 will be repeated once
-that stage is committed and ``make views`` builds it from a clean checkout.
-Both took two minutes in all on four threads.
+revision B, built from the ECO stage's routed layout as it stood in that
+stage's own work at 355ecac, copied into the build folder. V2 was repeated at
+f8d91cf on that stage's layout of 35eb5f3 with changes not yet committed, and
+gave the same figures. It will be repeated once ``make views`` can build
+revision B from a clean checkout. Both runs took two minutes in all on four
+threads.
 
 Results
 -------
