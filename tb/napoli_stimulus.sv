@@ -6,6 +6,7 @@ package napoli_stimulus_pkg;
   localparam int MODE_16 = 1;
   localparam int MODE_MIXED = 2;
   localparam int MODE_LARGE = 3;
+  localparam int MODE_CHECKER = 4;
 
   localparam int REFS_FIXED = 0;
   localparam int REFS_MOSTLY = 1;
@@ -98,6 +99,7 @@ package napoli_stimulus_pkg;
     int warp_percent = 100;
     int hdr_lead = 0;
     int hdr_gap_max = 0;
+    int hdr_gap_percent = 60;
     int answer_delay_max = 0;
     int parser_ready_percent = 100;
     int inter_ready_percent = 100;
@@ -119,6 +121,10 @@ package napoli_stimulus_pkg;
     bit foreign_warp_ref = 1'b0;     // answer models carry a ref field other than the block's
     int sweep_length = 19;           // blocks of one type in a row for REFS_SWEEP
     int sweep_count = 0;
+    bit checker_phase = 1'b0;        // which superblocks MODE_CHECKER keeps whole
+    bit uniform_field = 1'b0;        // every cell of a field holds uniform_entry
+    logic [33:0] uniform_entry = '0;
+    int echo_percent = 0;            // answers that repeat the motion of uniform_entry
 
     // QUEUES
     block_item_t     send_queue [$];
@@ -221,6 +227,17 @@ package napoli_stimulus_pkg;
     endfunction
 
 
+    // Whole superblocks in a checkerboard with superblocks split finely only towards their bottom-right
+    // corner, the part that the samples of a 32x32 neighbour read
+    function int checker_partition(node_t node);
+      bit whole_superblock, corner_region;
+      whole_superblock = (node.col / 32 + node.row / 32) % 2 != int'(checker_phase);
+      corner_region = (node.col % 32 + node.size == 32 && node.row % 32 + node.size == 32)
+                      || (node.col % 32 >= 24 && node.row % 32 >= 24);
+      if (whole_superblock || node.size == 2 || !corner_region) return 0;
+      return 1;
+    endfunction
+
     function void push_superblock(int sb_col, int sb_row, int mode, config_t cfg,
                                             ref bit first_of_frame, ref bit first_of_row,
                                             input bit row_start_with_frame);
@@ -236,7 +253,10 @@ package napoli_stimulus_pkg;
         s = node.size;
         h = s / 2;
         q = s / 4;
-        kind = choose_partition(s, mode, node.col + s - 1 > wmax || node.row + s - 1 > hmax);
+        if (mode == MODE_CHECKER)
+          kind = checker_partition(node);
+        else
+          kind = choose_partition(s, mode, node.col + s - 1 > wmax || node.row + s - 1 > hmax);
         case (kind)
           0: emit_block(node.col, node.row, s, s, cfg, first_of_frame, first_of_row, row_start_with_frame);
           1: begin
@@ -306,7 +326,7 @@ package napoli_stimulus_pkg;
     function void push_field();
       logic [33:0] entries [256];
       int order [86];
-      for (int k = 0; k < 256; k++) entries[k] = temporal_entry();
+      for (int k = 0; k < 256; k++) entries[k] = uniform_field ? uniform_entry : temporal_entry();
       for (int k = 0; k < 86; k++) order[k] = 3 * k;
       if (tmv_shuffle) begin
         logic [33:0] junk [256];
@@ -427,6 +447,7 @@ package napoli_stimulus_pkg;
         end else begin
           motion[55:0] = smooth_key(item, mapped >= 7);
         end
+        if (drive_chance(echo_percent)) motion[55:0] = {28'h0, uniform_entry[27:0]};
         motion[60:56] = drive_chance(other_ref_percent) ? 5'(drive_range(0, 31)) : 5'(item.ref_code);
         motion[61] = 1'b1;
         motion[62] = drive_chance(warped_percent);

@@ -566,7 +566,8 @@ module napoli_tb;
           hdr_data <= stim.send_queue[0].header;
           headers_offered++;
           hdr_on = 1'b1;
-          hdr_gap = (stim.hdr_gap_max > 0 && stim.drive_chance(60)) ? stim.drive_range(0, stim.hdr_gap_max) : 0;
+          hdr_gap = (stim.hdr_gap_max > 0 && stim.drive_chance(stim.hdr_gap_percent))
+                    ? stim.drive_range(0, stim.hdr_gap_max) : 0;
         end
       end
       if (!hdr_on) hdr_valid <= 1'b0;
@@ -831,6 +832,7 @@ module napoli_tb;
   endtask
 
   task automatic run_zorder();
+    config_t cfg;
     stim.ref_mode = REFS_MOSTLY;
     stim.fixed_ref = 3;
     stim.warp_percent = 60;
@@ -846,6 +848,23 @@ module napoli_tb;
     apply_set(stim.random_set(52, 45, 1'b1));
     stim.push_frame(next_frame_config(), MODE_MIXED);
     wait_idle();
+
+    // One motion in every cell at distance 1, echoed by answers of other types, so that the temporal
+    // candidate often meets its own key in samples that are not candidates
+    cfg = stim.random_set(64, 48, 1'b1);
+    cfg.ref_dist0 = 32'h0101_0101;
+    cfg.ref_dist1 = 32'h0001_0101;
+    stim.ref_mode = REFS_SINGLE;
+    stim.intra_percent = 0;
+    stim.other_ref_percent = 0;
+    stim.uniform_field = 1'b1;
+    stim.uniform_entry = {1'b1, 5'd1, 14'(stim.stim_range(-600, 600)), 14'(stim.stim_range(-600, 600))};
+    stim.echo_percent = 50;
+    apply_set(cfg);
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_idle();
+    stim.uniform_field = 1'b0;
+    stim.echo_percent = 0;
   endtask
 
   task automatic run_gaps();
@@ -871,6 +890,16 @@ module napoli_tb;
     stim.hdr_gap_max = 5;
     stim.answer_delay_max = 5;
     stim.push_frame(next_frame_config(), MODE_16);
+    wait_idle();
+
+    // Half of the headers one cycle behind the answer before them, so that a block is ready to start
+    // while the above row of a wide block is still being written
+    apply_set(stim.random_set(64, 64, 1'b0));
+    stim.hdr_lead = 0;
+    stim.hdr_gap_max = 1;
+    stim.hdr_gap_percent = 100;
+    stim.answer_delay_max = 0;
+    stim.push_frame(next_frame_config(), MODE_MIXED);
     wait_idle();
   endtask
 
@@ -1123,6 +1152,20 @@ module napoli_tb;
     apply_set(stim.random_set(96, 64, 1'b1));
     stim.push_frame(next_frame_config(), MODE_LARGE, 3);
     wait_idle();
+
+    // 32x32 blocks beside 8x8 blocks, half of whose answers name another type, so that fits take the
+    // far samples of 32-unit blocks
+    stim.ref_mode = REFS_FIXED;
+    stim.warp_percent = 100;
+    stim.pick_percent = 0;
+    stim.random_motion_percent = 0;
+    stim.other_ref_percent = 50;
+    apply_set(stim.random_set(256, 192, 1'b0));
+    stim.push_frame(next_frame_config(), MODE_CHECKER);
+    stim.checker_phase = 1'b1;
+    stim.push_frame(next_frame_config(), MODE_CHECKER);
+    wait_idle();
+    stim.checker_phase = 1'b0;
   endtask
 
   task automatic run_resets();
