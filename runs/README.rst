@@ -160,11 +160,19 @@ Bench, mutants and coverage
      - 32805a8 (bench)
      - ``--only lock,design,bench,mutants,coverage`` with seeds 1, 2, 3
      - PASS; seed 1 survivors 14 and 28 in the warp bank shown unobservable at the ports
+   * - B3
+     - e6a3151
+     - ``signoff run signoff/napoli.toml --only lock,design,bench,coverage``
+     - PASS, 12 runs in 0.71 s of simulation, lines 100%, branches 99.1%
+   * - M3
+     - e6a3151
+     - ``--only mutants`` with the default draw and ``--seed 1``, ``2``, ``3``
+     - PASS in all four draws, 28, 27, 27 and 28 of 30 and 20, 20, 18 and 20
+       of 20 caught
 
-Survivors still open after M2: seed 2 numbers 0 (the weight of one pair of
-left samples, seen only where it breaks a tie), 6 (lane 1 position bit 5,
-which needs 32-unit blocks with a valid fit), 7 (one bit of one rank slot),
-23, 94 and 101 (thought unobservable under legal traffic, not proved); seed 3
-numbers 25 (thought unobservable), 31 (one rank slot bit), and 94, 98 and 103,
-for which the bench of 32805a8 adds stimulus that was not re-run under the
-sign-off's mutants.
+M3 kills four survivors of the draws of seeds 1 and 2. The twelve that remain
+are listed in `mutants.rst` with written arguments, not tool proofs, for why
+no legal input shows them at the ports: paired samples of the left context
+and the above row (four), the bank fill at slot 7, the above warp write
+sequence (three), reads of one temporal field buffer turned into writes, the
+window of the configuration copy, and two in the warp bank.
