@@ -241,6 +241,8 @@ package napoli_model_pkg;
     int      warp_count [7];
     motion_t write_register;
     bit      write_valid;
+    bit      revision_b = REVISION_B;
+    int      motions_dropped;
 
     // TEMPORAL FIELDS
     field_t  field_current;
@@ -294,6 +296,7 @@ package napoli_model_pkg;
       end
       for (int k = 0; k < 4; k++) fit_outcomes[k] = 0;
       bank_fills = 0;
+      motions_dropped = 0;
       registers = CONFIG_RESET;
       staged = CONFIG_RESET;
       request_busy = 1'b0;
@@ -331,7 +334,7 @@ package napoli_model_pkg;
       waiting = 1'b0;
     endfunction
 
-    function void clk_reset_begin(realtime now);
+    virtual function void clk_reset_begin(realtime now);
       clear_clk_side();
       // A request still open is acknowledged again after the reset, unless its acknowledge was already seen
       if (request_busy && !copy_deferred) pending_unknown = 1'b1;
@@ -396,7 +399,7 @@ package napoli_model_pkg;
     endfunction
 
     // Builds the list of the next block, after the update of the previous one
-    function bit next_list(realtime now, output beat_t beat0, output beat_t beat1);
+    virtual function bit next_list(realtime now, output beat_t beat0, output beat_t beat1);
       block_t  block;
       motion_t record;
       temporal_t entry;
@@ -639,16 +642,7 @@ package napoli_model_pkg;
       for (int r = block.row / 2; r < (block.row + block.h4) / 2; r++) left_warp[r % 16] = model;
 
       // MV BANK
-      if (motion[61]) begin
-        if (!(REVISION_B && write_valid && motion[55:0] == write_register[55:0]
-              && motion[60:56] == write_register[60:56])) begin
-          mv_bank[ref_type][mv_pointer[ref_type]] = motion;
-          mv_pointer[ref_type] = (mv_pointer[ref_type] + 1) % 16;
-          if (mv_count[ref_type] < 16) mv_count[ref_type]++;
-          write_register = motion;
-          write_valid = 1'b1;
-        end
-      end
+      mv_insert(motion);
 
       // WARP BANK
       if (motion[61] && motion[62] && ref_type < 7 && model[121]) begin
@@ -657,6 +651,23 @@ package napoli_model_pkg;
         if (warp_count[ref_type] < 8) warp_count[ref_type]++;
       end
       return 1'b1;
+    endfunction
+
+    // Takes a motion record whose reference type is already mapped
+    virtual function void mv_insert(motion_t motion);
+      int ref_type;
+      if (!motion[61]) return;
+      if (revision_b && write_valid && motion[55:0] == write_register[55:0]
+          && motion[60:56] == write_register[60:56]) begin
+        motions_dropped++;
+        return;
+      end
+      ref_type = int'(motion[60:56]);
+      mv_bank[ref_type][mv_pointer[ref_type]] = motion;
+      mv_pointer[ref_type] = (mv_pointer[ref_type] + 1) % 16;
+      if (mv_count[ref_type] < 16) mv_count[ref_type]++;
+      write_register = motion;
+      write_valid = 1'b1;
     endfunction
 
     // REGISTERS

@@ -116,6 +116,7 @@ package napoli_stimulus_pkg;
     int warp_fresh_percent = 20;
     int repeat_percent = 0;
     int temporal_valid_percent = 85;
+    int row_start_with_frame_percent = 70;
     bit foreign_warp_ref = 1'b0;     // answer models carry a ref field other than the block's
     int sweep_length = 19;           // blocks of one type in a row for REFS_SWEEP
     int sweep_count = 0;
@@ -336,7 +337,7 @@ package napoli_stimulus_pkg;
       sb_cols = (int'(cfg.frame_size[10:0]) + 32) / 32;
       sb_rows = (int'(cfg.frame_size[26:16]) + 32) / 32;
       first_of_frame = 1'b1;
-      row_start_with_frame = stim_chance(70);
+      row_start_with_frame = stim_chance(row_start_with_frame_percent);
       sb_index = 0;
       for (int sb_row = 0; sb_row < sb_rows; sb_row++) begin
         first_of_row = 1'b1;
@@ -476,6 +477,19 @@ package napoli_stimulus_pkg;
       send_queue[index].script_answer[60:56] = ref_code[4:0];
       send_queue[index].script_answer[61] = 1'b1;
       send_queue[index].script_answer[62] = warped;
+    endfunction
+
+    // Scripted answer with a whole motion record and no warp model
+    function void script_record(int index, motion_t record);
+      if (index < 0 || index >= send_queue.size()) return;
+      send_queue[index].scripted = 1'b1;
+      send_queue[index].script_answer = {128'h0, record};
+    endfunction
+
+    function void script_starts(int index, bit frame_start, bit row_start);
+      if (index < 0 || index >= send_queue.size()) return;
+      send_queue[index].header[34] = frame_start;
+      send_queue[index].header[35] = row_start;
     endfunction
 
     function void script_ref(int index, int ref_code);

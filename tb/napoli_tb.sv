@@ -156,6 +156,41 @@ module napoli_tb;
   bit     bank_cleared [7];
   int     bank_probes [5];
 
+  // MV BANK VARIANTS
+  // Models that differ from the reference in the MV bank insert alone and take every transfer. A list on which a
+  // variant differs shows that difference at the ports, and the variant's bank then follows the reference again.
+  napoli_model variants [$];
+  string       variant_names [$];
+  int          variant_lists [$];
+
+  function automatic void add_variant(napoli_model variant, string name);
+    variants.push_back(variant);
+    variant_names.push_back(name);
+    variant_lists.push_back(0);
+  endfunction
+
+  function automatic void add_variants();
+    napoli_model other;
+    other = new();
+    other.revision_b = !REVISION_B;
+    add_variant(other, REVISION_B ? "revision A" : "revision B");
+  endfunction
+
+  function automatic void compare_variants(beat_t beat0, beat_t beat1);
+    beat_t other0, other1;
+    foreach (variants[v]) begin
+      void'(variants[v].next_list($realtime, other0, other1));
+      if (other0 !== beat0 || other1 !== beat1) begin
+        variant_lists[v]++;
+        variants[v].mv_bank = model.mv_bank;
+        variants[v].mv_pointer = model.mv_pointer;
+        variants[v].mv_count = model.mv_count;
+        variants[v].write_register = model.write_register;
+        variants[v].write_valid = model.write_valid;
+      end
+    end
+  endfunction
+
   // BEAT COMPARISON
 
   function automatic int warp_field_low(int f);
@@ -380,6 +415,7 @@ module napoli_tb;
             note_bank_clear();
           upcoming = model.headers.size() > 0 ? model.headers[0] : '0;
           if (!model.next_list($realtime, beat0, beat1)) fail(model.error_text);
+          compare_variants(beat0, beat1);
           note_bank(upcoming, beat1);
           expected_beats.push_back(beat0);
           expected_beats.push_back(beat1);
@@ -436,12 +472,14 @@ module napoli_tb;
       if (model.fields_complete.size() >= 2)
         fail("tmv beat taken while the next field was complete and not yet in use");
       model.tmv_taken(tmv_data);
+      foreach (variants[v]) variants[v].tmv_taken(tmv_data);
       tmv_beats_sent++;
       last_tmv_fire = cycle;
       last_progress = cycle;
     end
     if (hdr_fire) begin
       model.header_taken(hdr_data, $realtime);
+      foreach (variants[v]) variants[v].header_taken(hdr_data, $realtime);
       headers_sent++;
       last_progress = cycle;
     end
@@ -450,6 +488,7 @@ module napoli_tb;
         fail($sformatf("answer taken before the parser took beat 1 of block %0d", serial_base + answers_taken));
       for (int r = 0; r < 7; r++) pointer_before[r] = model.warp_pointer[r];
       if (!model.answer_taken(sel_data)) fail(model.error_text);
+      foreach (variants[v]) void'(variants[v].answer_taken(sel_data));
       for (int r = 0; r < 7; r++) if (model.warp_pointer[r] != pointer_before[r]) bank_inserts[r]++;
       if (sel_data[61]) stim.last_answer = sel_data;
       answers_taken++;
@@ -478,6 +517,7 @@ module napoli_tb;
       in_clk_reset = 1'b1;
       clk_reset_count = 0;
       model.clk_reset_begin($realtime);
+      foreach (variants[v]) variants[v].clk_reset_begin($realtime);
       note_bank_clear();
       beat1_due = -1;
       stim.send_queue.delete();
@@ -489,6 +529,7 @@ module napoli_tb;
         in_clk_reset = 1'b0;
         clk_reset_request = 1'b0;
         model.clk_reset_end($realtime);
+        foreach (variants[v]) variants[v].clk_reset_end($realtime);
         last_progress = cycle;
       end
     end
@@ -636,6 +677,7 @@ module napoli_tb;
         if (apb_pending && apb_reset_op) begin
           presetn <= 1'b0;
           model.pclk_reset_begin($realtime);
+          foreach (variants[v]) variants[v].pclk_reset_begin($realtime);
           apb_count = 0;
           apb_phase = APB_RESET;
         end else if (apb_pending) begin
@@ -647,6 +689,7 @@ module napoli_tb;
         if (apb_count >= apb_reset_cycles) begin
           presetn <= 1'b1;
           model.pclk_reset_end($realtime);
+          foreach (variants[v]) variants[v].pclk_reset_end($realtime);
           start = apb_pending;
           apb_phase = APB_IDLE;
         end
@@ -670,6 +713,9 @@ module napoli_tb;
           if (!model.apb_access(apb_op_write, apb_op_address, apb_op_wdata, apb_op_rdata, apb_op_slverr,
                                 $realtime))
             fail(model.error_text);
+          foreach (variants[v])
+            void'(variants[v].apb_access(apb_op_write, apb_op_address, apb_op_wdata, apb_op_rdata, apb_op_slverr,
+                                         $realtime));
           apb_pending = 1'b0;
           apb_phase = APB_IDLE;
         end else begin
@@ -1203,8 +1249,36 @@ module napoli_tb;
     foreach (registers[k]) apb_read(registers[k], data);
   endtask
 
+  function automatic motion_t inter_record(logic [55:0] key, int ref_code);
+    motion_t record;
+    record = '0;
+    record[55:0] = key;
+    record[60:56] = ref_code[4:0];
+    record[61] = 1'b1;
+    return record;
+  endfunction
+
+  function automatic logic [55:0] drawn_key(bit compound);
+    logic [63:0] bits;
+    bits = {stim.stim_bits(), stim.stim_bits()};
+    if (!compound) bits[55:28] = '0;
+    return bits[55:0];
+  endfunction
+
+  // A frame one 8x8 block wide with temporal candidates off, sixteen blocks to a superblock row. A block's only
+  // spatial sample is the block above, so its list shows the eight newest records of its bank, less duplicates.
+  task automatic push_column(int sb_rows, int header_ref, motion_t records [$]);
+    apply_set(stim.random_set(2, 32 * sb_rows, 1'b0));
+    stim.push_frame(next_frame_config(), MODE_8);
+    for (int k = 0; k < stim.send_queue.size(); k++) stim.script_ref(k, header_ref);
+    foreach (records[k]) stim.script_record(k, records[k]);
+  endtask
+
   task automatic run_eco();
     logic [55:0] key;
+    logic [55:0] keys [40];
+    motion_t records [$];
+    motion_t intra;
     int index;
     stim.ref_mode = REFS_FEW;
     stim.warp_percent = 50;
@@ -1253,10 +1327,76 @@ module napoli_tb;
     for (int k = 1; k < 6; k++) stim.script_ref(k, 0);
     clk_reset_leave(1'b0);
     wait_idle();
+
+    // COLUMN FRAMES
+    for (int k = 0; k < 40; k++) keys[k] = drawn_key(k < 30);
+    intra = {stim.stim_bits(), stim.stim_bits()};
+    intra[61] = 1'b0;
+    intra[60:56] = 5'd9;
+
+    // Frame start, an equal pair behind an older record, then six more, so the pair decides what the window holds
+    records = {inter_record(keys[0], 9), inter_record(keys[1], 9), inter_record(keys[1], 9)};
+    for (int k = 2; k < 15; k++) records.push_back(inter_record(keys[k], 9));
+
+    // Row start, the last record again, and an equal pair split by an intra block
+    records.push_back(inter_record(keys[14], 9));
+    records.push_back(inter_record(keys[15], 9));
+    records.push_back(inter_record(keys[16], 9));
+    records.push_back(intra);
+    records.push_back(inter_record(keys[16], 9));
+    for (int k = 17; k < 24; k++) records.push_back(inter_record(keys[k], 9));
+
+    // Same first vector, other second vector
+    records.push_back(inter_record({keys[24][55:28], keys[23][27:0]}, 9));
+    for (int k = 25; k < 28; k++) records.push_back(inter_record(keys[k], 9));
+
+    // Row start, the last record again, the same key as type 10, read by a type-10 block
+    records.push_back(inter_record(keys[27], 9));
+    records.push_back(inter_record(keys[27], 10));
+    records.push_back(inter_record(keys[28], 9));
+    records.push_back(inter_record(keys[29], 9));
+
+    // Reserved types taken as type 0, read by a type-0 block behind six more records
+    records.push_back(inter_record(keys[30], 0));
+    records.push_back(inter_record(keys[31], 30));
+    records.push_back(inter_record(keys[31], 0));
+    records.push_back(inter_record(keys[31], 28));
+    for (int k = 32; k < 40; k++) records.push_back(inter_record(keys[k], 0));
+    push_column(4, 9, records);
+    stim.script_ref(35, 10);
+    stim.script_ref(46, 0);
+    wait_idle();
+
+    // Frame start without row start, the last record again, then a new one. The frame ends on a zero motion of
+    // type 0, which a register cleared by reset would also hold.
+    stim.row_start_with_frame_percent = 0;
+    records = {model.write_register, inter_record(drawn_key(1'b1), int'(model.write_register[60:56]))};
+    push_column(1, int'(model.write_register[60:56]), records);
+    stim.row_start_with_frame_percent = 70;
+    stim.script_record(stim.send_queue.size() - 1, inter_record('0, 0));
+    wait_idle();
+
+    // clk reset, then that zero motion of type 0 again and a new record. The first block after the reset is no
+    // frame start, so that only the reset clears the flag, and the column is not open, so its lists are bank fills.
+    clk_reset_pulse(6, 1'b0);
+    stim.push_frame(stim.random_set(2, 32, 1'b0), MODE_8);
+    stim.script_starts(0, 1'b0, 1'b0);
+    for (int k = 0; k < stim.send_queue.size(); k++) stim.script_ref(k, 0);
+    stim.script_record(0, inter_record('0, 0));
+    stim.script_record(1, inter_record(drawn_key(1'b0), 0));
+    wait_idle();
+
     apply_set(stim.random_set(40, 32, 1'b1));
     stim.repeat_percent = 50;
     stim.push_frame(next_frame_config(), MODE_MIXED);
     wait_idle();
+
+    // Each variant of the MV bank insert must differ from the reference on some list
+    $display("equal motions dropped %0d", model.motions_dropped);
+    foreach (variants[v]) begin
+      $display("MV bank variant %s: %0d lists apart", variant_names[v], variant_lists[v]);
+      if (variant_lists[v] == 0) fail($sformatf("no list told the MV bank insert from variant %s", variant_names[v]));
+    end
   endtask
 
   task automatic run_warp_bank();
@@ -1335,8 +1475,13 @@ module napoli_tb;
     trace = $test$plusargs("trace");
     model = new();
     stim = new(seed);
+    if (test_name == "eco") add_variants();
     model.clk_reset_begin(0);
     model.pclk_reset_begin(0);
+    foreach (variants[v]) begin
+      variants[v].clk_reset_begin(0);
+      variants[v].pclk_reset_begin(0);
+    end
     taken_count[0] = 0;
     taken_count[1] = 0;
     valid_before[0] = 1'b0;
