@@ -1,0 +1,38 @@
+# REVISION B FUNCTION
+ECO_CONFIG ?= signoff/napoli_eco.toml
+ECO_FAULTS = $(patsubst tests/cases/eco_%.patch,%,$(wildcard tests/cases/eco_*.patch))
+ECO_RUN_LOG = bench/run.test=eco,seed=1,verilator+quiet.log
+
+.PHONY: test-eco eco-bench-fails
+
+test-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco-test -j $(THREADS)
+
+# FAILING CASES
+# Revision A's bench on revision B's RTL (rtl_b) and revision B's bench on revision A's RTL (bench_b), all runs
+$(ECO_DIR)/cross_rtl_b.json: $(ECO_SOURCES) scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(ECO_DIR) --take rtl > $@
+
+$(ECO_DIR)/cross_bench_b.json: $(ECO_SOURCES) scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(ECO_DIR) --take tb > $@
+
+# Revision B's eco run on copies of revision B's RTL with one fault in the insert rule each
+$(ECO_DIR)/fault_%.json: tests/cases/eco_%.patch $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(ECO_DIR)/fault_$* && mkdir -p $(ECO_DIR)/fault_$*
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/fault_$*/
+	patch -s -p1 -d $(ECO_DIR)/fault_$* < $<
+	python3 scripts/eco_design.py design.json $(ECO_DIR) --rtl-copy $(ECO_DIR)/fault_$* --runs eco > $@
+
+.PRECIOUS: $(ECO_DIR)/%.json
+
+$(ECO_DIR)/%.toml: $(ECO_DIR)/%.json signoff/napoli.toml
+	sed 's#^design = .*#design = "$<"#' signoff/napoli.toml > $@
+
+# Every case must fail the bench, with a mismatch in its eco run
+eco-bench-fails: $(ECO_DIR)/cross_rtl_b.toml $(ECO_DIR)/cross_bench_b.toml $(ECO_FAULTS:%=$(ECO_DIR)/fault_%.toml)
+	for case in cross_rtl_b cross_bench_b $(ECO_FAULTS:%=fault_%); do \
+	  signoff run $(ECO_DIR)/$$case.toml --only design,bench --out $(BUILD)/signoff/eco-$$case -j $(THREADS) \
+	    > $(ECO_DIR)/$$case.log 2>&1; \
+	  grep -H '^FAIL  bench' $(ECO_DIR)/$$case.log || exit 1; \
+	  grep -H -m 1 '^MISMATCH' '$(BUILD)/signoff/eco-'$$case'/$(ECO_RUN_LOG)' || exit 1; \
+	done
