@@ -1,11 +1,18 @@
 # REVISION B FUNCTION
-ECO_CONFIG ?= signoff/napoli_eco.toml
+# Until the revision B sign-off configuration exists, its function checks run on revision A's with the patched
+# design description and the same locked limits
+ECO_CONFIG ?= $(if $(wildcard signoff/napoli_eco.toml),signoff/napoli_eco.toml,$(ECO_DIR)/napoli_eco_function.toml)
 ECO_FAULTS = $(patsubst tests/cases/eco_%.patch,%,$(wildcard tests/cases/eco_*.patch))
 ECO_RUN_LOG = bench/run.test=eco,seed=1,verilator+quiet.log
 
 .PHONY: test-eco eco-bench-fails
 
-test-eco: eco-sources
+$(ECO_DIR)/napoli_eco_function.toml: signoff/napoli.toml
+	mkdir -p $(ECO_DIR)
+	sed -e 's#^include = .*#include = "signoff/napoli_eco.limits.toml"#' \
+	  -e 's#^design = .*#design = "$(ECO_DIR)/design.json"#' signoff/napoli.toml > $@
+
+test-eco: eco-sources $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco-test -j $(THREADS)
 
 # FAILING CASES
