@@ -25,6 +25,7 @@ include tools/flow.mk
 include tools/checks.mk
 include eco.mk
 include views.mk
+include eco_bench.mk
 
 # SDF and ICG cells stay out of synthesis and repair, DFFHQx4 has no scan twin. The platform sets the list after the
 # design's settings, so it goes on the flow's command line.
