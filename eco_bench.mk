@@ -9,7 +9,7 @@ ECO_RUN_LOG = bench/run.test=eco,seed=1,verilator+quiet.log
 
 $(ECO_DIR)/napoli_eco_function.toml: signoff/napoli.toml
 	mkdir -p $(ECO_DIR)
-	sed -e 's#^include = .*#include = "signoff/napoli_eco.limits.toml"#' \
+	sed -e '1i name = "napoli_eco"' -e 's#^include = .*#include = "signoff/napoli_eco.limits.toml"#' \
 	  -e 's#^design = .*#design = "$(ECO_DIR)/design.json"#' signoff/napoli.toml > $@
 
 test-eco: eco-sources $(ECO_CONFIG)
