@@ -16,24 +16,25 @@ test-eco: eco-sources $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco-test -j $(THREADS)
 
 # FAILING CASES
-# Revision A's bench on revision B's RTL (rtl_b) and revision B's bench on revision A's RTL (bench_b), all runs
-$(ECO_DIR)/cross_rtl_b.json: $(ECO_SOURCES) scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(ECO_DIR) --take rtl > $@
+# Each case's configuration is revision A's with a design description of its own beside it
+CASE_CONFIG = sed 's\#^design = .*\#design = "$(@:.toml=.json)"\#' signoff/napoli.toml > $@
 
-$(ECO_DIR)/cross_bench_b.json: $(ECO_SOURCES) scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(ECO_DIR) --take tb > $@
+# Revision A's bench on revision B's RTL (rtl_b) and revision B's bench on revision A's RTL (bench_b), all runs
+$(ECO_DIR)/cross_rtl_b.toml: $(ECO_SOURCES) scripts/eco_design.py signoff/napoli.toml
+	python3 scripts/eco_design.py design.json $(ECO_DIR) --take rtl > $(@:.toml=.json)
+	$(CASE_CONFIG)
+
+$(ECO_DIR)/cross_bench_b.toml: $(ECO_SOURCES) scripts/eco_design.py signoff/napoli.toml
+	python3 scripts/eco_design.py design.json $(ECO_DIR) --take tb > $(@:.toml=.json)
+	$(CASE_CONFIG)
 
 # Revision B's eco run on copies of revision B's RTL with one fault in the insert rule each
-$(ECO_DIR)/fault_%.json: tests/cases/eco_%.patch $(ECO_SOURCES) scripts/eco_design.py
+$(ECO_DIR)/fault_%.toml: tests/cases/eco_%.patch $(ECO_SOURCES) scripts/eco_design.py signoff/napoli.toml
 	rm -rf $(ECO_DIR)/fault_$* && mkdir -p $(ECO_DIR)/fault_$*
 	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/fault_$*/
 	patch -s -p1 -d $(ECO_DIR)/fault_$* < $<
-	python3 scripts/eco_design.py design.json $(ECO_DIR) --rtl-copy $(ECO_DIR)/fault_$* --runs eco > $@
-
-.PRECIOUS: $(ECO_DIR)/%.json
-
-$(ECO_DIR)/%.toml: $(ECO_DIR)/%.json signoff/napoli.toml
-	sed 's#^design = .*#design = "$<"#' signoff/napoli.toml > $@
+	python3 scripts/eco_design.py design.json $(ECO_DIR) --rtl-copy $(ECO_DIR)/fault_$* --runs eco > $(@:.toml=.json)
+	$(CASE_CONFIG)
 
 # Every case must fail the bench, with a mismatch in its eco run
 eco-bench-fails: $(ECO_DIR)/cross_rtl_b.toml $(ECO_DIR)/cross_bench_b.toml $(ECO_FAULTS:%=$(ECO_DIR)/fault_%.toml)
