@@ -103,6 +103,10 @@ Runs
      - PASS lock, design, bench (16 of 16), coverage (lines 893 of 893,
        branches 351 of 354), mutants (28 of 30, 2 proved equivalent;
        control 20 of 20); bench_list_interval_cycles 16 against at most 16
+   * - ``make test-eco`` with ``ECO_CONFIG`` set to a copy of the revision B
+       configuration of the ECO layout work (e3aa888)
+     - 0a927a6
+     - the same checks and figures, survivors 14 and 28 again
    * - ``make eco-bench-fails``
      - a6c027f
      - every case fails the bench, as it must (below)
