@@ -118,6 +118,26 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 0 markers (deck on 114 of 570 windows)
      - 13,585
      - `first_signoff.rst`
+   * - R4
+     - 7a84483 (flow), built at f50888c
+     - rebuilt from committed files after the trial scripts left the flow
+     - 32.2 (flow)
+     - 0
+     - 10.6 (FF, flow)
+     - as R3
+     - final DEF and netlist equal to R3's, byte for byte
+     - 13,585
+     - `closure.rst`
+   * - F4
+     - 1a43821 (layout R4, bench of 1a43821)
+     - whole sign-off on R4 at the locked outline, recorded: SIGNOFF PASS
+     - 35.0
+     - 0
+     - 9.7 (FF)
+     -
+     - 0 markers (deck on 114 of 570 windows)
+     - 13,585
+     - `closure.rst`
 
 ``signoff.csv`` holds the main figures of F3, written by the sign-off
 command (``--record``); later whole runs are compared with it.
@@ -178,6 +198,10 @@ Bench, mutants and coverage
      - ``--only mutants`` with the default draw and ``--seed 1``, ``2``, ``3``
      - PASS in all four draws, 28, 27, 27 and 28 of 30 and 20, 20, 18 and 20
        of 20 caught
+   * - M4
+     - 1a43821 (bench of both merges)
+     - the default draw in F4, and ``--only mutants --seed 1``, ``2``, ``3``
+     - PASS in all four draws, the same counts and the same survivors as M3
 
 M3 kills four survivors of the draws of seeds 1 and 2. The twelve that remain
 are listed in `mutants.rst` with written arguments, not tool proofs, for why

@@ -284,3 +284,16 @@ Not run
 - Gate simulation of the new stimulus on the synthesized and final netlists
   (the frames are legal traffic, but the gatesim check was not run).
 - The equivalence checker on the unobservable mutants.
+
+Run again after the merges
+--------------------------
+
+M4 ran the four draws once more at 1a43821, where the bench also holds the
+revision B work's eco run (variant models of the MV bank insert): the
+default draw inside the whole sign-off F4, and ``--seed 1``, ``2`` and ``3``
+with ``--only mutants --seed N --out build/signoff/m4-sN -j 3``. Every draw
+passed with the counts of the after-run above (28, 27, 27 and 28 of 30; 20,
+20, 18 and 20 of 20), and the survivors are the same twelve and the two of
+the default draw, each with its argument above. No equivalence checker run
+was made on them.
+

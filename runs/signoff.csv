@@ -9,7 +9,7 @@ napoli,exceptions,14
 napoli,hold_slack_ns,0.009651
 napoli,max_delays_ns,1.176
 napoli,period_ns,1.176
-napoli,power_mw,73.5292
+napoli,power_mw,73.5225
 napoli,setup_slack_ns,0.035042
 napoli,synth_cells,75731
 napoli,timed_endpoints,57870

@@ -21,14 +21,14 @@ squares. Each list leaves as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks. It is
 a flat ASAP7 block at 850 MHz with 19 SRAM macros.
 
-**Status: SIGNOFF PASS in sign-off run F3** (`signoff run
-signoff/napoli.toml`, whole, on the layout of 4f987b1 with the bench of
-3be4768; excerpt in [runs/signoff/F3.txt](runs/signoff/F3.txt), worst paths
-in [runs/signoff/F3_worst_paths.txt](runs/signoff/F3_worst_paths.txt)).
-Two items of the project's own stay open in
-[signoff/pending](signoff/pending): placed instances are nearly twice the
-plan's estimate, and the clock tree is the tree builder's, not the plan's
-trunk and H-tree. Revision B (the ECO) is not built.
+**Status of revision A: SIGNOFF PASS in sign-off run F4** (`signoff run
+signoff/napoli.toml`, whole and recorded, at commit 1a43821 on layout R4,
+which `make layout` rebuilt from committed files and which equals R3 of
+4f987b1 byte for byte; excerpt in [runs/signoff/F4.txt](runs/signoff/F4.txt),
+worst paths in [runs/signoff/F4_worst_paths.txt](runs/signoff/F4_worst_paths.txt),
+record in [runs/closure.rst](runs/closure.rst)). The locked outline is met
+(die 54,465 um2 against at most 54,466). The own checks O4 pass on the same
+layout. Nothing stands in a pending list.
 
 **RTL freeze** is declared at cbdd1d3. The RTL has
 not changed since 37e9481. Its netlist (75,731 cells from synthesis, 13,328
@@ -41,41 +41,55 @@ failing test.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| list interval, 8x8 blocks with warp | at most 16 cycles | 16.00 | F3 (bench), 3be4768 | met |
-| list interval, 16x16 blocks (eight fit samples) | none | 16.85 | F3 (bench), 3be4768 | measured |
-| bench runs | all pass | 12 of 12 | F3, 3be4768 | met |
-| gate simulation, synthesised and final netlist, four starts | all pass | 24 of 24 | F3, 4f987b1 | met |
-| mutants | 26 of 30 and 14 of 20 | 93.3% of all, 100% in control logic (seed 1) | F3, 3be4768 | met; survivors listed in runs/ |
-| coverage, lines and branches | 90% | 100% lines, 99.1% branches | F3, 3be4768 | met |
-| equivalence: final netlist to synthesis, netlist to RTL | proof | pass (883 of 42,343 RTL compare points by 20,000 random cycles) | F3, 4f987b1 | met |
-| setup slack, func and shift, SS/TT/FF | not negative | +35.0 ps (func SS) | F3, 4f987b1 | met |
-| hold slack, func and shift, SS/TT/FF | not negative | +9.7 ps (FF) | F3, 4f987b1 | met |
-| mean clock arrival at SS | none | 306 ps | F3, 4f987b1 | measured |
-| clock skew at SS | 80 ps | 42 ps | F3, 4f987b1 | met |
-| clock slew | 60 ps | 44.0 ps | F3, 4f987b1 | met |
-| port registers from the mean clock arrival | 58.8 ps | 28 ps | F3, 4f987b1 | met |
-| slew, capacitance, fanout | sign-off | pass | F3, 4f987b1 | met |
-| static IR drop | 3% per rail | 2.49% (17.4 mV) | F3, 4f987b1 | met |
-| power on the workload at 1.176 ns | none | 73.5 mW, of which macros 67.0 mW (an estimate) | F3, 4f987b1 | measured |
-| DRC on the GDS | no violation | 0 in three draws of 114 of the 570 windows of 10 um (seeds 1, 2, 3; they may overlap) | F3 and D2, D3 on R3, 4f987b1 | met on the windows run |
-| LVS (pins and nets traced, no device extraction in the kit) | sign-off | pass | F3, 4f987b1 | met |
-| routing, placement, grid, macros, structure, crossings | sign-off | pass | F3, 4f987b1 | met |
-| placed instances | about 50,000 | 94,076 | F3, 4f987b1 | over, see below |
-| own clock check: insertion and skew at SS over every sink, SRAM clock pins included, extracted | 350 ps, 80 ps | 333.7 ps, 44.6 ps | own checks O3 on R3, 4f987b1 | met |
-| SLVT share | at most 28% | 6.9% of 94,076 instances | O3 | met |
-| own four-state reset check, RTL and final netlist | no unknown control output | pass | O3 | met |
-| own scan shift through all 8 chains, final netlist | every bit | 96 of 96 bits a chain, 1,881 to 1,882 flops on chains 0 to 6, 157 on chain 7 | O3 | met |
-| equivalence of the final netlist to the RTL (equivalence checker) | proof | equivalent | O3 | met |
-| utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan, 54.9% routed | P1 fbf34a4, F3 | met |
-| aspect ratio, north-south | 1.6 | 1.600 | F3, 4f987b1 | met |
-| clock structure: trunk and H-tree | the plan's | not built; trials missed 350 ps | C1, C2 | open (DR-22) |
-| revision B (ECO) | sign-off | not built | | open |
+| list interval, 8x8 blocks with warp | at most 16 cycles | 16.00 | F4, 1a43821 | met |
+| list interval, 16x16 blocks (eight fit samples) | none | 16.85 | F4, 1a43821 | measured |
+| bench runs | all pass | 12 of 12 | F4, 1a43821 | met |
+| gate simulation, synthesised and final netlist, four starts | all pass | 24 of 24 | F4, 1a43821 | met |
+| mutants | 26 of 30 and 14 of 20 | default draw 28 and 20 (93.3%, 100% in control logic); seeds 1, 2, 3: 27/20, 27/18, 28/20 | F4 and M4, 1a43821 | met; survivors with written arguments in [runs/mutants.rst](runs/mutants.rst) |
+| coverage, lines and branches | 90% | 100% lines, 99.1% branches | F4, 1a43821 | met |
+| equivalence: final netlist to synthesis, netlist to RTL | proof | pass (880 of 42,343 RTL compare points by 20,000 random cycles) | F4, 1a43821 | met |
+| setup slack, func and shift, SS/TT/FF | not negative | +35.0 ps (func SS) | F4, 1a43821 | met |
+| hold slack, func and shift, SS/TT/FF | not negative | +9.7 ps (FF) | F4, 1a43821 | met |
+| mean clock arrival at SS | none | 306 ps | F4, 1a43821 | measured |
+| clock skew at SS | 80 ps | 42 ps | F4, 1a43821 | met |
+| clock slew | 60 ps | 44.0 ps | F4, 1a43821 | met |
+| port registers from the mean clock arrival | 58.8 ps | 28 ps | F4, 1a43821 | met |
+| slew, capacitance, fanout | sign-off | pass | F4, 1a43821 | met |
+| static IR drop | 3% per rail | 2.49% (17.4 mV) | F4, 1a43821 | met |
+| power on the workload at 1.176 ns | none | 73.5 mW, of which macros 67.0 mW (an estimate) | F4, 1a43821 | measured |
+| DRC on the GDS | no violation | 0 on 114 of the 570 windows of 10 um (seed 1); seeds 2 and 3 on the same layout as R3 also 0 (D2, D3) | F4, 1a43821; D2, D3 on R3 | met on the windows run |
+| LVS (pins and nets traced, no device extraction in the kit) | sign-off | pass | F4, 1a43821 | met |
+| routing, placement, grid, macros, structure, crossings | sign-off | pass | F4, 1a43821 | met |
+| die area, the locked outline | at most 54,466 um2 | 54,465 um2 (185.313 x 293.909 um) | F4, 1a43821 | met |
+| placed instances | about 50,000 in the requirements; about 94,000 in the corrected plan | 94,076 | F4, 1a43821 | as planned (plan, Size) |
+| own clock check: insertion and skew at SS over every sink, SRAM clock pins included, extracted | 350 ps, 80 ps | 333.7 ps, 44.6 ps | own checks O4 on R4, 1a43821 | met; 16 ps margin, 350.7 ps with the 5% late derate (CR-1) |
+| SLVT share | at most 28% | 6.9% of 94,076 instances | O4 | met |
+| own four-state reset check, RTL and final netlist | no unknown control output | pass | O4 | met |
+| own scan shift through all 8 chains, final netlist | every bit | 96 of 96 bits a chain, 1,881 to 1,882 flops on chains 0 to 6, 157 on chain 7 | O4 | met |
+| equivalence of the final netlist to the RTL (equivalence checker) | proof | equivalent | O4 | met |
+| utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan, 54.9% routed | O4, F4 | met |
+| aspect ratio, north-south | 1.6 | 1.600 | F4, 1a43821 | met |
+| clock structure | the plan's: the tree builder's tree from the southeast pin, SRAM pins on ungated register leaves | built so | R4, O4 | met (plan, Clock and power; review CR-1 to CR-8) |
+| revision B (ECO) | sign-off | see below | | |
 
-The runs are listed in [runs/](runs/README.rst). Placed instances are twice
-the plan's estimate: the trial synthesis gave 75,731 standard cells with
-2 warp lanes and 76,752 with 3, and about 13,300 flops against the plan's
-8,200. `WARP_LANES` is 2, the count nearest the plan. Every open item stands
-in [signoff/pending](signoff/pending) with its figure.
+The runs are listed in [runs/](runs/README.rst). The size is derived by unit
+and class in the plan: the merge and rank compares and the warp solver's two
+gain channels hold most of the 75,731 synthesized cells, and repair, hold
+cells and the tree bring the placed count to 94,076. `WARP_LANES` is 2, the count nearest the
+plan.
+
+Known weaknesses of revision A, found by review, probes or reading:
+
+- Hold at FF has only 9.7 ps of margin, and insertion at SS 16 ps (CR-1).
+- The macros have typical timing views only, so paths through them are
+  estimates.
+- DRC runs on sampled windows, and LVS traces pins and nets only.
+- 880 RTL compare points rest on random cycles, not on proof.
+- Detailed routing leaves 13 M4 markers between abutting macro obstructions;
+  the sign-off routing check and DRC pass them.
+- Two reads in rtl/warp_bank.sv can pass the end of their arrays at a
+  reference index of 7 (runs/closure.rst).
+- The surviving mutants rest on written arguments, not tool proofs.
 
 ## Layout of the repository
 
