@@ -24,6 +24,8 @@ FINAL_NETLIST = $(LAYOUT_DIR)/napoli_final.v
 include tools/flow.mk
 include tools/checks.mk
 include eco.mk
+include eco_layout.mk
+include tools/eco.mk
 
 # SDF and ICG cells stay out of synthesis and repair, DFFHQx4 has no scan twin. The platform sets the list after the
 # design's settings, so it goes on the flow's command line.

@@ -1,0 +1,43 @@
+# REVISION B LAYOUT
+# The ECO runs on revision A's routed result as a flow variant of its own, and the final report, netlist, SPEF and
+# GDS of that variant are made by the flow's own steps.
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/napoli/eco
+ECO_REPORTS = $(FLOW_DIR)/reports/asap7/napoli/eco
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_DEF = $(ECO_LAYOUT_DIR)/napoli_eco_final.def
+ECO_GDS = $(ECO_LAYOUT_DIR)/napoli_eco_final.gds
+ECO_NETLIST = $(ECO_LAYOUT_DIR)/napoli_eco_final.v
+ECO_SPEF = $(ECO_LAYOUT_DIR)/napoli_eco_final.spef
+
+$(ECO_LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.done flow/eco_bank_rule.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
+	for ext in odb sdc spef; do ln -s $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_start.$$ext; done
+	ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_bank_rule.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_LAYOUT_DIR)/eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_LAYOUT_DIR)/final.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/final.log; exit 1; }
+	! grep -E '$(FLOW_LOG_ERRORS)' $(ECO_LAYOUT_DIR)/final.log
+	cat $(ECO_REPORTS)/6_timing.txt
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_SPEF)
+	touch $@
+
+$(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF): $(ECO_LAYOUT_DIR)/eco.done
+
+# Worst slack by corner and the worst paths into the MV bank's registers, before and after the ECO
+$(ECO_LAYOUT_DIR)/timing_before.txt: $(LAYOUT_DIR)/eco.done flow/eco_report.tcl
+	mkdir -p $(ECO_LAYOUT_DIR)
+	BANK_REPORT=$(abspath $@) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl > $(ECO_LAYOUT_DIR)/timing_before.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/timing_before.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/timing_after.txt: $(ECO_LAYOUT_DIR)/eco.done flow/eco_report.tcl
+	BANK_REPORT=$(abspath $@) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl > $(ECO_LAYOUT_DIR)/timing_after.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/timing_after.log; exit 1; }
+
+.PHONY: eco-layout
+eco-layout: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
+	head -4 $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
