@@ -13,9 +13,11 @@ $(ECO_SYNTH_DIR)/napoli.v: $(ECO_SOURCES) constraints/func.sdc tools/synth.tcl
 .PHONY: eco-synth eco-equiv
 eco-synth: $(ECO_SYNTH_DIR)/napoli.v
 
-# The ECO's final netlist against the patched RTL
+# The ECO's final netlist against the patched RTL. The proof took longer than the placed netlist's, so its
+# budget is an hour.
+ECO_EQUIV_BUDGET_S = 3600
 $(ECO_DIR)/equiv/pass: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/napoli.v tools/equiv.sh
-	tools/equiv.sh $(ECO_DIR)/equiv $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
 	touch $@
 
 eco-equiv: $(ECO_DIR)/equiv/pass

@@ -55,7 +55,7 @@ reset: {rst_n: 0, presetn: 0}
 reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 1200
+budget_wall_s: ${EQUIV_BUDGET_S:-1200}
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
