@@ -41,3 +41,34 @@ $(ECO_LAYOUT_DIR)/timing_after.txt: $(ECO_LAYOUT_DIR)/eco.done flow/eco_report.t
 .PHONY: eco-layout
 eco-layout: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
 	head -4 $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
+
+# CHECKS OF REVISION B
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+NEW_FLOP = u_mv_bank.write_valid
+
+.PHONY: check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails
+
+# The new flop on an ungated clock leaf that revision A has, and in a clk scan chain, with chains 0 to 6 balanced
+$(ECO_CHECKS_DIR)/flop.txt: $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_flop_check.py scripts/scan_chains.py
+	mkdir -p $(ECO_CHECKS_DIR)
+	python3 scripts/eco_flop_check.py --start $(FINAL_NETLIST) --netlist $(ECO_NETLIST) --flop $(NEW_FLOP) > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+check-eco-flop: $(ECO_CHECKS_DIR)/flop.txt
+
+# A copy of the netlist with the flop's clock pin on a net of its own must fail
+check-eco-flop-fails: $(ECO_NETLIST) $(FINAL_NETLIST)
+	mkdir -p $(ECO_CHECKS_DIR)
+	sed '/$(NEW_FLOP)/s/\.CLK([^)]*)/.CLK(stray_clock)/' $(ECO_NETLIST) > $(ECO_CHECKS_DIR)/stray_clock.v
+	! python3 scripts/eco_flop_check.py --start $(FINAL_NETLIST) --netlist $(ECO_CHECKS_DIR)/stray_clock.v \
+	  --flop $(NEW_FLOP) > $(ECO_CHECKS_DIR)/stray_clock.txt
+	grep '^FAIL' $(ECO_CHECKS_DIR)/stray_clock.txt
+
+# The scan shift through every chain of revision B's netlist, with its own chain order and inversions
+check-eco-scan: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+check-eco-scan-fails: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)

@@ -133,9 +133,9 @@ foreach name [dict keys $cone] {
 }
 unset_case_analysis [sta_pin [driver $inter_low]]
 
-# TAPS OF THE UPDATE
-# Each answer bit reaches the bank through buffers and inverters. The compare takes the copy that is cheapest in
-# arrival plus distance to the room (1 ps a um), with its polarity.
+# TAPS
+# A register's output reaches the bank through buffers and inverters. The new logic takes the copy that is cheapest
+# in arrival plus distance to the room (1 ps a um), with its polarity.
 proc copies {net parity} {
   set found [list [list $net $parity]]
   foreach term [$net getITerms] {
@@ -172,7 +172,8 @@ remove_fillers
 global_route -start_incremental
 
 # NEW CELLS
-# Every new cell and net takes the prefix eco_bank_, and every net that gains or loses a pin is rerouted
+# Every new cell and net takes the prefix eco_bank_, and every net that gains or loses a pin is rerouted. A net is
+# named after its driver with a suffix, since netlist readers refuse a cell and a net of one name.
 set new_cells {}
 set touched {}
 set known_cells {}
@@ -186,7 +187,7 @@ proc add_cell {master name inputs} {
     [$inst findITerm $pin] connect $net
     dict set ::touched [$net getName] $net
   }
-  set output [odb::dbNet_create $::block eco_bank_$name]
+  set output [odb::dbNet_create $::block eco_bank_${name}_out]
   [$inst getFirstOutput] connect $output
   dict set ::touched [$output getName] $output
   lappend ::new_cells $inst
@@ -344,15 +345,34 @@ move_term [$neighbour findITerm SI] $valid_low
 puts "eco: valid flag on [$leaf getName], ahead of [$neighbour getName] in its scan chain"
 
 # SLEW AND LOAD OF THE COMPARE
-# The taps can be long wires, which are buffered before the repeat's arrival is taken. Revision A's cells keep
-# their sizes here and in the repair below.
+# The taps can be long wires, which are buffered before the repeat's arrival is taken. Revision A's cells keep their
+# sizes here and in the repair below. Repair shifts neighbours to make room for its buffers, so each of revision
+# A's cells goes back to its place after it, and the legaliser then moves the new cells instead.
 proc hold_start_cells {hold} {
   set new {}
   foreach inst $::new_cells {
     dict set new [$inst getName] 1
   }
+  if {$hold} { set ::places {} }
   foreach inst [$::block getInsts] {
-    if {![dict exists $new [$inst getName]]} { $inst setDoNotTouch $hold }
+    if {[dict exists $new [$inst getName]]} continue
+    if {$hold} {
+      $inst setDoNotTouch 1
+      dict set ::places [$inst getName] [list $inst [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  if {!$hold} {
+    set returned 0
+    dict for {name entry} $::places {
+      lassign $entry inst location orient
+      $inst setDoNotTouch 0
+      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr returned
+      }
+    }
+    puts "eco: $returned cells of revision A put back after repair"
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
@@ -422,9 +442,11 @@ puts "eco: [dict size $gates] gates on the bank's side, $moved_pins pins moved"
 # reset, and the sequencer's first stage flop takes the launch without reset, whose header bits 34 and 35 (frame
 # and row start) make it a bank clear.
 set first_new [llength $new_cells]
-set hold [add_cell NOR2x1_ASAP7_75t_R valid_hold [list A [pin_net u_clk_reset.second_stage QN] B $valid_low]]
-set frame_or_row [add_cell NAND2x1_ASAP7_75t_R frame_or_row [list A [pin_net u_header_queue.head_data\[34\] QN] \
-  B [pin_net u_header_queue.head_data\[35\] QN]]]
+set reset [lindex [tap u_clk_reset.second_stage 1] 0]
+set frame_start_low [lindex [tap u_header_queue.head_data\[34\] 1] 0]
+set row_start_low [lindex [tap u_header_queue.head_data\[35\] 1] 0]
+set hold [add_cell NOR2x1_ASAP7_75t_R valid_hold [list A $reset B $valid_low]]
+set frame_or_row [add_cell NAND2x1_ASAP7_75t_R frame_or_row [list A $frame_start_low B $row_start_low]]
 set no_clear [add_cell NAND2x1_ASAP7_75t_R no_clear [list A [pin_net u_sequencer.stage\[2\] D] B $frame_or_row]]
 set valid_next [add_cell OA21x2_ASAP7_75t_R valid_next [list A1 [pin_net u_mv_bank.write_enable D] A2 $hold B $no_clear]]
 [$valid findITerm D] connect $valid_next
@@ -436,9 +458,10 @@ set change_cells [llength $new_cells]
 puts "eco: $change_cells cells added for the change"
 
 # REPAIR
-# Only paths that now miss are mended. A hold margin of exactly 0 would also pad revision A's narrowest hold paths,
+# Only what now misses is mended. A hold margin of exactly 0 would also pad revision A's narrowest hold paths,
 # which is why it lies just below.
 hold_start_cells 1
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin -0.01 -verbose
 hold_start_cells 0

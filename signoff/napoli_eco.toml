@@ -1,0 +1,116 @@
+include = "signoff/napoli_eco.limits.toml"
+design = "build/eco/design.json"
+patience = 3
+
+# REVISION B'S FILES
+[files]
+synth = "build/eco/synth/napoli.v"
+def = "build/eco/layout/napoli_eco_final.def"
+gds = "build/eco/layout/napoli_eco_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into a two-flop synchronizer of its own domain"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "tmv_data[111]", "tmv_data[112]", "tmv_data[113]", "tmv_data[114]", "tmv_data[115]", "tmv_data[116]", "tmv_data[117]", "tmv_data[118]", "tmv_data[119]", "tmv_data[120]", "tmv_data[121]", "tmv_data[122]", "tmv_data[123]", "tmv_data[124]", "tmv_data[125]", "tmv_data[126]", "tmv_data[127]"]
+reason = "the interface specification ignores these bits: APB word addresses, write data bits that no register holds, and the unused top of a tmv_ beat"
+
+# CONFIGURATION CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.waiting"]
+reason = "request, acknowledge and waiting mark of the configuration handshake, each a level from a flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.staging_temporal_enable", "u_config_sync.staging_ref_dist", "u_config_sync.staging_frame_wmax", "u_config_sync.staging_frame_hmax"]
+to = ["u_config_sync.pending_temporal_enable", "u_config_sync.pending_ref_dist", "u_config_sync.pending_frame_wmax", "u_config_sync.pending_frame_hmax"]
+reason = "the staging set is held while the request is open, and the clk side loads pending only on the synchronized request"
+
+# POWER
+# The core's grid joins the block's M9 straps every 50 um along each strap, so the drop is judged from those points
+[power]
+sources.VDD = [["M9", 168.76, 25], ["M9", 168.76, 75], ["M9", 168.76, 125], ["M9", 168.76, 175], ["M9", 168.76, 225], ["M9", 168.76, 275], ["M9", 148.76, 25], ["M9", 148.76, 75], ["M9", 148.76, 125], ["M9", 148.76, 175], ["M9", 148.76, 225], ["M9", 148.76, 275], ["M9", 128.76, 25], ["M9", 128.76, 75], ["M9", 128.76, 125], ["M9", 128.76, 175], ["M9", 128.76, 225], ["M9", 128.76, 275], ["M9", 108.76, 25], ["M9", 108.76, 75], ["M9", 108.76, 125], ["M9", 108.76, 175], ["M9", 108.76, 225], ["M9", 108.76, 275], ["M9", 88.76, 25], ["M9", 88.76, 75], ["M9", 88.76, 125], ["M9", 88.76, 175], ["M9", 88.76, 225], ["M9", 88.76, 275], ["M9", 68.76, 25], ["M9", 68.76, 75], ["M9", 68.76, 125], ["M9", 68.76, 175], ["M9", 68.76, 225], ["M9", 68.76, 275], ["M9", 48.76, 25], ["M9", 48.76, 75], ["M9", 48.76, 125], ["M9", 48.76, 175], ["M9", 48.76, 225], ["M9", 48.76, 275], ["M9", 28.76, 25], ["M9", 28.76, 75], ["M9", 28.76, 125], ["M9", 28.76, 175], ["M9", 28.76, 225], ["M9", 28.76, 275], ["M9", 8.76, 25], ["M9", 8.76, 75], ["M9", 8.76, 125], ["M9", 8.76, 175], ["M9", 8.76, 225], ["M9", 8.76, 275]]
+sources.VSS = [["M9", 166.16, 25], ["M9", 166.16, 75], ["M9", 166.16, 125], ["M9", 166.16, 175], ["M9", 166.16, 225], ["M9", 166.16, 275], ["M9", 146.16, 25], ["M9", 146.16, 75], ["M9", 146.16, 125], ["M9", 146.16, 175], ["M9", 146.16, 225], ["M9", 146.16, 275], ["M9", 126.16, 25], ["M9", 126.16, 75], ["M9", 126.16, 125], ["M9", 126.16, 175], ["M9", 126.16, 225], ["M9", 126.16, 275], ["M9", 106.16, 25], ["M9", 106.16, 75], ["M9", 106.16, 125], ["M9", 106.16, 175], ["M9", 106.16, 225], ["M9", 106.16, 275], ["M9", 86.16, 25], ["M9", 86.16, 75], ["M9", 86.16, 125], ["M9", 86.16, 175], ["M9", 86.16, 225], ["M9", 86.16, 275], ["M9", 66.16, 25], ["M9", 66.16, 75], ["M9", 66.16, 125], ["M9", 66.16, 175], ["M9", 66.16, 225], ["M9", 66.16, 275], ["M9", 46.16, 25], ["M9", 46.16, 75], ["M9", 46.16, 125], ["M9", 46.16, 175], ["M9", 46.16, 225], ["M9", 46.16, 275], ["M9", 26.16, 25], ["M9", 26.16, 75], ["M9", 26.16, 125], ["M9", 26.16, 175], ["M9", 26.16, 225], ["M9", 26.16, 275], ["M9", 6.16, 25], ["M9", 6.16, 75], ["M9", 6.16, 125], ["M9", 6.16, 175], ["M9", 6.16, 225], ["M9", 6.16, 275]]
+
+# PORTS OUTSIDE THE LOCKED TABLE
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# FREEZE AGAINST REVISION A
+# The ECO starts from revision A's routed layout, and the macros, the power grid (M8 and M9 whole, and the rails and
+# straps below as placed cells and special wires), the clock tree, the pins and the outline stay as they are.
+[frozen]
+start = "build/layout/napoli_final.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+except = ["u_mv_bank.write_valid*"]
+reason = "the valid flag of the write register is the ECO's one new flop, and it joins an existing leaf of the clock tree"
+
+# ECO SIZE
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 300
