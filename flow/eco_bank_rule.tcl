@@ -455,7 +455,7 @@ place_in_room [lrange $new_cells $first_new end]
 global_connect
 legalise
 set change_cells [llength $new_cells]
-puts "eco: $change_cells cells added for the change"
+puts "eco: $change_cells cells added for the change, the taps' slew buffers among them"
 
 # REPAIR
 # Only what now misses is mended. A hold margin of exactly 0 would also pad revision A's narrowest hold paths,
