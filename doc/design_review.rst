@@ -113,7 +113,9 @@ First review
      - minor
      - Balance within two flops, an own shift expectation for revision B,
        an ungated leaf.
-     - scan shift simulation on revision B (not run yet)
+     - scan shift on revision B's layout RB2 passes 96 of 96 bits on all 8
+       chains, with chain 2 now inverting and chains 0 to 6 at 1,881 to
+       1,883 flops
    * - DR-14
      - Scan-flop clock-to-output and derates leave about 900 ps per stage,
        not 970.

@@ -119,6 +119,47 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 13,585
      - `first_signoff.rst`
 
+   * - RB1
+     - 35eb5f3
+     - revision B as an ECO on R3, routed, filled, GDS
+     - 32.0 (flow)
+     - 0
+     - 10.6 (FF, flow)
+     -
+     - 13 M4 markers between abutting macro obstructions
+     -
+     - `eco.rst`
+   * - E1, E2
+     - 35eb5f3
+     - sign-off subsets on RB1
+     -
+     -
+     -
+     -
+     - E1 stopped in netlist reading, E2 failed frozen and electrical
+     -
+     - `eco.rst`
+   * - RB2
+     - e3aa888, 343b97a
+     - as RB1, with revision A's cells put back after repair and slew repair after the last new cell
+     - 12.0 (flow)
+     - 0
+     - 10.6 (FF, flow)
+     -
+     - 13 M4 markers between abutting macro obstructions
+     - 13,603
+     - `eco.rst`
+   * - E3
+     - e3aa888
+     - ``--only layout,timing,frozen,goals`` on RB2: all run checks pass but the bench's goal, which needs the bench
+     - 33.4
+     - 0
+     - 9.7 (FF)
+     -
+     - routing check pass
+     - 13,603
+     - `eco.rst`
+
 ``signoff.csv`` holds the main figures of F3, written by the sign-off
 command (``--record``); later whole runs are compared with it.
 

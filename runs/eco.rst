@@ -1,0 +1,150 @@
+Revision B layout
+=================
+
+Revision B drops a motion record whose vector key and type equal those of the
+write register while its new valid flag is set (interface specification,
+sections "MV bank insert" and "Bank clear"). We built it as a functional ECO
+on revision A's routed database (R3, ``6_final.odb``) with
+``flow/eco_bank_rule.tcl``, run by ``make eco-layout``. The RTL change is
+``eco/rtl.patch``.
+
+The ECO
+-------
+
+The script finds every object by query and adds the following cells.
+
+- The valid flag, an SDFHx1 named as synthesis names the RTL's register
+  (``u_mv_bank.write_valid$_DFFE_PP_``), so that equivalence pairs the two.
+- The compare: an XOR or XNOR for each bit of the key and of the mapped type,
+  a NOR3 and five NOR2 that map types 28 to 31 to 0, and two levels of OR5
+  down to ``repeat`` and ``no_repeat``. Each answer bit is taken from the copy in its
+  buffer tree that is cheapest in arrival plus distance to the room.
+- The gates on the bank's side. Revision A has no single insert net, because
+  synthesis spread ``update & inter`` over the pointer, count and write
+  register logic. We follow the bank's side of the answer's inter bit (bit
+  61) instead. A net that STA shows constant once bit 61 is 0 may be forced
+  to that constant on a repeat, which is what dropping the record means. The
+  walk goes down such nets while they arrive before ``repeat`` and gates the
+  last one, so the compare lands where the bank loop has time for it.
+  Registers of other blocks keep the original nets.
+- The flag's next state, from the write enable's next state, the reset, the
+  sequencer's launch (the D pin of ``stage[2]``) and the frame and row start
+  bits of the header.
+
+The new cells start in the half-density room west of the MV bank. Only they
+are legalised, with every other cell locked. Repair keeps revision A's cells
+at their sizes and puts back the six that it shifted. The 283 nets that
+gained or lost a pin lose their wires and are routed again by incremental
+global routing and detailed routing (8 threads). Fill, the final report, the
+SPEF and the GDS of the ``eco`` flow variant follow, copied to
+``build/eco/layout/napoli_eco_final.*``.
+
+The flag hangs on ``clknet_leaf_46_clk``, an ungated leaf driven by
+``clkbuf_leaf_46_clk`` that also clocks ``write_enable``, and sits just ahead
+of ``write_enable`` in scan chain 2.
+
+Results
+-------
+
+Layout RB2 was built at e3aa888 and again at 343b97a with an equal netlist
+and DEF. All figures below are from RB2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (R3)
+     - Revision B (RB2)
+   * - cells added (flag, compare, gates, flag logic)
+     -
+     - 109
+   * - slew and load buffers added
+     -
+     - 27
+   * - cells moved, removed, resized
+     -
+     - 0, 0, 0
+   * - nets given new pins, rerouted by the script
+     -
+     - 283
+   * - nets rerouted in all (frozen check)
+     -
+     - 923
+   * - bank loop, worst setup into ``u_mv_bank`` (SS)
+     - +226.3 ps
+     - +12.0 ps
+   * - bank loop, worst hold into ``u_mv_bank`` (FF)
+     - +38.6 ps
+     - +38.6 ps
+   * - setup WNS, SS and FF (flow's extraction)
+     - +32.2, +287.1 ps
+     - +12.0, +287.1 ps
+   * - hold WNS, SS and FF (flow's extraction)
+     - +27.7, +10.6 ps
+     - +27.7, +10.6 ps
+   * - setup and hold slack, sign-off
+     - +35.0, +9.7 ps (F3)
+     - +33.4, +9.7 ps (E3)
+   * - scan chains 0 to 6
+     - 1,881 to 1,882 flops
+     - 1,881 to 1,883 flops
+
+The worst bank path now runs from ``answer[48]`` through its XOR, the OR
+levels, ``no_repeat`` and a gate into the count logic of one type::
+
+   load_slew23839/Y (BUFx2_ASAP7_75t_L)        531.1
+   eco_bank_differ_48/Y (XOR2x2_ASAP7_75t_R)   735.1
+   eco_bank_no_repeat/Y (OR3x4_ASAP7_75t_SL)   965.7
+   eco_bank_gate_16/Y (AND2x2_ASAP7_75t_SL)   1113.3
+   u_mv_bank.count[21]$_DFFE_PP_/D            1391.7
+   data required time                         1403.7
+   slack (MET)                                  12.0
+
+Checks of revision B
+--------------------
+
+- Sign-off subset E3, ``signoff run signoff/napoli_eco.toml --only
+  layout,timing,frozen,goals --out build/signoff/eco-e3 -j 4`` on RB2::
+
+     PASS  placement, grid, frozen, parasitics, electrical, slack, corners,
+           routing, macros, power, ir, constrained, exceptions, clocks, sdc
+     ERROR goals        2 of 3 items passed
+           error bench_list_interval_cycles: this run measured no figure bench_list_interval_cycles
+     figures: ... setup_slack_ns=0.033447 hold_slack_ns=0.009651 ... eco_instances=136
+
+  The goal that errs is the bench's interval, which the subset does not run.
+  ``eco_instances`` (cells added plus moved) is 136 against 300.
+- Equivalence EQ1 of the final netlist with the patched RTL (``make
+  eco-equiv``): equivalent, in about 25 minutes. A first attempt with the
+  default budget of 1,200 s ended without an answer.
+- Own check OB1 (``make check-eco-flop``): the flag hangs on a leaf of
+  revision A driven by a clock buffer from ``clk`` and is on chain 2. The
+  check fails on a copy with the flag's clock on a stray net
+  (``check-eco-flop-fails``).
+- Scan shift OB1 (``make check-eco-scan``): 96 of 96 bits on each of the 8
+  chains. The QN-only flag makes chain 2 inverting (1,885 inversions on 1,883
+  flops, against 1,884 on 1,882 in revision A), and the expectation follows
+  the traced chain. The cut chain fails as before (``check-eco-scan-fails``).
+- Gate simulation of the bench on the final netlist with the simulator, from
+  random starts: runs ``eco``, ``bank``, ``resets`` and ``workload`` pass with
+  the revision B model; ``eco`` fails on revision A's netlist, as it must.
+
+Earlier runs
+------------
+
+RB1 (35eb5f3) met timing but failed two sign-off subsets. E1 stopped in
+netlist reading, because every new cell shared its name with its output net.
+Nets now take an ``_out`` suffix. E2 found four cells of revision A shifted by
+one or two sites, which timing repair had moved to make room for buffers
+although they were kept from resizing, and 13 slew misses on the header bits
+that fed the flag logic from far away. Revision A's cells are now put back
+after repair, the flag logic takes tapped copies, and repair of slew and load
+runs again after the last new cell.
+
+Not run
+-------
+
+The whole sign-off of revision B, DRC and LVS on its GDS, the bench with
+``eco/bench.patch`` (not committed yet; the runs above used a local copy of
+the model with ``REVISION_B`` set), gatesim under the sign-off command, and
+the ``equiv``, ``rtl`` and structure checks of the sign-off command.

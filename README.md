@@ -22,7 +22,9 @@ in [runs/signoff/F3_worst_paths.txt](runs/signoff/F3_worst_paths.txt)).
 Two items of the project's own stay open in
 [signoff/pending](signoff/pending): placed instances are nearly twice the
 plan's estimate, and the clock tree is the tree builder's, not the plan's
-trunk and H-tree. Revision B (the ECO) is not built.
+trunk and H-tree. Revision B (the ECO) is built as layout RB2 and passes
+the layout and timing groups of the sign-off
+([runs/eco.rst](runs/eco.rst)). Its whole sign-off has not been run.
 
 **RTL freeze** is declared at cbdd1d3. The RTL has
 not changed since 37e9481. Its netlist (75,731 cells from synthesis, 13,328
@@ -63,7 +65,8 @@ failing test.
 | utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan, 54.9% routed | P1 fbf34a4, F3 | met |
 | aspect ratio, north-south | 1.6 | 1.600 | F3, 4f987b1 | met |
 | clock structure: trunk and H-tree | the plan's | not built; trials missed 350 ps | C1, C2 | open (DR-22) |
-| revision B (ECO) | sign-off | not built | | open |
+| revision B (ECO): instances added plus moved | at most 300 | 136 added, 0 moved, 0 resized | E3 on RB2, e3aa888 | met |
+| revision B (ECO): layout and timing groups of the sign-off | pass | pass (setup +33.4 ps, hold +9.7 ps); whole sign-off not run | E3 on RB2, e3aa888 | open |
 
 The runs are listed in [runs/](runs/README.rst). Placed instances are twice
 the plan's estimate: the trial synthesis gave 75,731 standard cells with
@@ -102,6 +105,9 @@ step.
 | `make doc-picture` | the routed picture in `doc/` |
 | `make signoff` | the layout, the whole sign-off and the own checks on the final netlist |
 | `make ci-flow` | placement, equivalence of the placed netlist with the RTL, early sign-off, floorplan check |
+| `make eco-layout` | revision B as an ECO on the routed layout, with the bank loop's timing before and after |
+| `make eco-equiv` | synthesis of the patched RTL and equivalence of revision B's final netlist with it |
+| `make check-eco-flop`, `check-eco-scan` | own checks of revision B's new flop and scan chains; each has a `-fails` target |
 | `make check-reset`, `check-scan`, `check-vt`, `check-util` | own checks; each has a `-fails` target that shows it failing on a bad input |
 
 `.ci/run` installs what it uses and runs `make test` and `make ci-flow`.
