@@ -88,30 +88,27 @@ proc is_bank_endpoint {term} {
   expr {[is_register $inst] && [string match u_mv_bank.* [$inst getName]] && [[$term getMTerm] getName] ni {SI SE CLK}}
 }
 
-# Whether a net reaches bank endpoints and other endpoints
+# Whether a net reaches the D pin of a bank register through logic
 set reach_memo {}
-proc reach {net} {
+proc reaches_bank {net} {
   set key [$net getName]
   if {[dict exists $::reach_memo $key]} { return [dict get $::reach_memo $key] }
-  dict set ::reach_memo $key {0 0}
+  dict set ::reach_memo $key 0
   set bank 0
-  set other [expr {[llength [$net getBTerms]] > 0}]
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set inst [$term getInst]
     if {[is_register $inst]} {
-      if {[is_bank_endpoint $term]} { set bank 1 } else { set other 1 }
+      set bank [expr {$bank || [is_bank_endpoint $term]}]
       continue
     }
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      lassign [reach [$output getNet]] to_bank to_other
-      set bank [expr {$bank || $to_bank}]
-      set other [expr {$other || $to_other}]
+      set bank [expr {$bank || [reaches_bank [$output getNet]]}]
     }
   }
-  dict set ::reach_memo $key [list $bank $other]
-  return [list $bank $other]
+  dict set ::reach_memo $key $bank
+  return $bank
 }
 
 set inter_low [pin_net u_motion_update.answer\[61\] QN]
@@ -122,7 +119,7 @@ proc collect {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal] || [is_register [$term getInst]]} continue
     set output [[[$term getInst] getFirstOutput] getNet]
-    if {[lindex [reach $output] 0]} { collect $output }
+    if {[reaches_bank $output]} { collect $output }
   }
 }
 collect $inter_low
@@ -383,7 +380,6 @@ hold_start_cells 0
 adopt_repair_cells
 legalise
 
-
 # GATES ON THE BANK'S SIDE
 # A net of the cone that is constant once the inter bit is 0 is held at that constant on a repeat, which is what a
 # 0 on the inter bit would give. The bank's loads of the inter bit are followed down such nets while they arrive
@@ -439,8 +435,8 @@ puts "eco: [dict size $gates] gates on the bank's side, $moved_pins pins moved"
 
 # VALID FLAG UPDATE
 # Cleared by a reset or a bank clear, set by an insert. The write enable's next state is the gated insert without
-# reset, and the sequencer's first stage flop takes the launch without reset, whose header bits 34 and 35 (frame
-# and row start) make it a bank clear.
+# reset. The sequencer's stage[2] flop takes the launch without reset, which the header's bits 34 and 35 (frame and
+# row start) make a bank clear.
 set first_new [llength $new_cells]
 set reset [lindex [tap u_clk_reset.second_stage 1] 0]
 set frame_start_low [lindex [tap u_header_queue.head_data\[34\] 1] 0]
