@@ -100,8 +100,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # FREEZE AGAINST REVISION A
-# The ECO starts from revision A's routed layout, and the macros, the power grid (M8 and M9 whole, and the rails and
-# straps below as placed cells and special wires), the clock tree, the pins and the outline stay as they are.
+# The ECO starts from revision A's routed layout. Macros and every other start cell keep their places, and the clock
+# tree, the pins and the outline stay as they are. M8 and M9 hold only the power grid and are frozen whole. Below
+# them the grid shares its layers with rerouted signal wires, and the grid check judges it there.
 [frozen]
 start = "build/layout/napoli_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
