@@ -160,6 +160,17 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 13,603
      - `eco.rst`
 
+   * - L1
+     - e3aa888
+     - ``--only size,structure,crossings,equiv,rtl`` on RB2: equiv leaves 91 warp solver registers undecided against the resynthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco.rst`
+
 ``signoff.csv`` holds the main figures of F3, written by the sign-off
 command (``--record``); later whole runs are compared with it.
 

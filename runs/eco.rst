@@ -114,6 +114,20 @@ Checks of revision B
 
   The goal that errs is the bench's interval, which the subset does not run.
   ``eco_instances`` (cells added plus moved) is 136 against 300.
+- Sign-off subset L1, ``--only size,structure,crossings,equiv,rtl --out
+  build/signoff/eco-l1`` on RB2::
+
+     PASS  size, structure, crossings
+     PASS  rtl          7 of 7 items passed
+           note: not a full proof: 879 of 42346 compare points rest on 20000 random cycles
+     ERROR equiv        5 of 6 items passed
+           error registers: 91 of 13329 registers' next states are undecided: u_warp_unit.u_solver.centred_xx[10], ...
+
+  All 91 undecided registers lie in the warp solver, which the ECO does not
+  touch. The final netlist keeps revision A's solver, and the resynthesis of
+  the patched RTL (``files.synth``) mapped its arithmetic differently, so the
+  two are not proved equal within the check's time. ``rtl`` compares the same
+  netlist with the patched RTL and passes, as it did for revision A in F3.
 - Equivalence EQ1 of the final netlist with the patched RTL (``make
   eco-equiv``): equivalent, in about 25 minutes. A first attempt with the
   default budget of 1,200 s ended without an answer.
@@ -145,6 +159,6 @@ Not run
 -------
 
 The whole sign-off of revision B, DRC and LVS on its GDS, the bench with
-``eco/bench.patch`` (not committed yet; the runs above used a local copy of
-the model with ``REVISION_B`` set), gatesim under the sign-off command, and
-the ``equiv``, ``rtl`` and structure checks of the sign-off command.
+``eco/bench.patch`` (not committed yet, so the runs above used a local copy
+of the model with ``REVISION_B`` set) and gatesim under the sign-off command.
+The ``equiv`` check stays open on the warp solver's registers, as above.
