@@ -160,7 +160,7 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 13,603
      - `eco.rst`
 
-   * - L1
+   * - E4
      - e3aa888
      - ``--only size,structure,crossings,equiv,rtl`` on RB2: equiv leaves 91 warp solver registers undecided against the resynthesis
      -

@@ -114,7 +114,7 @@ Checks of revision B
 
   The goal that errs is the bench's interval, which the subset does not run.
   ``eco_instances`` (cells added plus moved) is 136 against 300.
-- Sign-off subset L1, ``--only size,structure,crossings,equiv,rtl --out
+- Sign-off subset E4, ``--only size,structure,crossings,equiv,rtl --out
   build/signoff/eco-l1`` on RB2::
 
      PASS  size, structure, crossings
