@@ -17,8 +17,9 @@ The script finds every object by query and adds the following cells.
   (``u_mv_bank.write_valid$_DFFE_PP_``), so that equivalence pairs the two.
 - The compare: an XOR or XNOR for each bit of the key and of the mapped type,
   a NOR3 and five NOR2 that map types 28 to 31 to 0, and two levels of OR5
-  down to ``repeat`` and ``no_repeat``. Each answer bit is taken from the copy in its
-  buffer tree that is cheapest in arrival plus distance to the room.
+  down to ``repeat`` and ``no_repeat``. Each answer bit is taken from the
+  copy in its buffer tree that is cheapest in arrival plus distance to the
+  room.
 - The gates on the bank's side. Revision A has no single insert net, because
   synthesis spread ``update & inter`` over the pointer, count and write
   register logic. We follow the bank's side of the answer's inter bit (bit
@@ -46,8 +47,8 @@ of ``write_enable`` in scan chain 2.
 Results
 -------
 
-Layout RB2 was built at e3aa888 and again at 343b97a with an equal netlist
-and DEF. All figures below are from RB2.
+Layout RB2 was built at e3aa888, and rebuilt at 343b97a and 1f22d37 with an
+equal netlist. All figures below are from RB2.
 
 .. list-table::
    :header-rows: 1
