@@ -26,6 +26,8 @@ include tools/checks.mk
 include eco.mk
 include views.mk
 include eco_bench.mk
+include eco_layout.mk
+include tools/eco.mk
 
 # SDF and ICG cells stay out of synthesis and repair, DFFHQx4 has no scan twin. The platform sets the list after the
 # design's settings, so it goes on the flow's command line.

@@ -70,7 +70,8 @@ failing test.
 | utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan, 54.9% routed | O4, F4 | met |
 | aspect ratio, north-south | 1.6 | 1.600 | F4, 1a43821 | met |
 | clock structure | the plan's: the tree builder's tree from the southeast pin, SRAM pins on ungated register leaves | built so | R4, O4 | met (plan, Clock and power; review CR-1 to CR-8) |
-| revision B (ECO) | sign-off | see below | | |
+| revision B (ECO): instances added plus moved | at most 300 | 136 added, 0 moved, 0 resized | E3 on RB2, e3aa888 | met |
+| revision B (ECO): layout and timing groups of the sign-off | pass | pass (setup +33.4 ps, hold +9.7 ps); whole sign-off not run | E3 on RB2, e3aa888 | open |
 
 The runs are listed in [runs/](runs/README.rst). The size is derived by unit
 and class in the plan: the merge and rank compares and the warp solver's two
@@ -123,6 +124,9 @@ step.
 | `make doc-floorplan` | the floorplan picture in `doc/`, drawn from the final DEF |
 | `make signoff` | the layout, the whole sign-off and the own checks on the final netlist |
 | `make ci-flow` | placement, equivalence of the placed netlist with the RTL, early sign-off, floorplan check |
+| `make eco-layout` | revision B as an ECO on the routed layout, with the bank loop's timing before and after |
+| `make eco-equiv` | synthesis of the patched RTL and equivalence of revision B's final netlist with it |
+| `make check-eco-flop`, `check-eco-scan` | own checks of revision B's new flop and scan chains; each has a `-fails` target |
 | `make check-reset`, `check-scan`, `check-vt`, `check-util` | own checks; each has a `-fails` target that shows it failing on a bad input |
 | `make views` | the hand-off views of both revisions in `build/views/`, each checked to read ([doc/integration.rst](doc/integration.rst)); `make views-fails` shows the constraints check failing on a bad input |
 
