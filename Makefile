@@ -202,8 +202,8 @@ check-clock-fails: $(FINAL_DEF)
 	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log
 
 # SIGN-OFF
-# From a clean checkout: the layout, the whole sign-off on it, equivalence of the final netlist and the own checks on
-# the final netlist and DEF
+# From a clean checkout: revision A's layout, its whole sign-off, equivalence of its final netlist and the own checks;
+# then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the views of both
 signoff: layout
 	signoff run signoff/napoli.toml
 	$(MAKE) $(BUILD)/equiv-final/pass EQUIV_DIR=$(BUILD)/equiv-final PLACED_NETLIST=$(FINAL_NETLIST)
@@ -211,6 +211,10 @@ signoff: layout
 	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) eco-sources eco-synth eco-layout
+	signoff run signoff/napoli_eco.toml
+	$(MAKE) eco-equiv check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
+	$(MAKE) views views-fails
 
 # Instances by class and unit, and the clock tree by level with the clock wire by layer, for the plan's Size and
 # Clock and power sections
