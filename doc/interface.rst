@@ -431,6 +431,10 @@ A block gets warp candidates only if its header has ``warp`` set and its
    A bank model is taken as stored, whatever its own ``valid`` and ``ref``
    fields hold.
 
+The warp bank keeps eight models of each single reference, but only the
+newest two can reach a list. The older six are state that no port shows, and
+a bank of two would give the same lists.
+
 A candidate whose parameter key equals that of an earlier one is dropped. The
 first four remain.
 
