@@ -190,6 +190,26 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      -
      - `eco.rst`
+   * - FB1
+     - 60ab9ba (RB2 rebuilt by make)
+     - whole sign-off of revision B: SIGNOFF FAIL on gatesim (resynthesised netlist from random start 3) and record; equiv open
+     - 33.4
+     - 0
+     - 9.7 (FF)
+     -
+     - 0 markers (deck on 114 of 570 windows)
+     - 13,603
+     - `eco.rst`
+   * - OB1, V3
+     - 60ab9ba
+     - own checks of revision B (equivalent to the patched RTL, flop, scan shift, clock 334.1 and 45.0 ps) and ``make views views-fails``: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco.rst`
 
 ``signoff.csv`` holds the main figures of F3, written by the sign-off
 command (``--record``); later whole runs are compared with it.

@@ -163,3 +163,63 @@ The whole sign-off of revision B, DRC and LVS on its GDS, the bench with
 ``eco/bench.patch`` (not committed yet, so the runs above used a local copy
 of the model with ``REVISION_B`` set) and gatesim under the sign-off command.
 The ``equiv`` check stays open on the warp solver's registers, as above.
+
+Whole sign-off FB1 and own checks OB1
+-------------------------------------
+
+At 60ab9ba, ``make eco-sources eco-synth eco-layout`` rebuilt RB2 in the
+main build from R4, with a final DEF equal byte for byte to the one above.
+``signoff run signoff/napoli_eco.toml -j 4`` then ran whole on it, in 49
+minutes::
+
+   OPEN  equiv        5 of 6 items passed, 2198 s
+   FAIL  gatesim      12 of 24 items passed, 2198 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for napoli_eco: run once with --record, and commit it
+   SIGNOFF FAIL napoli_eco (not signed off): 27 passed; failed: gatesim, record; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, frozen and goals among them: setup +33.4 ps at SS,
+hold +9.7 ps at FF, skew 42.6 ps, clock slew 44.0 ps, port registers within
+28 ps of the mean arrival, IR drop 2.49%, power 73.5 mW, bench list interval
+16, mutants 93.3% and 100% in control logic, coverage 100% and 99.2%, DRC no
+marker on 114 windows, ``eco_instances`` 136 (cells added 136, moved,
+resized and removed 0, nets rerouted 923). Excerpt: `signoff/FB1.txt`, worst
+paths: `signoff/FB1_worst_paths.txt`.
+
+- ``gatesim``: every run fails on the resynthesised netlist from random start
+  3, each at the first read of ``STATUS``, where bit 2 (a pending set
+  waiting) reads 1 against 0::
+
+     MISMATCH run apb seed 1 time 287345: apb read 0x024 data expected 0x00000000 (mask 0xffffffff) seen 0x00000004
+
+  The final netlist passes all twelve runs from every start. Both netlists
+  hold the same configuration registers. The likely cause, not yet traced,
+  is the power-up order of the bench: ``rst_n`` is released after 16 ``clk``
+  cycles (18.8 ns), before the ``pclk`` side's reset synchronizer has acted
+  and cleared ``request`` (about 25 ns). A ``request`` that powered up as 1
+  then reaches the ``clk`` side, which copies the staging set and marks it
+  waiting. The RTL is revision A's, so revision A has the same hazard; its
+  netlists passed their draws because their power-up values differ. This
+  is open in signoff/pending until it is traced and settled in the
+  specification, the bench or the RTL.
+- ``equiv``: as in E4, 91 registers of the untouched warp solver stay
+  undecided against the resynthesis; open in signoff/pending as a fault of
+  the command's prover. The equivalence checker proves the final netlist
+  equal to the patched RTL (OB1).
+- ``record``: no recorded figures exist for ``napoli_eco`` yet. The run
+  was not recorded, since it failed.
+
+OB1, the own checks on the same files (``make eco-equiv check-eco-flop
+check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock``):
+
+- equivalence checker: final netlist equivalent to the patched RTL, in about
+  14 minutes
+- new flop on ungated leaf ``clknet_leaf_46_clk`` of revision A, in chain 2
+  at place 700; the copy with a stray clock fails
+- scan shift: PASS on all 8 chains, 1,881 to 1,883 flops on chains 0 to 6;
+  the cut chain fails
+- clock check on the routed layout: 334.1 ps insertion and 45.0 ps skew
+  (revision A: 333.7 and 44.6), PASS
+
+``make views views-fails`` at 60ab9ba built and checked the views of both
+revisions (V3), with the figures of V1 and V2.

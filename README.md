@@ -28,7 +28,8 @@ which `make layout` rebuilt from committed files and which equals R3 of
 worst paths in [runs/signoff/F4_worst_paths.txt](runs/signoff/F4_worst_paths.txt),
 record in [runs/closure.rst](runs/closure.rst)). The locked outline is met
 (die 54,465 um2 against at most 54,466). The own checks O4 pass on the same
-layout. Nothing stands in a pending list.
+layout. Nothing of revision A stands in the pending list, but see the
+power-up hazard under revision B below.
 
 **RTL freeze** is declared at cbdd1d3. The RTL has
 not changed since 37e9481. Its netlist (75,731 cells from synthesis, 13,328
@@ -70,14 +71,35 @@ failing test.
 | utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan, 54.9% routed | O4, F4 | met |
 | aspect ratio, north-south | 1.6 | 1.600 | F4, 1a43821 | met |
 | clock structure | the plan's: the tree builder's tree from the southeast pin, SRAM pins on ungated register leaves | built so | R4, O4 | met (plan, Clock and power; review CR-1 to CR-8) |
-| revision B (ECO): instances added plus moved | at most 300 | 136 added, 0 moved, 0 resized | E3 on RB2, e3aa888 | met |
-| revision B (ECO): layout and timing groups of the sign-off | pass | pass (setup +33.4 ps, hold +9.7 ps); whole sign-off not run | E3 on RB2, e3aa888 | open |
+| revision B (ECO): instances added plus moved (sign-off goal) | at most 300 | 136 added, 0 moved, 0 resized, 0 removed; 923 nets rerouted | FB1, 60ab9ba | met |
+| revision B: whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim 12 of 24, record; equiv open; the other 27 checks pass (setup +33.4 ps, hold +9.7 ps, skew 42.6 ps, IR 2.49%, interval 16, mutants 93.3%) | FB1, 60ab9ba | open, see below |
+| revision B: final netlist equal to the patched RTL (equivalence checker) | proof | equivalent | OB1, 60ab9ba | met |
+| revision B: new flop on a leaf and chain of revision A, scan shift, clock check | pass | pass; chains 1,881 to 1,883; 334.1 ps and 45.0 ps | OB1, 60ab9ba | met |
+| hand-off views of both revisions, read back and checked | `make views` | built and checked | V3, 60ab9ba | met |
 
 The runs are listed in [runs/](runs/README.rst). The size is derived by unit
 and class in the plan: the merge and rank compares and the warp solver's two
 gain channels hold most of the 75,731 synthesized cells, and repair, hold
 cells and the tree bring the placed count to 94,076. `WARP_LANES` is 2, the count nearest the
 plan.
+
+**Revision B** adds the codec draft's MV bank rule by a functional ECO on
+revision A's routed database (`make eco-layout`, record in
+[runs/eco.rst](runs/eco.rst)). Its whole sign-off FB1 is not yet a pass, and
+two rows stand in [signoff/pending](signoff/pending):
+
+- `gatesim`: every bench run fails on revision B's resynthesised netlist from
+  one of the random starts, at the first read of `STATUS` (bit 2 reads 1).
+  The final netlist passes from every start. The likely cause is a
+  configuration copy at power-up, when the `clk` side leaves reset before
+  the `pclk` side has cleared a request that powered up as 1. The RTL is
+  revision A's, so revision A carries the same hazard although its draws
+  passed. Not yet traced.
+- `equiv` (tool): the command's prover leaves 91 registers of the untouched
+  warp solver undecided against the resynthesised RTL. The equivalence
+  checker proves the final netlist equal to the patched RTL.
+
+Release 1.0 is not yet made.
 
 Known weaknesses of revision A, found by review, probes or reading:
 
@@ -91,6 +113,8 @@ Known weaknesses of revision A, found by review, probes or reading:
 - Two reads in rtl/warp_bank.sv can pass the end of their arrays at a
   reference index of 7 (runs/closure.rst).
 - The surviving mutants rest on written arguments, not tool proofs.
+- A request that powers up as 1 may be copied when the `clk` side leaves
+  reset before the `pclk` side (revision B's FB1, not yet traced).
 
 ## Layout of the repository
 
