@@ -107,3 +107,21 @@ check-vt-fails:
 
 check-util-fails:
 	! python3 scripts/utilisation.py --def tests/cases/crowded_core.def --limit $(UTIL_LIMIT)
+
+# POWER-UP
+# The bench's apb run on the RTL from random power-up states of the design, in two states. Every start must pass.
+# Start 18 fails today: the clk side leaves reset before the pclk side has cleared a request that powered up as 1,
+# copies the staging set and reads STATUS[2] as 1.
+POWERUP_STARTS = $(shell seq 1 30)
+.PHONY: check-powerup
+
+$(CHECKS_DIR)/powerup.f: $(RTL_FILES) $(wildcard tb/*.sv)
+	mkdir -p $(CHECKS_DIR)
+	printf '%s\n' $(RTL_FILES) tb/models/*.sv tb/napoli_model.sv tb/napoli_stimulus.sv tb/napoli_tb.sv > $@
+
+check-powerup: $(CHECKS_DIR)/powerup.f
+	failed=0; for start in $(POWERUP_STARTS); do \
+	  $(SIM) -f $< --top napoli_tb --seed 1 --two-state=random:$$start --two-state-module napoli +test=apb +seed=1 \
+	    > $(CHECKS_DIR)/powerup_$$start.log 2>&1 || { failed=1; echo "FAIL  start $$start: $$(grep -m1 MISMATCH $(CHECKS_DIR)/powerup_$$start.log)"; }; \
+	done; \
+	[ $$failed = 0 ] && echo "PASS  $(words $(POWERUP_STARTS)) power-up starts"; exit $$failed
