@@ -215,6 +215,7 @@ signoff: layout
 	signoff run signoff/napoli_eco.toml
 	$(MAKE) eco-equiv check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
 	$(MAKE) views views-fails
+	$(MAKE) check-powerup
 
 # Instances by class and unit, and the clock tree by level with the clock wire by layer, for the plan's Size and
 # Clock and power sections
