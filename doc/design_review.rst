@@ -333,3 +333,31 @@ alone. The review recomputed the budget, the counts and the margins.
        and 210.1 ps on average, at most 218.3 ps. Hold at FF is +9.7 ps in
        F3.
      - sign-off slack at FF
+
+Findings after closure
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - Both resets are asserted at power-up, and ``rst_n`` is released
+       after 16 ``clk`` cycles. The ``clk`` side leaves reset at 20.6 ns,
+       but the ``pclk`` side clears a ``request`` that powered up as 1 only
+       at its first edge after its reset synchronizer has acted (27.3 ns).
+       In between, the ``clk`` side copies the staging set and marks it
+       waiting, so ``STATUS`` reads 4 instead of its reset value 0, and an
+       apply is refused.
+     - major
+     - Not yet made. The ``clk`` side must take a request only while the
+       ``pclk`` side is out of reset, for example through ``presetn``
+       synchronized into ``clk``. This is an RTL change of both revisions,
+       so the layout, both sign-offs and the ECO are run again after it.
+     - ``make check-powerup`` (start 18 fails); gate simulation of revision
+       B's resynthesised netlist in FB1

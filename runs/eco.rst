@@ -193,15 +193,16 @@ paths: `signoff/FB1_worst_paths.txt`.
      MISMATCH run apb seed 1 time 287345: apb read 0x024 data expected 0x00000000 (mask 0xffffffff) seen 0x00000004
 
   The final netlist passes all twelve runs from every start. Both netlists
-  hold the same configuration registers. The likely cause, not yet traced,
-  is the power-up order of the bench: ``rst_n`` is released after 16 ``clk``
-  cycles (18.8 ns), before the ``pclk`` side's reset synchronizer has acted
-  and cleared ``request`` (about 25 ns). A ``request`` that powered up as 1
-  then reaches the ``clk`` side, which copies the staging set and marks it
-  waiting. The RTL is revision A's, so revision A has the same hazard; its
-  netlists passed their draws because their power-up values differ. This
-  is open in signoff/pending until it is traced and settled in the
-  specification, the bench or the RTL.
+  hold the same configuration registers. The fault is in the RTL: the
+  simulator ran the bench's ``apb`` run on the RTL from 30 random power-up
+  states (now ``make check-powerup``), and start 18 fails with the same
+  line. A probe of that start showed ``request`` powered up as 1, the
+  ``pclk`` side's reset acting at 17.3 ns and clearing ``request`` only at
+  the next ``pclk`` edge (27.3 ns), and the ``clk`` side leaving reset at
+  20.6 ns and copying at 21.8 ns, which marks the set waiting. The RTL is
+  revision A's, so revision A has the same fault; its netlists passed their
+  draws because their power-up values differ. It stays open in
+  signoff/pending until the RTL is fixed (DR-24).
 - ``equiv``: as in E4, 91 registers of the untouched warp solver stay
   undecided against the resynthesis; open in signoff/pending as a fault of
   the command's prover. The equivalence checker proves the final netlist

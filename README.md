@@ -75,7 +75,8 @@ failing test.
 | revision B: whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim 12 of 24, record; equiv open; the other 27 checks pass (setup +33.4 ps, hold +9.7 ps, skew 42.6 ps, IR 2.49%, interval 16, mutants 93.3%) | FB1, 60ab9ba | open, see below |
 | revision B: final netlist equal to the patched RTL (equivalence checker) | proof | equivalent | OB1, 60ab9ba | met |
 | revision B: new flop on a leaf and chain of revision A, scan shift, clock check | pass | pass; chains 1,881 to 1,883; 334.1 ps and 45.0 ps | OB1, 60ab9ba | met |
-| hand-off views of both revisions, read back and checked | `make views` | built and checked | V3, 60ab9ba | met |
+| hand-off views of both revisions, read back and checked | `make check-powerup` | the bench's apb run on the RTL from 30 random power-up states; fails today on one (DR-24) |
+| `make views` | built and checked | V3, 60ab9ba | met |
 
 The runs are listed in [runs/](runs/README.rst). The size is derived by unit
 and class in the plan: the merge and rank compares and the warp solver's two
@@ -90,11 +91,13 @@ two rows stand in [signoff/pending](signoff/pending):
 
 - `gatesim`: every bench run fails on revision B's resynthesised netlist from
   one of the random starts, at the first read of `STATUS` (bit 2 reads 1).
-  The final netlist passes from every start. The likely cause is a
-  configuration copy at power-up, when the `clk` side leaves reset before
-  the `pclk` side has cleared a request that powered up as 1. The RTL is
-  revision A's, so revision A carries the same hazard although its draws
-  passed. Not yet traced.
+  The final netlist passes from every start. The cause is in the RTL and
+  was traced in simulation from random power-up states (`make
+  check-powerup`, 1 of 30 starts fails): the `clk` side leaves reset at
+  20.6 ns, before the `pclk` side's reset clears a request that powered up
+  as 1 (27.3 ns), so it copies the staging set and marks it waiting (DR-24).
+  The RTL is revision A's, so revision A carries the same fault although
+  its sign-off draws passed. The fix is an RTL change that is not yet made.
 - `equiv` (tool): the command's prover leaves 91 registers of the untouched
   warp solver undecided against the resynthesised RTL. The equivalence
   checker proves the final netlist equal to the patched RTL.
@@ -113,8 +116,9 @@ Known weaknesses of revision A, found by review, probes or reading:
 - Two reads in rtl/warp_bank.sv can pass the end of their arrays at a
   reference index of 7 (runs/closure.rst).
 - The surviving mutants rest on written arguments, not tool proofs.
-- A request that powers up as 1 may be copied when the `clk` side leaves
-  reset before the `pclk` side (revision B's FB1, not yet traced).
+- A configuration request that powers up as 1 is copied when the `clk`
+  side leaves reset before the `pclk` side's reset has cleared it (DR-24);
+  `make check-powerup` fails on it, a listed miss.
 
 ## Layout of the repository
 
