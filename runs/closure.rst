@@ -104,3 +104,15 @@ M4, the mutant draws again
 
 See `mutants.rst`: the four draws pass with the survivors of M3, each with a
 written argument.
+
+Found after F4
+--------------
+
+Revision B's whole sign-off FB1 then failed gate simulation of its
+resynthesised netlist from one random start, and the cause lies in the RTL
+that both revisions share: a configuration request that powers up as 1 is
+copied when the ``clk`` side leaves reset before the ``pclk`` side has
+cleared it (DR-24, `eco.rst`). ``make check-powerup`` shows it on the RTL
+from 1 of 30 random power-up starts. F4 did not see it, because its gate
+simulation starts happened to power the request up as 0. Revision A's
+closure therefore stands on F4 for the checks it ran, with this fault open.
