@@ -29,26 +29,24 @@ def unit_of(name):
     return "other"
 
 
+CLASS_PREFIXES = [
+    (("DFF", "SDF"), "flops"),
+    (("ICG",), "clock gates"),
+    (("INV",), "inverters"),
+    (("BUF",), "buffers"),
+    (("HB",), "hold delay cells"),
+    (("TAPCELL",), "taps"),
+    (("TIE",), "ties"),
+    (("FILLER", "DECAP"), "fill"),
+    (("fakeram",), "macros"),
+]
+
+
 def cell_class(master):
     base = master.split("_ASAP7")[0]
-    if base.startswith(("DFF", "SDF")):
-        return "flops"
-    if base.startswith("ICG"):
-        return "clock gates"
-    if base.startswith("INV"):
-        return "inverters"
-    if base.startswith("BUF"):
-        return "buffers"
-    if base.startswith("HB"):
-        return "hold delay cells"
-    if base.startswith("TAPCELL"):
-        return "taps"
-    if base.startswith("TIE"):
-        return "ties"
-    if base.startswith(("FILLER", "DECAP")):
-        return "fill"
-    if base.startswith("fakeram"):
-        return "macros"
+    for prefixes, name in CLASS_PREFIXES:
+        if base.startswith(prefixes):
+            return name
     return "logic"
 
 
