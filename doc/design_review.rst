@@ -355,9 +355,10 @@ Findings after closure
        waiting, so ``STATUS`` reads 4 instead of its reset value 0, and an
        apply is refused.
      - major
-     - Not yet made. The ``clk`` side must take a request only while the
-       ``pclk`` side is out of reset, for example through ``presetn``
-       synchronized into ``clk``. This is an RTL change of both revisions,
-       so the layout, both sign-offs and the ECO are run again after it.
+     - The ``clk`` side takes a request only while ``presetn``, through a
+       two-flop synchronizer of its own in the ``clk`` domain, is high
+       (``config_sync``); the interface specification says so. This is an
+       RTL change of both revisions after the freeze, so the layout, both
+       sign-offs and the ECO are run again on it.
      - ``make check-powerup`` (start 18 fails); gate simulation of revision
        B's resynthesised netlist in FB1

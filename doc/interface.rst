@@ -663,6 +663,12 @@ A reset of ``pclk`` alone returns the APB registers to their reset values and
 drops an open request. The pending and active sets and the waiting mark are
 kept. ``apb_pready`` is low while the ``pclk`` side is in reset.
 
+The ``clk`` side takes no request while ``presetn`` is low, as seen through
+its own two-flop synchronizer in the ``clk`` domain. A request that the
+``pclk`` side holds from power-up, or while its reset is taking effect, is
+therefore never copied, and after both resets ``STATUS`` reads 0 whatever the
+power-up state.
+
 Where requests meet
 -------------------
 

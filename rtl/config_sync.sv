@@ -3,6 +3,7 @@ module config_sync (
   // PCLK DOMAIN
   input  logic            pclk,
   input  logic            preset,
+  input  logic            pclk_reset_n,    // raw presetn, for the clk side
   input  logic            ctrl_temporal_enable,
   input  logic [10:0]     frame_wmax,
   input  logic [10:0]     frame_hmax,
@@ -36,6 +37,7 @@ module config_sync (
   logic request_seen;    // request in clk
   logic acknowledge;     // clk
   logic waiting;         // clk, pending set not yet active
+  logic pclk_running;    // clk, presetn seen high
   logic copy;
 
   // STAGING SET
@@ -72,7 +74,15 @@ module config_sync (
   // ACKNOWLEDGE
   // Staging is read only under the synchronized request, while the pclk side
   // refuses every apply, so the copy sees stable data.
-  assign copy = request_seen & ~acknowledge;
+  // A request is taken only while the pclk side is out of reset. At power-up the pclk side clears its request a few
+  // pclk cycles after presetn falls, and the clk side may leave reset before that.
+  sync_2ff u_pclk_reset_sync (
+    .clk      (clk),
+    .data_in  (pclk_reset_n),
+    .data_out (pclk_running)
+  );
+
+  assign copy = request_seen & ~acknowledge & pclk_running;
 
   always_ff @(posedge clk) begin
     if (reset) begin

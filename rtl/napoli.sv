@@ -107,6 +107,7 @@ module napoli #(
   config_sync u_config_sync (
     .pclk                   (pclk),
     .preset                 (preset),
+    .pclk_reset_n           (presetn),
     .ctrl_temporal_enable   (ctrl_temporal_enable),
     .frame_wmax             (frame_wmax),
     .frame_hmax             (frame_hmax),
