@@ -24,12 +24,11 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # FLOORPLAN
-# The core is sized for 52% of cells and macros at the start, 1.6 times as tall as wide, 2.16 um inside the die. The
-# scan swap and the taps come after the sizing and add 4.3% to the area (0.073 um2 for each of 13,300 flops, and
-# 7,000 taps), so the netlist as synthesized fills 52 / 1.043 = 49.8% of the core.
-export CORE_UTILIZATION = 49.8
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 2.16
+# The outline is frozen since the RTL freeze. It was sized for 52% of cells and macros at the start, 1.6 times as
+# tall as wide, 2.16 um inside the die: the scan swap and the taps came after the sizing and added 4.3% to the area, so
+# the frozen netlist filled 52 / 1.043 = 49.8% of the core. The core holds 3,351 sites of 0.054 um by 1,072 rows.
+export DIE_AREA = 0 0 185.313 293.909
+export CORE_AREA = 2.16 2.16 183.114 291.6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
