@@ -44,7 +44,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
