@@ -297,7 +297,9 @@ core is sized from the synthesized netlist instead: its cells and macros,
 with the scan flops and taps that come after sizing (4.3% more area), fill
 52% of a core of 180.954 by 289.440 um at the floorplan. With 2.16 um around
 it, the die is 185.313 by 293.909 um (54,465 um2), the locked outline. The
-columns are scaled to the core. Macro pins all
+columns are scaled to the core. Since the RTL freeze the flow sets this
+outline directly rather than sizing it from the netlist, so later RTL changes
+keep it. Macro pins all
 lie on one vertical edge (M4), so the macros stand in columns, each facing
 logic, and back-to-back columns abut.
 
