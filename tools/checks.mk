@@ -110,8 +110,8 @@ check-util-fails:
 
 # POWER-UP
 # The bench's apb run on the RTL from random power-up states of the design, in two states. Every start must pass.
-# Start 18 fails today: the clk side leaves reset before the pclk side has cleared a request that powered up as 1,
-# copies the staging set and reads STATUS[2] as 1.
+# Before the fix of 2642de1 start 18 failed: the clk side left reset before the pclk side had cleared a request that
+# powered up as 1, copied the staging set and read STATUS[2] as 1.
 POWERUP_STARTS = $(shell seq 1 30)
 .PHONY: check-powerup
 
