@@ -138,6 +138,26 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 0 markers (deck on 114 of 570 windows)
      - 13,585
      - `closure.rst`
+   * - R7
+     - f300217
+     - DR-24 RTL change, frozen outline, kept reset port buffer
+     - 24.1 (flow)
+     - 0
+     - 10.6 (FF, flow)
+     -
+     -
+     - 13,596
+     - `closure.rst`
+   * - F7
+     - f300217 (layout R7)
+     - whole sign-off on R7, recorded: SIGNOFF PASS
+     - 35.7
+     - 0
+     - 10.1 (FF)
+     -
+     - 0 markers (deck on 114 of 570 windows)
+     - 13,596
+     - `closure.rst`
 
    * - RB1
      - 35eb5f3

@@ -116,3 +116,61 @@ cleared it (DR-24, `eco.rst`). ``make check-powerup`` shows it on the RTL
 from 1 of 30 random power-up starts. F4 did not see it, because its gate
 simulation starts happened to power the request up as 0. Revision A's
 closure therefore stands on F4 for the checks it ran, with this fault open.
+
+The DR-24 change: R5 to R7 and F7
+---------------------------------
+
+2642de1 changed the RTL after the freeze, for DR-24: the ``clk`` side takes a
+configuration request only while ``presetn``, through a two-flop synchronizer
+of its own, is high. ``make check-powerup`` then passed all 30 starts, the
+bench 12 of 12 and the reset check on the RTL. Two more flops made the
+netlist sized from it slightly larger, so 1b23e4a sets the frozen outline
+directly (``DIE_AREA``, ``CORE_AREA``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - R5
+     - 1b23e4a
+     - layout, flow setup +32.3 ps, hold +9.5 ps at FF
+   * - F5
+     - 1b23e4a
+     - stopped after 15 minutes: electrical failed, ``port_buffers: 1 ports
+       meet logic with no buffer or pad between: presetn``. Port buffering
+       in global placement left ``presetn`` bare once it fed two
+       synchronizers.
+   * - R6
+     - 91027b2
+     - a hook puts a buffer on a reset port left bare (flow setup +38.2 ps,
+       hold +10.0 ps)
+   * - F6
+     - 91027b2
+     - stopped after 14 minutes: the same item failed, because repair had
+       removed that buffer again
+   * - R7
+     - f300217
+     - the buffer is kept from removal (``set_dont_touch``) and reaches the
+       final netlist (flow setup +24.1 ps, hold +10.6 ps at FF)
+   * - F7
+     - f300217
+     - whole sign-off, recorded: SIGNOFF PASS napoli: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - O7
+     - f300217
+     - own checks PASS: equivalent to the RTL; clock 314.5 ps and 45.1 ps;
+       reset check on RTL and netlist; scan shift on 8 chains (1,881 to
+       1,882 and 157); SLVT 6.3% of 94,907; utilisation 55.0%; power-up 30
+       of 30; every ``-fails`` target failed as it should
+
+R7 and F7 were run in a second checkout at f300217 with a build folder of
+its own, since the main build held R6. F7's figures: setup +35.7 ps,
+hold +10.1 ps at FF, skew 41 ps, clock slew 44.6 ps, port
+registers within 28 ps of the mean arrival (286 ps), IR drop
+2.49%, power 73.5 mW (67.0 mW macros, an estimate),
+mutants 93.3% and 100% in control logic, coverage 100% and
+99.1%, 94,907 placed instances, die 54,465 um2.
+``runs/signoff.csv`` holds F7's figures. Excerpt: `signoff/F7.txt`; worst
+paths: `signoff/F7_worst_paths.txt`.
+

@@ -21,19 +21,20 @@ squares. Each list leaves as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks. It is
 a flat ASAP7 block at 850 MHz with 19 SRAM macros.
 
-**Status of revision A: SIGNOFF PASS in sign-off run F4** (`signoff run
-signoff/napoli.toml`, whole and recorded, at commit 1a43821 on layout R4,
-which `make layout` rebuilt from committed files and which equals R3 of
-4f987b1 byte for byte; excerpt in [runs/signoff/F4.txt](runs/signoff/F4.txt),
-worst paths in [runs/signoff/F4_worst_paths.txt](runs/signoff/F4_worst_paths.txt),
-record in [runs/closure.rst](runs/closure.rst)). The locked outline is met
-(die 54,465 um2 against at most 54,466). The own checks O4 pass on the same
-layout. Nothing of revision A stands in the pending list, but see the
-power-up hazard under revision B below.
+**Status of revision A: SIGNOFF PASS in sign-off run F7** (`signoff run
+signoff/napoli.toml`, whole and recorded, at commit f300217 on layout R7,
+built by `make layout` from committed files; excerpt in
+[runs/signoff/F7.txt](runs/signoff/F7.txt), worst paths in
+[runs/signoff/F7_worst_paths.txt](runs/signoff/F7_worst_paths.txt), record
+in [runs/closure.rst](runs/closure.rst)). F7 follows the RTL change for
+DR-24 (a configuration request held from power-up was copied) and the
+frozen outline; F4 at 1a43821 was the pass before it. The locked outline is
+met (die 54,465 um2 against at most 54,466), and the own checks O7 pass on
+the same layout.
 
-**RTL freeze** is declared at cbdd1d3. The RTL has
-not changed since 37e9481. Its netlist (75,731 cells from synthesis, 13,328
-flops) at 52% starting utilisation gives a core of 180.954 x 289.440 um with
+**RTL freeze** was declared at cbdd1d3. The RTL changed once since, at
+2642de1, for DR-24, a failing power-up check. The frozen netlist (75,731 cells from synthesis, 13,328
+flops; 75,714 and 13,330 after the change) at 52% starting utilisation gives a core of 180.954 x 289.440 um with
 its lower left corner at (2.16, 2.16) um, in a die of 185.313 x 293.909 um.
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
@@ -42,41 +43,41 @@ failing test.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| list interval, 8x8 blocks with warp | at most 16 cycles | 16.00 | F4, 1a43821 | met |
-| list interval, 16x16 blocks (eight fit samples) | none | 16.85 | F4, 1a43821 | measured |
-| bench runs | all pass | 12 of 12 | F4, 1a43821 | met |
-| gate simulation, synthesised and final netlist, four starts | all pass | 24 of 24 | F4, 1a43821 | met |
-| mutants | 26 of 30 and 14 of 20 | default draw 28 and 20 (93.3%, 100% in control logic); seeds 1, 2, 3: 27/20, 27/18, 28/20 | F4 and M4, 1a43821 | met; survivors with written arguments in [runs/mutants.rst](runs/mutants.rst) |
-| coverage, lines and branches | 90% | 100% lines, 99.1% branches | F4, 1a43821 | met |
-| equivalence: final netlist to synthesis, netlist to RTL | proof | pass (880 of 42,343 RTL compare points by 20,000 random cycles) | F4, 1a43821 | met |
-| setup slack, func and shift, SS/TT/FF | not negative | +35.0 ps (func SS) | F4, 1a43821 | met |
-| hold slack, func and shift, SS/TT/FF | not negative | +9.7 ps (FF) | F4, 1a43821 | met |
-| mean clock arrival at SS | none | 306 ps | F4, 1a43821 | measured |
-| clock skew at SS | 80 ps | 42 ps | F4, 1a43821 | met |
-| clock slew | 60 ps | 44.0 ps | F4, 1a43821 | met |
-| port registers from the mean clock arrival | 58.8 ps | 28 ps | F4, 1a43821 | met |
-| slew, capacitance, fanout | sign-off | pass | F4, 1a43821 | met |
-| static IR drop | 3% per rail | 2.49% (17.4 mV) | F4, 1a43821 | met |
-| power on the workload at 1.176 ns | none | 73.5 mW, of which macros 67.0 mW (an estimate) | F4, 1a43821 | measured |
-| DRC on the GDS | no violation | 0 on 114 of the 570 windows of 10 um (seed 1); seeds 2 and 3 on the same layout as R3 also 0 (D2, D3) | F4, 1a43821; D2, D3 on R3 | met on the windows run |
-| LVS (pins and nets traced, no device extraction in the kit) | sign-off | pass | F4, 1a43821 | met |
-| routing, placement, grid, macros, structure, crossings | sign-off | pass | F4, 1a43821 | met |
-| die area, the locked outline | at most 54,466 um2 | 54,465 um2 (185.313 x 293.909 um) | F4, 1a43821 | met |
-| placed instances | about 50,000 in the requirements; about 94,000 in the corrected plan | 94,076 | F4, 1a43821 | as planned (plan, Size) |
-| own clock check: insertion and skew at SS over every sink, SRAM clock pins included, extracted | 350 ps, 80 ps | 333.7 ps, 44.6 ps | own checks O4 on R4, 1a43821 | met; 16 ps margin, 350.7 ps with the 5% late derate (CR-1) |
-| SLVT share | at most 28% | 6.9% of 94,076 instances | O4 | met |
-| own four-state reset check, RTL and final netlist | no unknown control output | pass | O4 | met |
-| own scan shift through all 8 chains, final netlist | every bit | 96 of 96 bits a chain, 1,881 to 1,882 flops on chains 0 to 6, 157 on chain 7 | O4 | met |
-| equivalence of the final netlist to the RTL (equivalence checker) | proof | equivalent | O4 | met |
-| utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan, 54.9% routed | O4, F4 | met |
-| aspect ratio, north-south | 1.6 | 1.600 | F4, 1a43821 | met |
+| list interval, 8x8 blocks with warp | at most 16 cycles | 16.00 | F7, f300217 | met |
+| list interval, 16x16 blocks (eight fit samples) | none | 16.85 | F7, f300217 | measured |
+| bench runs | all pass | 12 of 12 | F7, f300217 | met |
+| gate simulation, synthesised and final netlist, four starts | all pass | 24 of 24 | F7, f300217 | met |
+| mutants | 26 of 30 and 14 of 20 | default draw 28 and 20 (93.3%, 100% in control logic); seeds 1, 2, 3: 27/20, 27/18, 28/20 | F7 (default draw), M4 at 1a43821 (seeds) | met; survivors with written arguments in [runs/mutants.rst](runs/mutants.rst) |
+| coverage, lines and branches | 90% | 100% lines, 99.1% branches | F7, f300217 | met |
+| equivalence: final netlist to synthesis, netlist to RTL | proof | pass (880 of 42,349 RTL compare points by 20,000 random cycles) | F7, f300217 | met |
+| setup slack, func and shift, SS/TT/FF | not negative | +35.7 ps (func SS) | F7, f300217 | met |
+| hold slack, func and shift, SS/TT/FF | not negative | +10.1 ps (FF) | F7, f300217 | met |
+| mean clock arrival at SS | none | 286 ps | F7, f300217 | measured |
+| clock skew at SS | 80 ps | 41 ps | F7, f300217 | met |
+| clock slew | 60 ps | 44.6 ps | F7, f300217 | met |
+| port registers from the mean clock arrival | 58.8 ps | 28 ps | F7, f300217 | met |
+| slew, capacitance, fanout | sign-off | pass | F7, f300217 | met |
+| static IR drop | 3% per rail | 2.49% (17.4 mV) | F7, f300217 | met |
+| power on the workload at 1.176 ns | none | 73.5 mW, of which macros 67.0 mW (an estimate) | F7, f300217 | measured |
+| DRC on the GDS | no violation | 0 on 114 of the 570 windows of 10 um (seed 1); seeds 2 and 3 were drawn on R3 (D2, D3, 0 markers), not yet on R7 | F7, f300217; D2, D3 on R3 | met on the windows run |
+| LVS (pins and nets traced, no device extraction in the kit) | sign-off | pass | F7, f300217 | met |
+| routing, placement, grid, macros, structure, crossings | sign-off | pass | F7, f300217 | met |
+| die area, the locked outline | at most 54,466 um2 | 54,465 um2 (185.313 x 293.909 um) | F7, f300217 | met |
+| placed instances | about 50,000 in the requirements; about 94,000 in the corrected plan | 94,907 | F7, f300217 | as planned (plan, Size) |
+| own clock check: insertion and skew at SS over every sink, SRAM clock pins included, extracted | 350 ps, 80 ps | 314.5 ps, 45.1 ps | own checks O7 on R7, f300217 | met; 35 ps of margin on R7 (R3: 333.7 ps) |
+| SLVT share | at most 28% | 6.3% of 94,907 instances | O7 | met |
+| own four-state reset check, RTL and final netlist | no unknown control output | pass | O7 | met |
+| own scan shift through all 8 chains, final netlist | every bit | 96 of 96 bits a chain, 1,881 to 1,882 flops on chains 0 to 6, 157 on chain 7 | O7 | met |
+| equivalence of the final netlist to the RTL (equivalence checker) | proof | equivalent | O7 | met |
+| utilisation, cells and macros over the core | starting 52% | 52.1% at the floorplan (R3), 55.0% routed | F7, f300217 | met |
+| aspect ratio, north-south | 1.6 | 1.600 | F7, f300217 | met |
+| own power-up check: the apb run on the RTL from 30 random power-up states | all pass | 30 of 30 | O7, f300217 | met (DR-24) |
 | clock structure | the plan's: the tree builder's tree from the southeast pin, SRAM pins on ungated register leaves | built so | R4, O4 | met (plan, Clock and power; review CR-1 to CR-8) |
 | revision B (ECO): instances added plus moved (sign-off goal) | at most 300 | 136 added, 0 moved, 0 resized, 0 removed; 923 nets rerouted | FB1, 60ab9ba | met |
 | revision B: whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim 12 of 24, record; equiv open; the other 27 checks pass (setup +33.4 ps, hold +9.7 ps, skew 42.6 ps, IR 2.49%, interval 16, mutants 93.3%) | FB1, 60ab9ba | open, see below |
 | revision B: final netlist equal to the patched RTL (equivalence checker) | proof | equivalent | OB1, 60ab9ba | met |
 | revision B: new flop on a leaf and chain of revision A, scan shift, clock check | pass | pass; chains 1,881 to 1,883; 334.1 ps and 45.0 ps | OB1, 60ab9ba | met |
-| hand-off views of both revisions, read back and checked | `make check-powerup` | the bench's apb run on the RTL from 30 random power-up states; fails today on one (DR-24) |
-| `make views` | built and checked | V3, 60ab9ba | met |
+| hand-off views of both revisions, read back and checked | `make views` | built and checked | V3, 60ab9ba | met |
 
 The runs are listed in [runs/](runs/README.rst). The size is derived by unit
 and class in the plan: the merge and rank compares and the warp solver's two
@@ -91,13 +92,12 @@ two rows stand in [signoff/pending](signoff/pending):
 
 - `gatesim`: every bench run fails on revision B's resynthesised netlist from
   one of the random starts, at the first read of `STATUS` (bit 2 reads 1).
-  The final netlist passes from every start. The cause is in the RTL and
-  was traced in simulation from random power-up states (`make
-  check-powerup`, 1 of 30 starts fails): the `clk` side leaves reset at
-  20.6 ns, before the `pclk` side's reset clears a request that powered up
-  as 1 (27.3 ns), so it copies the staging set and marks it waiting (DR-24).
-  The RTL is revision A's, so revision A carries the same fault although
-  its sign-off draws passed. The fix is an RTL change that is not yet made.
+  The final netlist passes from every start. The cause was in the RTL that
+  both revisions share (DR-24): the `clk` side left reset at 20.6 ns, before
+  the `pclk` side's reset cleared a request that powered up as 1 (27.3 ns),
+  and copied it. The RTL is fixed at 2642de1 and revision A is signed off
+  on it (F7), but revision B has not been built and signed off on the fixed
+  base yet.
 - `equiv` (tool): the command's prover leaves 91 registers of the untouched
   warp solver undecided against the resynthesised RTL. The equivalence
   checker proves the final netlist equal to the patched RTL.
@@ -116,9 +116,9 @@ Known weaknesses of revision A, found by review, probes or reading:
 - Two reads in rtl/warp_bank.sv can pass the end of their arrays at a
   reference index of 7 (runs/closure.rst).
 - The surviving mutants rest on written arguments, not tool proofs.
-- A configuration request that powers up as 1 is copied when the `clk`
-  side leaves reset before the `pclk` side's reset has cleared it (DR-24);
-  `make check-powerup` fails on it, a listed miss.
+- DR-24 (a configuration request held from power-up was copied) was found
+  after F4 and fixed in the RTL at 2642de1; revision B has not been signed
+  off on the fixed base yet.
 
 ## Layout of the repository
 
@@ -156,6 +156,7 @@ step.
 | `make eco-equiv` | synthesis of the patched RTL and equivalence of revision B's final netlist with it |
 | `make check-eco-flop`, `check-eco-scan` | own checks of revision B's new flop and scan chains; each has a `-fails` target |
 | `make check-reset`, `check-scan`, `check-vt`, `check-util` | own checks; each has a `-fails` target that shows it failing on a bad input |
+| `make check-powerup` | the bench's apb run on the RTL from 30 random power-up states (DR-24) |
 | `make views` | the hand-off views of both revisions in `build/views/`, each checked to read ([doc/integration.rst](doc/integration.rst)); `make views-fails` shows the constraints check failing on a bad input |
 
 `.ci/run` installs what it uses and runs `make test` and `make ci-flow`.
