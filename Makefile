@@ -211,9 +211,9 @@ signoff: layout
 	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) eco-sources eco-synth eco-layout
+	$(MAKE) eco-sources eco-synth eco-layout eco-netlist
 	signoff run signoff/napoli_eco.toml
-	$(MAKE) eco-equiv check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
+	$(MAKE) eco-equiv eco-equiv-fails check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
 	$(MAKE) views views-fails
 	$(MAKE) check-powerup
 

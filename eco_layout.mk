@@ -42,6 +42,21 @@ $(ECO_LAYOUT_DIR)/timing_after.txt: $(ECO_LAYOUT_DIR)/eco.done flow/eco_report.t
 eco-layout: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
 	head -4 $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
 
+# REVISION B'S SYNTHESISED NETLIST
+# Revision A's synthesised netlist with the ECO's cells and pin moves carried back from the two final netlists, as
+# sign-off's netlist equivalence takes it; the equivalence checker proves it equal to the patched RTL (eco-equiv)
+ECO_SYNTH_NETLIST = $(ECO_DIR)/netlist/napoli.v
+
+$(ECO_SYNTH_NETLIST): $(ECO_LAYOUT_DIR)/eco.done $(FINAL_NETLIST) $(SYNTH_DIR)/napoli.v scripts/eco_synth_netlist.py
+	mkdir -p $(@D)
+	python3 scripts/eco_synth_netlist.py --synth $(SYNTH_DIR)/napoli.v --final-a $(FINAL_NETLIST) \
+	  --final-b $(ECO_NETLIST) --out $@.new > $(@D)/eco_synth_netlist.txt || { cat $(@D)/eco_synth_netlist.txt; exit 1; }
+	mv $@.new $@
+	cat $(@D)/eco_synth_netlist.txt
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_SYNTH_NETLIST)
+
 # CHECKS OF REVISION B
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 NEW_FLOP = u_mv_bank.write_valid

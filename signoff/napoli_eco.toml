@@ -3,8 +3,11 @@ design = "build/eco/design.json"
 patience = 3
 
 # REVISION B'S FILES
+# The synthesised netlist is revision A's with the ECO carried back from the final netlists (make eco-netlist), which
+# the equivalence checker proves equal to the patched RTL (make eco-equiv). The patched RTL's own resynthesis maps
+# the untouched warp solver anew, and its 91 arithmetic registers stayed undecided against the final netlist.
 [files]
-synth = "build/eco/synth/napoli.v"
+synth = "build/eco/netlist/napoli.v"
 def = "build/eco/layout/napoli_eco_final.def"
 gds = "build/eco/layout/napoli_eco_final.gds"
 
