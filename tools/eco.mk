@@ -20,4 +20,20 @@ $(ECO_DIR)/equiv/pass: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/napoli.v tools/equiv.sh
 	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
 	touch $@
 
-eco-equiv: $(ECO_DIR)/equiv/pass
+# Revision B's synthesised netlist, revision A's with the ECO carried back, against the patched RTL
+$(ECO_DIR)/equiv-synth/pass: $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/napoli.v tools/equiv.sh
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-synth $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
+	touch $@
+
+eco-equiv: $(ECO_DIR)/equiv/pass $(ECO_DIR)/equiv-synth/pass
+
+# A copy of the carried-back netlist whose no_repeat gate is a NOR, which stops every insert, must be proved
+# different, with a counterexample (exit 1, not the exit 2 of no answer)
+.PHONY: eco-equiv-fails
+eco-equiv-fails: $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/napoli.v
+	mkdir -p $(ECO_DIR)/equiv-bad
+	sed -E '/ eco_bank_no_repeat /s/^(\s*)\S+/\1NOR3x1_ASAP7_75t_R/' $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/equiv-bad/napoli.v
+	! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_DIR)/equiv-bad/napoli.v
+	! EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-bad/run $(ECO_DIR)/equiv-bad/napoli.v \
+	  $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
+	grep 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv-bad/run/run.log
