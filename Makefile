@@ -203,16 +203,19 @@ check-clock-fails: $(FINAL_DEF)
 
 # SIGN-OFF
 # From a clean checkout: revision A's layout, its whole sign-off, equivalence of its final netlist and the own checks;
-# then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the views of both
+# then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the views of both.
+# Both sign-offs apply the release bars, under which no pending row may stand; SIGNOFF_FLAGS= runs them without.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_THREADS ?= 12
 signoff: layout
-	signoff run signoff/napoli.toml
+	signoff run signoff/napoli.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) $(BUILD)/equiv-final/pass EQUIV_DIR=$(BUILD)/equiv-final PLACED_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan check-floorplan-fails check-clock check-clock-fails
 	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) eco-sources eco-synth eco-layout eco-netlist
-	signoff run signoff/napoli_eco.toml
+	signoff run signoff/napoli_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) eco-equiv eco-equiv-fails check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
 	$(MAKE) views views-fails
 	$(MAKE) check-powerup
