@@ -3,10 +3,12 @@ Revision B layout
 
 Revision B drops a motion record whose vector key and type equal those of the
 write register while its new valid flag is set (interface specification,
-sections "MV bank insert" and "Bank clear"). We built it as a functional ECO
-on revision A's routed database (R3, ``6_final.odb``) with
-``flow/eco_bank_rule.tcl``, run by ``make eco-layout``. The RTL change is
-``eco/rtl.patch``.
+sections "MV bank insert" and "Bank clear"). It is built as a functional ECO
+on revision A's routed database (``6_final.odb`` as ``make layout`` rebuilds
+it) with ``flow/eco_bank_rule.tcl``, run by ``make eco-layout``. The RTL
+change is ``eco/rtl.patch``. The current base is R7, the layout of revision
+A after the DR-24 change, and the current ECO layout is RB4. The first
+layouts RB1 and RB2 were built on R3 and R4; their record is at the end.
 
 The ECO
 -------
@@ -34,18 +36,175 @@ The script finds every object by query and adds the following cells.
 
 The new cells start in the half-density room west of the MV bank. Only they
 are legalised, with every other cell locked. Repair keeps revision A's cells
-at their sizes and puts back the six that it shifted. The 283 nets that
-gained or lost a pin lose their wires and are routed again by incremental
-global routing and detailed routing (8 threads). Fill, the final report, the
+at their sizes and puts back any that it shifted (six on RB2, none on RB4).
+The nets that gained or lost a pin (278 on RB4) lose their wires and are
+routed again by incremental global routing and detailed routing (8
+threads). Fill, the final report, the
 SPEF and the GDS of the ``eco`` flow variant follow, copied to
 ``build/eco/layout/napoli_eco_final.*``.
 
-The flag hangs on ``clknet_leaf_46_clk``, an ungated leaf driven by
-``clkbuf_leaf_46_clk`` that also clocks ``write_enable``, and sits just ahead
-of ``write_enable`` in scan chain 2.
+On RB4 the flag hangs on ``clknet_leaf_39_clk``, the ungated leaf of the
+bank's scan flop nearest the room (``write_register[54]``), driven by
+``clkbuf_leaf_39_clk`` in both revisions, and sits just ahead of that flop in
+scan chain 1. The leaf is not the one of the latest sink, so the flop does not
+move the tree's worst arrival (plan, review CR-3).
 
 Results
 -------
+
+RB4 was built at 4f37eaf by ``make eco-sources eco-synth eco-layout`` on R7,
+and judged at d54e780 (the same layout, with the carried-back synthesised
+netlist below). Figures marked "flow" are the flow's own extraction and
+timing (``build/eco/layout/timing_before.txt`` and ``timing_after.txt``);
+the others are from sign-off run FB4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (R7)
+     - Revision B (RB4)
+   * - cells added for the change (flag, compare, gates, flag logic, the taps' slew buffers)
+     -
+     - 121
+   * - cells added by repair after the change
+     -
+     - 8
+   * - cells added, moved, resized, removed (sign-off, frozen)
+     -
+     - 129, 0, 0, 0
+   * - ``eco_instances`` goal, added plus moved
+     -
+     - 129 (at most 300)
+   * - nets given new pins and rerouted by the script
+     -
+     - 278
+   * - nets rerouted in all (sign-off, frozen)
+     -
+     - 1,845
+   * - bank loop, worst setup into ``u_mv_bank`` at SS (flow)
+     - +203.2 ps
+     - +11.6 ps
+   * - bank loop, worst hold into ``u_mv_bank`` at FF (flow)
+     - +40.4 ps
+     - +40.4 ps
+   * - setup WNS at SS and FF (flow)
+     - +24.1, +316.8 ps
+     - +11.6, +316.8 ps
+   * - hold WNS at SS and FF (flow)
+     - +31.7, +10.6 ps
+     - +31.7, +10.6 ps
+   * - setup and hold slack, sign-off
+     - +35.7, +10.1 ps (F7)
+     - +35.7, +10.0 ps (FB4)
+   * - clock skew and slew, sign-off
+     - 41.1 ps, 44.6 ps (F7)
+     - 41.1 ps, 44.6 ps (FB4)
+   * - own clock check, insertion and skew at SS
+     - 314.5, 45.1 ps (O7)
+     - 315.3, 45.7 ps (OB3)
+   * - scan chains 0 to 6
+     - 1,881 to 1,882 flops
+     - 1,881 to 1,883 flops
+   * - placed instances (sign-off)
+     - 94,907
+     - 95,036
+
+The bank loop's worst path becomes the ECO's: before the ECO it ran from the
+sequencer's launch into ``read_pointer[0]`` with 203.2 ps to spare, and after
+it from ``answer[59]`` through the reserved-type map, the compare, the OR
+levels, ``no_repeat`` and a gate into the count logic of one type::
+
+   u_motion_update.answer[59]$_DFFE_PP_/QN     406.5
+   eco_bank_reserved_type/Y (NOR3x2)           616.6
+   eco_bank_differ_58/Y (XNOR2x2)              770.0
+   eco_bank_no_repeat/Y (OR3x4)                947.5
+   eco_bank_gate_17/Y (AND2x2)                1079.2
+   u_mv_bank.count[36]$_DFFE_PP_/D            1373.4
+   data required time                         1385.0
+   slack (MET)                                  11.6
+
+Sign-off's worst setup path lies elsewhere, so its setup slack is the same
+as revision A's. On R7 the flow reads the worst setup below sign-off (24.1
+against 35.7 ps), as it did on R3 (32.2 against 35.0 ps).
+
+Checks of revision B
+--------------------
+
+- FB3, the whole run ``signoff run signoff/napoli_eco.toml --record -j 10``
+  at 4f37eaf on RB4, with the resynthesised patched RTL as ``files.synth``:
+  SIGNOFF FAIL in 36 minutes. ``gatesim`` passed 24 of 24 items and failed
+  only its pending row, which the DR-24 fix had made stale ("nothing fails
+  under the pending row napoli_eco:gatesim: remove the row"). ``equiv`` was
+  open again, with the same 91 warp solver registers undecided against the
+  resynthesis (2,174 s). Every other check passed, with the figures of FB4.
+  It wrote a record, which FB4 replaced.
+- Revision B's synthesised netlist. The patched RTL's resynthesis maps the
+  untouched warp solver anew (its latest path moved from the solver to the
+  extend unit, and 188 fewer cells), and the command's prover stops at its
+  conflict limit on the solver's arithmetic. ``make eco-netlist``
+  (``scripts/eco_synth_netlist.py``) writes revision A's synthesised netlist
+  with the ECO carried back from the two final netlists: the 129 added cells,
+  the new flop as the plain flop that synthesis maps to, and the 175 pins
+  that the ECO moved. Each input of a new cell and each moved pin is traced
+  back through layout's buffers and inverters to the logic cell, register or
+  port that synthesis has; the script stops on anything that does not trace.
+  Layout reuses synthesis's inverters in other chains (``_085526_`` inverts
+  ``_006465_`` in synthesis, but sits in a chain that restores its polarity
+  on R7), so the trace reads function, not names. The equivalence checker
+  proves this netlist equal to the patched RTL in 7 minutes (``make
+  eco-equiv``), and a copy of it with ``no_repeat`` made a NOR ends
+  ``NOT-EQUIVALENT (exit 1)`` in 2.5 minutes (``make eco-equiv-fails``). With
+  it as ``files.synth``, sign-off's ``equiv`` passed in 46 s. Two other bad
+  copies were probed by hand: an AND made an OR on ``eco_bank_gate_0``, whose
+  only reader takes the same condition on another pin, was proved equivalent,
+  rightly; an inverted compare term (``eco_bank_differ_0``) had no answer
+  after 8 minutes and was stopped.
+- FB4, the whole run ``signoff run signoff/napoli_eco.toml --record -j 10``
+  at d54e780 on RB4: **SIGNOFF PASS** in 36 minutes, recorded in
+  ``signoff.csv``. Excerpt: `signoff/FB4.txt`, worst paths:
+  `signoff/FB4_worst_paths.txt`::
+
+     PASS  frozen       9 of 9 items passed
+     PASS  equiv        6 of 6 items passed
+     PASS  gatesim      24 of 24 items passed
+     PASS  rtl          7 of 7 items passed
+           note: not a full proof: 878 of 42352 compare points rest on 20000 random cycles
+     PASS  drc          3 of 3 items passed
+           note: the deck ran on 114 of the die's 570 windows; --seed draws others
+     PASS  goals        3 of 3 items passed
+     SIGNOFF PASS napoli_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  Figures: setup +35.7 ps at SS, hold +10.0 ps at FF, skew 41.1 ps, clock
+  slew 44.6 ps, port registers within 28 ps of the mean arrival, IR drop
+  2.49%, power 73.5 mW, bench list interval 16, mutants 93.3% and 100% in
+  control logic, coverage 100% and 99.2%, ``eco_instances`` 129.
+- OB3, the own checks on RB4 (``make eco-equiv check-eco-flop
+  check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock``
+  at 4f37eaf, and ``eco-equiv eco-equiv-fails`` at dd72c99):
+
+  - equivalence checker: the final netlist equivalent to the patched RTL in
+    2 minutes, the carried-back netlist in 7; the bad copy not equivalent
+  - the flag on ungated leaf ``clknet_leaf_39_clk`` of revision A, in chain 1
+    at place 1,234; the copy with a stray clock fails
+  - scan shift: PASS on all 8 chains, 1,881 to 1,883 flops on chains 0 to 6;
+    the cut chain fails
+  - clock check: 315.3 ps insertion and 45.7 ps skew at SS (revision A on
+    R7: 314.5 and 45.1), PASS
+
+RB3, the ECO on R5, added 128 cells; its whole run was stopped when R5 gave
+way to R7 (the presetn port buffer, runs/closure.rst).
+
+Runs on R3 and R4
+-----------------
+
+These runs came before the DR-24 fix and the carried-back synthesised
+netlist. What they left open (gatesim from one random start, equiv against
+the resynthesis, the record) was settled by FB3 and FB4 above, and the
+pending rows they name are gone.
+
+Results of RB2
+~~~~~~~~~~~~~~
 
 Layout RB2 was built at e3aa888, and rebuilt at 343b97a and 1f22d37 with an
 equal netlist. All figures below are from RB2.
@@ -101,8 +260,8 @@ levels, ``no_repeat`` and a gate into the count logic of one type::
    data required time                         1403.7
    slack (MET)                                  12.0
 
-Checks of revision B
---------------------
+Checks of RB2
+~~~~~~~~~~~~~
 
 - Sign-off subset E3, ``signoff run signoff/napoli_eco.toml --only
   layout,timing,frozen,goals --out build/signoff/eco-e3 -j 4`` on RB2::
@@ -145,7 +304,7 @@ Checks of revision B
   the revision B model; ``eco`` fails on revision A's netlist, as it must.
 
 Earlier runs
-------------
+~~~~~~~~~~~~
 
 RB1 (35eb5f3) met timing but failed two sign-off subsets. E1 stopped in
 netlist reading, because every new cell shared its name with its output net.
@@ -157,7 +316,7 @@ after repair, the flag logic takes tapped copies, and repair of slew and load
 runs again after the last new cell.
 
 Not run
--------
+~~~~~~~
 
 The whole sign-off of revision B, DRC and LVS on its GDS, the bench with
 ``eco/bench.patch`` (not committed yet, so the runs above used a local copy
@@ -165,7 +324,7 @@ of the model with ``REVISION_B`` set) and gatesim under the sign-off command.
 The ``equiv`` check stays open on the warp solver's registers, as above.
 
 Whole sign-off FB1 and own checks OB1
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 60ab9ba, ``make eco-sources eco-synth eco-layout`` rebuilt RB2 in the
 main build from R4, with a final DEF equal byte for byte to the one above.

@@ -1,6 +1,74 @@
 Hand-off views
 ==============
 
+V4: the released layouts
+------------------------
+
+V4 is ``make views views-fails`` at dd72c99 on R7 (revision A) and RB4
+(revision B), the layouts of release 1.0. Every view read and every check
+passed, in about four minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - revision A (R7)
+     - revision B (RB4)
+   * - GDS, LEF, netlist, SPEF (MB)
+     - 157.0, 0.2, 12.6, 181.3
+     - 158.1, 0.2, 12.6, 182.9
+   * - slow and fast model (MB)
+     - 2.4, 2.5
+     - 2.4, 2.5
+   * - ports in every view
+     - 1,009 and two supplies
+     - 1,009 and two supplies
+   * - registers on ``clk`` (arrival sessions)
+     - 13,173
+     - 13,174
+   * - mean ``clk`` arrival, ideal edge and with the port driver, slow (ps)
+     - 269.48, 283.84
+     - 269.58, 283.94
+   * - mean ``clk`` arrival, ideal edge and with the port driver, fast (ps)
+     - 181.55, 188.20
+     - 181.61, 188.26
+   * - ``clk`` clock tree path in the models, slow and fast (ps)
+     - 248.9 to 307.0, 167.2 to 218.2
+     - 248.9 to 307.8, 167.2 to 218.7
+   * - port slacks through the model against the layout's
+     - 1,958 a corner, within 0.99 ps
+     - 1,958 a corner, within 0.98 ps
+   * - arcs of each model
+     - 422 setup, 419 hold, 1,120 clock to output, 2 clocks
+     - the same
+
+Report lines of V4, revision A::
+
+   PASS  LEF: block napoli, 185.313 x 293.909 um, 1 ground pins, 1 power pins, 1009 signal pins
+         signal pins by edge: west 777, north 130, south 102, east 0
+   PASS  GDS: top cell napoli, 185.313 x 293.909 um as in the LEF, 291 cells, 43 layers, 1011 pin labels, 5 macros without layout
+   PASS  Liberty napoli_slow: 1009 pins, 981 ports timed in the layout, each with its arcs
+         arcs: 1120 Reg Clk to Q, 419 hold, 2 max clock tree path, 2 min clock tree path, 2 period, 422 setup, 2 width
+         rst_n setup: 1039.1 ps through the model, 800.2 in the layout, which bounds it by set_max_delay
+   PASS  model napoli_slow: 1958 port slacks within 3 ps of the layout's (worst setup +0.99 ps at lst_data[355], hold -0.85 ps at lst_data[220])
+   PASS  model napoli_fast: 1958 port slacks within 3 ps of the layout's (worst setup -0.47 ps at lst_data[191], hold -0.44 ps at lst_data[448])
+   PASS  pins: LEF, GDS labels and both models carry the 1009 ports of the netlist
+   PASS  SDC napoli_func_slow.sdc: read against napoli.v (1009 ports) without a message
+   FAIL  SDC missing_port.sdc: messages while reading it against napoli.v
+
+and of revision B::
+
+   PASS  abstract: revision B's LEF is revision A's
+   PASS  GDS: top cell napoli, 185.313 x 293.909 um as in the LEF, 293 cells, 43 layers, 1011 pin labels, 5 macros without layout
+   PASS  model napoli_eco_slow: 1958 port slacks within 3 ps of the layout's (worst setup +0.98 ps at lst_data[355], hold -0.85 ps at lst_data[220])
+   PASS  model napoli_eco_fast: 1958 port slacks within 3 ps of the layout's (worst setup -0.46 ps at lst_data[191], hold -0.43 ps at lst_data[448])
+
+The release run REL1 builds and checks the views again from a clean
+checkout (``runs/release.rst``).
+
+Earlier views on R3
+-------------------
+
 V1 and V2 are ``make views`` followed by ``make views-fails`` at 976f0eb.
 V1 is revision A, built from the routed layout of R3 (4f987b1). V2 is
 revision B, built from the ECO stage's routed layout as it stood in that
@@ -10,8 +78,8 @@ gave the same figures. It will be repeated once ``make views`` can build
 revision B from a clean checkout. Both runs took two minutes in all on four
 threads.
 
-Results
--------
+Results on R3
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +134,7 @@ Report lines of V1:
 V2 adds ``PASS  abstract: revision B's LEF is revision A's``.
 
 Notes
------
+~~~~~
 
 - The mean arrival is taken from the flow's own extraction. Sign-off F3
   extracts afresh and read 306.27 ps at SS and 203.58 ps at FF for the same
