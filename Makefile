@@ -220,6 +220,25 @@ signoff: layout
 	$(MAKE) views views-fails
 	$(MAKE) check-powerup
 
+# DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
+# sign-offs draw seed 1; drc_windows.py also lists their windows.
+DRC_SEEDS = 2 3
+DRC_THREADS ?= 3
+.PHONY: drc-draws drc-windows
+drc-draws:
+	for config in napoli napoli_eco; do for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$$config.toml --only drc --seed $$seed -j $(DRC_THREADS) --out $(BUILD)/signoff/drc-$$config-seed$$seed \
+	    || exit 1; \
+	done; done
+	$(MAKE) drc-windows
+
+drc-windows:
+	for folder in $(wildcard $(BUILD)/signoff/napoli/drc $(BUILD)/signoff/napoli_eco/drc $(BUILD)/signoff/drc-*/drc); do \
+	  $(or $(PYTHON_EXE),python3) scripts/drc_windows.py $$folder --run $$(basename $$(dirname $$folder)) > $$(dirname $$folder)/windows.txt \
+	    || { cat $$(dirname $$folder)/windows.txt; exit 1; }; \
+	  head -2 $$(dirname $$folder)/windows.txt; \
+	done
+
 # Instances by class and unit, and the clock tree by level with the clock wire by layer, for the plan's Size and
 # Clock and power sections
 size: $(FINAL_DEF)
