@@ -21,11 +21,11 @@ committed. Revision B's files carry the suffix ``_eco`` after the design name
    * - View
      - File in ``build/views/``
      - Made by
-     - Size (V1)
+     - Size (V4, revision A)
    * - layout
      - ``napoli.gds``
      - the flow's GDS merge
-     - 156.5 MB
+     - 157.0 MB
    * - abstract
      - ``napoli.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the router's database
@@ -33,15 +33,15 @@ committed. Revision B's files carry the suffix ``_eco`` after the design name
    * - timing models
      - ``napoli_slow.lib``, ``napoli_fast.lib``
      - ``write_timing_model``, one session a corner
-     - 2.4 MB each
+     - 2.4 and 2.5 MB
    * - netlist with scan
      - ``napoli.v``
-     - the final netlist, 13,328 scan flops on 8 chains
+     - the final netlist, 13,330 scan flops on 8 chains (revision B 13,331)
      - 12.6 MB
    * - parasitics
      - ``napoli.spef``
      - the flow's extraction of the routed layout
-     - 178.9 MB
+     - 181.3 MB
    * - constraints
      - ``napoli_func_slow.sdc``, ``napoli_func_fast.sdc``,
        ``napoli_shift_slow.sdc``, ``napoli_shift_fast.sdc``
@@ -55,7 +55,8 @@ The abstract, the GDS labels and both models carry exactly the 1,009 ports of
 the netlist. Each model is also timed in a top that holds one instance of it,
 under the same constraints as the layout, and every port's worst setup and
 hold slack must match the routed layout's within 3 ps. They matched within
-1.01 ps in runs V1 and V2 (``runs/views.rst``).
+0.99 ps in run V4 on the released layouts of both revisions, R7 and RB4
+(``runs/views.rst``).
 
 Outline and pins
 ----------------
@@ -105,8 +106,8 @@ at x = 8.76 + 20k um and the ``VSS`` straps at x = 6.16 + 20k um
 The drop figure holds only if the core's grid joins every strap at least
 every 50 um along it. Sign-off judges the drop with the supplies held at those
 points (y = 25, 75 and so on
-up to 275 um, 54 points a rail), and F3 read a static drop of 2.49%
-(17.4 mV) against the specification's 3% a rail. The core's drop down to
+up to 275 um, 54 points a rail), and F7 read a static drop of 2.49%
+(17.4 mV; FB4 on revision B the same) against the specification's 3% a rail. The core's drop down to
 the M9 straps comes on top and must be budgeted at the core level.
 
 Clocks and insertion delay
@@ -131,28 +132,30 @@ driver (``BUFx2_ASAP7_75t_R``) on the clock port.
      - Mean, ideal edge (ps)
      - Mean with the driver (ps)
    * - ``clk``, slow
-     - 263.3 to 318.4
-     - 284.62
-     - 304.06
+     - 248.9 to 307.0
+     - 269.48
+     - 283.84
    * - ``clk``, fast
-     - 177.3 to 212.7
-     - 191.86
-     - 200.37
+     - 167.2 to 218.2
+     - 181.55
+     - 188.20
    * - ``pclk``, slow
-     - 85.1 to 91.7
-     - 88.83
-     - 104.62
+     - 89.1 to 95.7
+     - 92.36
+     - 106.27
    * - ``pclk``, fast
-     - 59.3 to 66.1
-     - 63.82
-     - 70.98
+     - 61.4 to 65.8
+     - 63.62
+     - 70.12
 
-The figures are from V1 with the flow's extraction. Revision B (V2) has one
-``clk`` register more. Its latest ``clk`` sink is 1.3 ps later at slow and
-1.7 ps later at fast, and its mean 0.12 ps and 0.07 ps later. Sign-off F3
-extracts afresh and read a mean arrival of 306.27 ps at SS and 203.58 ps at FF,
-and a skew of 42 ps at SS. The port registers lie within 28 ps of the mean
-(F3), against 58.8 ps allowed.
+The figures are revision A's from V4 (R7), with the flow's extraction; the
+model's range is for an ideal rising edge at the least input transition.
+Revision B (RB4) has one ``clk`` register more. Its model's latest ``clk``
+path is 0.8 ps later at slow and 0.5 ps later at fast, and its mean
+arrival 0.10 ps and 0.06 ps later (283.94 and 188.26 ps with the driver).
+Sign-off F7 extracts afresh and read a mean arrival of 286.29 ps at SS and
+191.13 ps at FF, and a skew of 41 ps at SS. The port registers lie within 28
+ps of the mean (F7 and FB4), against 58.8 ps allowed.
 
 We give one model for each corner because a session with both corners loaded
 gives the fast model the slow corner's clock-to-output times, which hides hold
@@ -160,7 +163,7 @@ misses at the top. The models are written from constraints without
 ``set_driving_cell``, since a driver on the clock port would be counted into
 every arc. Their arcs are not derated, so the core must apply the block's 5%
 cell and net derates, early and late, as the block's constraints do. With
-these, the model reproduced the layout's port slack within 1.01 ps.
+these, the model reproduced the layout's port slack within 0.99 ps (V4).
 
 Port budgets
 ------------
@@ -203,8 +206,8 @@ at the clock pin, with propagated clocks. An input delay is the budget plus
 the mean arrival with the driver, and an output delay is the budget minus it.
 The arrival differs by corner, so each mode has one file for each corner, to
 be read with the model of the same corner. At the slow corner, for example,
-the parser's inputs get ``-max 774.06`` and ``-min 304.06``, and its outputs
-``-max 165.94`` and ``-min -304.06``.
+the parser's inputs get ``-max 753.84`` and ``-min 283.84``, and its outputs
+``-max 186.16`` and ``-min -283.84`` (revision A, V4).
 
 Resets
 ------
@@ -215,14 +218,15 @@ Resets
 - Inside the block the wire from each reset port to its first stage is bounded
   to 1,176 ps by ``set_max_delay -ignore_clock_latency``, with no hold check.
 - The models leave out exceptions with ``-to`` or ``-through``, so their reset
-  arcs are setup checks (slack 1,019 ps through the slow model against 763 ps
-  in the layout). The core must bound its reset wires with a
+  arcs are setup checks (``rst_n``: slack 1,039 ps through the slow model
+  against 800 ps in the layout, V4). The core must bound its reset wires with a
   ``set_max_delay`` of its constraints and not rely on the model for them.
 
 Power
 -----
 
-All figures are from sign-off F3, on the bench's workload at 1.176 ns with
+All figures are from sign-off F7 (revision A; FB4 on revision B read the
+same to 0.01 mW), on the bench's workload at 1.176 ns with
 activity from a run without cell delays, so glitch power is left out. The
 macros' power is only what their Liberty states, so it and the total are
 estimates.
@@ -237,7 +241,7 @@ estimates.
    * - registers
      - 2.7
    * - clock tree
-     - 2.3
+     - 2.2
    * - other logic
      - 1.6
    * - total (estimate)
@@ -252,7 +256,8 @@ does not insert a record whose vector key and type equal those of the write
 register while the flag is set. It is made as an ECO on revision A's routed
 layout, which adds the flag's register and its compare and gating logic beside
 the MV bank. The outline, pins, macros, power grid and clock tree stay as they
-are, and the check of V2 found revision B's abstract equal to revision A's.
+are, and the check of V4 found revision B's abstract equal to revision A's.
+Revision B adds 129 cells and moves none (FB4).
 Both revisions have the same ports, budgets and insertion delay to within the
 figures above.
 
@@ -282,12 +287,11 @@ Known limits
 - The kit ships no layout for the macros. They are empty cells in the GDS,
   and the chip's GDS will need their layout from elsewhere.
 - DRC was run on windows drawn by seed: 114 of the 570 windows of 10 um in
-  each of three draws (seeds 1, 2 and 3 in F3, D2 and D3), which may overlap.
-  No marker was found, but most of the area was not checked.
+  each of three draws on each revision's final GDS (seed 1 in F7 and FB4,
+  seeds 2 and 3 in DA2, DA3, DB2 and DB3), which may overlap. No marker was
+  found, but most of the area was not checked.
 - LVS traced the GDS's metal and vias to the cells' pins and compared nets
   only. The kit has no device extraction, and the macros were black boxes
   taken as their LEF pins.
 - There is no model at the typical corner, and the models give the clock
   ports no supply pins.
-- V2 was built from the ECO stage's layout before that stage was committed,
-  and will be built again from a clean checkout.

@@ -231,8 +231,70 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      - `eco.rst`
 
-``signoff.csv`` holds the main figures of F3, written by the sign-off
-command (``--record``); later whole runs are compared with it.
+   * - RB4
+     - 4f37eaf
+     - revision B as the ECO on R7, routed, filled, GDS
+     - 11.6 (flow)
+     - 0
+     - 10.6 (FF, flow)
+     -
+     -
+     - 13,613
+     - `eco.rst`
+   * - FB3
+     - 4f37eaf
+     - whole sign-off of revision B with the resynthesis as ``files.synth``: SIGNOFF FAIL on a stale pending row of gatesim (24 of 24 runs pass); equiv open on 91 warp solver registers
+     - 35.7
+     - 0
+     - 10.0 (FF)
+     -
+     - 0 markers (deck on 114 of 570 windows)
+     - 13,613
+     - `eco.rst`
+   * - FB4
+     - d54e780
+     - whole sign-off of revision B with the carried-back synthesised netlist, recorded: SIGNOFF PASS
+     - 35.7
+     - 0
+     - 10.0 (FF)
+     -
+     - 0 markers (deck on 114 of 570 windows)
+     - 13,613
+     - `eco.rst`
+   * - OB3
+     - 4f37eaf, dd72c99
+     - own checks of revision B (both netlists equivalent to the patched RTL, bad copy not; flop on leaf 39 in chain 1; scan shift; clock 315.3 and 45.7 ps): PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco.rst`
+   * - DA2, DA3, DB2, DB3
+     - dd72c99
+     - ``--only drc`` with seeds 2 and 3 on R7 and RB4: 0 markers in each
+     -
+     -
+     -
+     -
+     - 0 markers on 114 windows each
+     -
+     - `release.rst`
+   * - REL1
+     - 32e21ac
+     - release run, ``make signoff`` from a clean checkout: SIGNOFF PASS for both revisions under ``--release``, own checks, views and power-up check pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release.rst`
+
+``signoff.csv`` holds the main figures of F7 (revision A) and FB4
+(revision B), written by the sign-off command (``--record``); later whole
+runs are compared with it.
 
 Hand-off views
 --------------
