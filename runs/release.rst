@@ -1,7 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 32e21ac. Both revisions ship: revision A, the design as
+Release 1.0 is commit 32e21ac (tag ``v1.0``). Later commits add these
+records, the DRC draw targets (``make drc-draws``, ``drc-windows``) and
+documents, and change no design, flow, constraint or sign-off file. Both
+revisions ship: revision A, the design as
 frozen (layout R7), and revision B, the MV bank rule added by the functional
 ECO on revision A's routed database (layout RB4).
 

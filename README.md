@@ -23,7 +23,9 @@ squares. Each list leaves as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks. It is
 a flat ASAP7 block at 850 MHz with 19 SRAM macros.
 
-**Release 1.0 is commit 32e21ac.** Its release run REL1 is `make signoff`
+**Release 1.0 is commit 32e21ac** (tag `v1.0`). Later commits add the
+records of the release, the DRC draw targets and documents, and change no
+design, flow, constraint or sign-off file. Its release run REL1 is `make signoff`
 from a clean checkout of that commit: it rebuilt revision A to GDS, the ECO
 to revision B's GDS, ran both whole sign-offs under the release bars
 (`--release`), the own checks of both revisions, the hand-off views and the
