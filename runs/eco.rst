@@ -159,7 +159,8 @@ Checks of revision B
   copies were probed by hand: an AND made an OR on ``eco_bank_gate_0``, whose
   only reader takes the same condition on another pin, was proved equivalent,
   rightly; an inverted compare term (``eco_bank_differ_0``) had no answer
-  after 8 minutes and was stopped.
+  after 8 minutes and was stopped, and a second run at eight threads ended
+  ``INCONCLUSIVE (exit 2)`` after 43 minutes.
 - FB4, the whole run ``signoff run signoff/napoli_eco.toml --record -j 10``
   at d54e780 on RB4: **SIGNOFF PASS** in 36 minutes, recorded in
   ``signoff.csv``. Excerpt: `signoff/FB4.txt`, worst paths:

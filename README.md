@@ -142,9 +142,11 @@ Known weaknesses, found by review, probes or reading:
   from the final netlists, so that check adds little on the ECO's own cells;
   their logic rests on the equivalence checker's proofs against the patched
   RTL and on sign-off's rtl check.
-- The equivalence checker gave no answer within 8 minutes on a bad copy with
-  one inverted compare term (a fault that only a repeat differing in bit 0
-  shows); the make target's bad copy is a coarser one.
+- The equivalence checker gave no answer on a bad copy with one inverted
+  compare term (a fault that only a repeat differing in bit 0 shows): a first
+  probe was stopped after 8 minutes, and a second ended INCONCLUSIVE (exit
+  2, budget used up) after 43 minutes at eight threads. The make target's
+  bad copy is a coarser one.
 
 ## Layout of the repository
 
