@@ -243,10 +243,30 @@ drc-windows:
 # Clock and power sections
 size: $(FINAL_DEF)
 	python3 scripts/size_by_class.py --netlist $(SYNTH_DIR)/napoli.v --def $(FINAL_DEF) | tee $(LAYOUT_DIR)/size.txt
+	python3 scripts/repair_breakdown.py --netlist $(FINAL_NETLIST) | tee $(LAYOUT_DIR)/repair.txt
 	CLOCK_SPEF=$(RESULTS)/6_final.spef $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_structure.tcl \
 	  > $(LAYOUT_DIR)/clock_structure.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_structure.log; exit 1; }
 	grep -E '^(root|level|tree|sinks|arrival|SS|FF|SRAMs)' $(LAYOUT_DIR)/clock_structure.log
 	python3 scripts/clock_wire.py $(FINAL_DEF)
+
+# Hold cells by the corner and mode of least hold slack at the pins they serve, from the final netlist and the flow's
+# extraction, one corner and one mode a run
+HOLD_DIR = $(LAYOUT_DIR)/hold
+HOLD_SCENARIOS = SS_func SS_shift TT_func TT_shift FF_func FF_shift
+.PHONY: hold-breakdown
+$(HOLD_DIR)/pins.txt: $(FINAL_NETLIST) scripts/repair_breakdown.py
+	mkdir -p $(HOLD_DIR)
+	python3 scripts/repair_breakdown.py --netlist $(FINAL_NETLIST) --pins $@ > /dev/null
+
+$(HOLD_DIR)/%.txt: $(HOLD_DIR)/pins.txt scripts/hold_scenarios.tcl
+	HOLD_CORNER=$(word 1,$(subst _, ,$*)) HOLD_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc HOLD_NETLIST=$(FINAL_NETLIST) \
+	  HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_PINS=$< HOLD_OUT=$@.new sta -no_init -exit scripts/hold_scenarios.tcl \
+	  > $(HOLD_DIR)/$*.log 2>&1 || { tail -5 $(HOLD_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+hold-breakdown: $(HOLD_SCENARIOS:%=$(HOLD_DIR)/%.txt)
+	python3 scripts/repair_breakdown.py --netlist $(FINAL_NETLIST) --slacks $(HOLD_SCENARIOS:%=$(HOLD_DIR)/%.txt) \
+	  | tee $(LAYOUT_DIR)/hold_breakdown.txt
 
 picture: $(PLACE_DIR)/napoli.png
 
