@@ -36,9 +36,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/napoli.v) \
   DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
-PLACE_FILES = flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl
-CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
+FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
+PLACE_FILES = flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl flow/resize_pre.tcl
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
 ROUTE_FILES = flow/config.mk flow/global_route.tcl
 FINAL_FILES = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
 
@@ -208,6 +208,7 @@ check-clock-fails: $(FINAL_DEF)
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 12
 signoff: layout
+	$(MAKE) check-power-sources
 	signoff run signoff/napoli.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) $(BUILD)/equiv-final/pass EQUIV_DIR=$(BUILD)/equiv-final PLACED_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan check-floorplan-fails check-clock check-clock-fails
@@ -248,6 +249,14 @@ size: $(FINAL_DEF)
 	  > $(LAYOUT_DIR)/clock_structure.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_structure.log; exit 1; }
 	grep -E '^(root|level|tree|sinks|arrival|SS|FF|SRAMs)' $(LAYOUT_DIR)/clock_structure.log
 	python3 scripts/clock_wire.py $(FINAL_DEF)
+
+# Sign-off's power sources follow the M9 straps of the final DEF; signoff stops if the committed file is stale
+.PHONY: power-sources check-power-sources
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out signoff/napoli.power.toml
+
+check-power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out signoff/napoli.power.toml --check
 
 # Hold cells by the corner and mode of least hold slack at the pins they serve, from the final netlist and the flow's
 # extraction, one corner and one mode a run

@@ -24,15 +24,17 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # FLOORPLAN
-# The outline is frozen since the RTL freeze. It was sized for 52% of cells and macros at the start, 1.6 times as
-# tall as wide, 2.16 um inside the die: the scan swap and the taps came after the sizing and added 4.3% to the area, so
-# the frozen netlist filled 52 / 1.043 = 49.8% of the core. The core holds 3,351 sites of 0.054 um by 1,072 rows.
-export DIE_AREA = 0 0 185.313 293.909
-export CORE_AREA = 2.16 2.16 183.114 291.6
+# The scan flops are swapped in before the core is sized, so that the core takes the netlist as it is placed, with
+# the macros, at 52% utilization, 1.6 times as tall as wide and 2.16 um inside the die. Macro columns, channels,
+# blockages, the ECO room, the grid and the pins follow from the outline that this gives.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -44,7 +46,14 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement keeps none of its own buffering. Its repairs ran on half-spread cells, with ideal clocks,
+# and left 11,900 buffers and inverters in R7, where repair after the tree needs fewer.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+# The placed count moved by up to 2,400 instances between draws of global placement. Of the three draws measured on
+# this flow, the second placed the fewest.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_pre.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl

@@ -29,8 +29,16 @@ proc ::clock_leaves {net {inverted 0}} {
   return $leaves
 }
 
-# Each SRAM goes on the nearest leaf of its own clock net that holds no other SRAM. The leaf's driver is raised to
-# a size that takes the SRAM's clock pin and the longer wire without a slow edge.
+# CONSTRAINTS AFTER THE TREE
+# The port budgets take the mean arrival of the built tree, and scan_en stays free for hold repair in both modes
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+estimate_parasitics -placement
+
+# SRAM LEAVES
+# Each SRAM goes on one of the four nearest leaves of its own clock net that hold no other SRAM, the one whose clock
+# comes first, so that the SRAM's inputs need less hold delay. The leaf's driver is raised to a size that takes the
+# SRAM's clock pin and the longer wire without a slow edge.
 set leaf_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set taken {}
 set moved 0
@@ -46,13 +54,21 @@ foreach entry $::sram_clock_pins {
   }
   set best [$block findNet $net_name]
   set best_distance inf
+  set near {}
   foreach leaf [::clock_leaves $best] {
     lassign $leaf net x y
     if {[$net getName] in $taken} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
+    lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+  }
+  set best_arrival inf
+  foreach entry [lrange [lsort -integer -index 0 $near] 0 3] {
+    lassign $entry distance net
+    set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    set arrival [get_property [lindex $driver 0] arrival_max_rise]
+    if {$arrival < $best_arrival} {
       set best $net
       set best_distance $distance
+      set best_arrival $arrival
     }
   }
   $pin connect $best
@@ -66,11 +82,11 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance eq "inf" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 puts "sram clock pins put back on the tree: $moved"
+estimate_parasitics -placement
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets take the mean arrival of the built tree, and scan_en stays free for hold repair in both modes
-set ::clock_tree_built 1
-source $::env(TIMING_SDC)
+# SCAN ORDER BY LEAF
+set ::scan_by_leaf 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 
 # SETUP
@@ -84,12 +100,26 @@ proc ::count_cells {pattern} {
 set delay_cells_before [::count_cells HB*]
 
 # The delay cells are kept out of synthesis and placement, but they are the cheapest hold cells, and setup repair
-# mends hold as well where it can
+# mends hold as well where it can. Inverters are barred while setup repair buffers, because it built most of its
+# buffers as inverter pairs (3,200 inverters in trials), two cells where one buffer serves. With the plain inverters
+# barred it took the clock inverters for the pairs.
 unset_dont_use [get_lib_cells */HB*]
+set inverters {}
+foreach cell [get_lib_cells {*/INVx* */CKINV*}] {
+  if {[regexp {^(INVx[0-9]|CKINV)} [get_name $cell]]} { lappend inverters $cell }
+}
+set_dont_use $inverters
+
+# A first pass sizes, swaps and rebuilds logic without buffers, and the second buffers only what is left
+repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,remap
 repair_timing_helper -setup
+unset_dont_use $inverters
 
 # HOLD
+# The two smaller delay cells are barred, so that an end that needs a long delay takes fewer cells
 set cells_before [llength [$block getInsts]]
+set small_delays [get_lib_cells {*/HB1xp67* */HB2xp67*}]
+set_dont_use $small_delays
 repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment M6-M7 0.10
 
 # HOLD CELLS
 # The flow bars every cell with xp in its name, the delay cells among them. This stage's list names those cells one
-# by one without the delay cells, so that its hold repair uses them as the repair after the clock tree does.
+# by one without the two larger delay cells, so that its hold repair uses them as the repair after the clock tree does.
 set barred {}
 foreach pattern $::env(DONT_USE_CELLS) {
   if {$pattern ne "*xp*_ASAP7*"} {
@@ -19,7 +19,7 @@ foreach pattern $::env(DONT_USE_CELLS) {
     continue
   }
   foreach cell [get_lib_cells */$pattern] {
-    if {![string match HB* [get_name $cell]]} { lappend barred [get_name $cell] }
+    if {![regexp {^HB[34]} [get_name $cell]]} { lappend barred [get_name $cell] }
   }
 }
 set ::env(DONT_USE_CELLS) [lsort -unique $barred]

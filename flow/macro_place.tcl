@@ -19,6 +19,17 @@ foreach {name insts} $macros {
 proc macro_width {name} { expr {[[[ord::get_db] findMaster $name] getWidth] / double($::dbu)} }
 proc macro_height {name} { expr {[[[ord::get_db] findMaster $name] getHeight] / double($::dbu)} }
 
+# ROW CLEARANCE
+# The tree stage moves macros down by up to 0.2 um onto the M4 tracks. Each column and north band macro stands with its
+# halo edge 0.25 um over a row boundary, so that the rows cut around it keep clear of the moved halo.
+set ::row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($::dbu)}]
+set ::core_bottom $core_bottom
+set ::halo_y [lindex $::env(MACRO_PLACE_HALO) 1]
+proc row_clear {y} {
+  set rows [expr {floor(($y - $::halo_y - $::core_bottom - 0.25) / $::row_height + 1e-6)}]
+  expr {$::core_bottom + $rows * $::row_height + 0.25 + $::halo_y}
+}
+
 proc place {inst x y orient} {
   set x [expr {round($x * 1000) / 1000.0}]
   set y [expr {round($y * 1000) / 1000.0}]
@@ -27,6 +38,7 @@ proc place {inst x y orient} {
 }
 
 proc stack {insts x y orient} {
+  set y [row_clear $y]
   foreach inst $insts {
     place $inst $x $y $orient
     set y [expr {$y + [[$inst getMaster] getHeight] / double($::dbu)}]
@@ -50,7 +62,7 @@ set warp_east_x [expr {$core_right - $column}]
 # The columns stand between a south band and a north band that share the height left over in the plan's ratio 35:50
 set column_height [expr {4 * [macro_height fakeram_256x64]}]
 set south_band [expr {($core_height - $column_height) * 35.0 / 85.0}]
-set column_bottom [expr {$core_bottom + $south_band}]
+set column_bottom [row_clear [expr {$core_bottom + $south_band}]]
 set column_top [expr {$column_bottom + $column_height}]
 
 # MACRO COLUMNS
@@ -67,11 +79,11 @@ stack [lrange $warp 2 3] $warp_east_x $column_bottom R0
 # The warp model bank stands flush with the northeast corner, its pin face west with free rows in front. The two
 # temporal macros stand back to back over the scan channel, flush with the north edge.
 set bank [dict get $macros fakeram7_64x256]
-place $bank [expr {$core_right - [macro_width fakeram7_64x256]}] [expr {$core_top - [macro_height fakeram7_64x256]}] R0
+place $bank [expr {$core_right - [macro_width fakeram7_64x256]}] [row_clear [expr {$core_top - [macro_height fakeram7_64x256]}]] R0
 set temporal [dict get $macros fakeram7_256x34]
 set temporal_width [macro_width fakeram7_256x34]
 set temporal_x [expr {$motion_west_x + $column + $scan_channel / 2 - $temporal_width}]
-set temporal_y [expr {$core_top - [macro_height fakeram7_256x34]}]
+set temporal_y [row_clear [expr {$core_top - [macro_height fakeram7_256x34]}]]
 place [lindex $temporal 0] $temporal_x $temporal_y R0
 place [lindex $temporal 1] [expr {$temporal_x + $temporal_width}] $temporal_y MY
 

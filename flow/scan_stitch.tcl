@@ -83,6 +83,47 @@ proc fit_tail {insts} {
   error "scan stitch: no flop can end a chain"
 }
 
+# ORDER BY CLOCK LEAF
+# Once the tree is built, a chain visits the flops of one leaf in a row, and the leaves in the order of their mean
+# place along the sweep. A link between two leaves meets their skew, which hold repair would otherwise pay for, so
+# each run of six neighbouring leaves is taken from the latest clock arrival to the earliest.
+set ::leaf_window 6
+proc leaf_arrival {leaf} {
+  set driver [get_pins -quiet -of_objects [get_nets $leaf] -filter "direction == output"]
+  if {$driver eq ""} { return 0 }
+  get_property [lindex $driver 0] arrival_max_rise
+}
+
+proc leaf_order {insts} {
+  set members [dict create]
+  set positions [dict create]
+  set index 0
+  foreach inst [loop_order $insts] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend members $leaf $inst
+    dict lappend positions $leaf $index
+    incr index
+  }
+  set keyed {}
+  dict for {leaf places} $positions {
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}] $leaf]
+  }
+  set leaves [lmap entry [lsort -real -index 0 [lsort -index 1 $keyed]] { lindex $entry 1 }]
+  set ordered {}
+  for {set at 0} {$at < [llength $leaves]} {incr at $::leaf_window} {
+    set window [lmap leaf [lrange $leaves $at [expr {$at + $::leaf_window - 1}]] { list [leaf_arrival $leaf] $leaf }]
+    foreach entry [lsort -real -decreasing -index 0 $window] {
+      lappend ordered {*}[dict get $members [lindex $entry 1]]
+    }
+  }
+  return $ordered
+}
+
+proc chain_order {insts} {
+  if {[info exists ::scan_by_leaf]} { return [leaf_order $insts] }
+  return [loop_order $insts]
+}
+
 # Chains 0 to 6 take strips of the clk flops from west to east, of equal counts within one
 set chains {}
 set clk_flops [by_x [dict get $flops clk]]
@@ -90,10 +131,10 @@ set count [llength $clk_flops]
 set start 0
 for {set chain 0} {$chain < 7} {incr chain} {
   set length [expr {$count / 7 + ($chain < $count % 7)}]
-  lappend chains [fit_tail [loop_order [lrange $clk_flops $start [expr {$start + $length - 1}]]]]
+  lappend chains [fit_tail [chain_order [lrange $clk_flops $start [expr {$start + $length - 1}]]]]
   incr start $length
 }
-lappend chains [fit_tail [loop_order [dict get $flops pclk]]]
+lappend chains [fit_tail [chain_order [dict get $flops pclk]]]
 
 # STITCHING
 proc output_net {inst} {
@@ -149,17 +190,68 @@ proc connect_scan_output {chain net} {
   port_buffer $bterm scan_out_$chain $net $outer
 }
 
+# RESTITCH
+# After the tree the chains keep their port buffers. Every scan input is taken off its net first, and cells that
+# then drive nothing (repair buffers that served only scan inputs) are removed.
+proc restitch_output {chain net} {
+  set term [[$::block findInst scan_out_${chain}_buffer] findITerm A]
+  $term disconnect
+  $term connect $net
+}
+
+proc remove_dangling {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [regexp {^(clkbuf|scan_)} [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { lappend nets $input }
+    incr removed
+  }
+  return $removed
+}
+
+if {[info exists ::scan_by_leaf]} {
+  set scan_nets {}
+  foreach inst [concat [dict get $flops clk] [dict get $flops pclk]] {
+    set term [$inst findITerm SI]
+    set net [$term getNet]
+    $term disconnect
+    if {$net ne "NULL" && ![regexp {^scan_in_} [$net getName]]} { lappend scan_nets $net }
+  }
+  puts "scan restitch: [remove_dangling [lsort -unique $scan_nets]] cells removed that served only scan inputs"
+}
+
+set links {same 0 other 0}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set previous [scan_input_net $chain]
+  if {[info exists ::scan_by_leaf]} {
+    set previous [$block findNet scan_in_${chain}_buffered]
+  } else {
+    set previous [scan_input_net $chain]
+  }
+  set previous_leaf ""
   foreach inst [lindex $chains $chain] {
     set term [$inst findITerm SI]
     $term disconnect
     $term connect $previous
     set previous [output_net $inst]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous_leaf ne ""} { dict incr links [expr {$leaf eq $previous_leaf ? "same" : "other"}] }
+    set previous_leaf $leaf
   }
-  connect_scan_output $chain $previous
+  if {[info exists ::scan_by_leaf]} {
+    restitch_output $chain $previous
+  } else {
+    connect_scan_output $chain $previous
+  }
   puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
+puts "scan links: [dict get $links same] within a clock net, [dict get $links other] between two"
 
 # The new port buffers join the supply nets
 global_connect
