@@ -64,5 +64,9 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$dir/in/findings.txt"; the
 fi
 
 cd "$dir"
-eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+if ! eqcheck --config job.yaml > run.log 2>&1; then
+  tail -20 run.log
+  if grep -q 'Verdict: NOT-EQUIVALENT' run.log; then echo "FAIL  equivalence: a counterexample tells the netlist from the RTL"; fi
+  exit 1
+fi
 tail -3 run.log
