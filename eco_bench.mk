@@ -32,7 +32,7 @@ $(ECO_DIR)/cross_bench_b.toml: $(ECO_SOURCES) scripts/eco_design.py signoff/napo
 $(ECO_DIR)/fault_%.toml: tests/cases/eco_%.patch $(ECO_SOURCES) scripts/eco_design.py signoff/napoli.toml
 	rm -rf $(ECO_DIR)/fault_$* && mkdir -p $(ECO_DIR)/fault_$*
 	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/fault_$*/
-	patch -s -p1 -d $(ECO_DIR)/fault_$* < $<
+	patch -s -p3 -d $(ECO_DIR)/fault_$* < $<
 	python3 scripts/eco_design.py design.json $(ECO_DIR) --rtl-copy $(ECO_DIR)/fault_$* --runs eco > $(@:.toml=.json)
 	$(CASE_CONFIG)
 

@@ -96,7 +96,11 @@ def main():
     share = 100.0 * (cell_area + macro_area) / core_area
     print(f"utilisation {share:.1f}% of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core (limit {arguments.limit:g}%), "
           f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
-    return 1 if share > arguments.limit else 0
+    if share > arguments.limit:
+        print(f"FAIL  utilisation over {arguments.limit:g}%")
+        return 1
+    print(f"PASS  utilisation within {arguments.limit:g}%")
+    return 0
 
 
 if __name__ == "__main__":

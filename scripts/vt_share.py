@@ -71,7 +71,11 @@ def main():
         share = 100.0 * counts[flavour] / total
         limit = f" (limit {arguments.limit:g}%)" if flavour == "SL" else ""
         print(f"{label} {share:.1f}% of {total} instances{limit}, {counts[flavour]} cells")
-    return 1 if 100.0 * counts["SL"] / total > arguments.limit else 0
+    if 100.0 * counts["SL"] / total > arguments.limit:
+        print(f"FAIL  SLVT share over {arguments.limit:g}%")
+        return 1
+    print(f"PASS  SLVT share within {arguments.limit:g}%")
+    return 0
 
 
 if __name__ == "__main__":

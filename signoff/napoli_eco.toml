@@ -1,4 +1,4 @@
-include = "signoff/napoli_eco.limits.toml"
+include = ["signoff/napoli_eco.limits.toml", "signoff/napoli.power.toml", "signoff/napoli_eco.faults.toml"]
 design = "build/eco/design.json"
 patience = 3
 
@@ -66,12 +66,6 @@ from = ["u_config_sync.staging_temporal_enable", "u_config_sync.staging_ref_dist
 to = ["u_config_sync.pending_temporal_enable", "u_config_sync.pending_ref_dist", "u_config_sync.pending_frame_wmax", "u_config_sync.pending_frame_hmax"]
 reason = "the staging set is held while the request is open, and the clk side loads pending only on the synchronized request"
 
-# POWER
-# The core's grid joins the block's M9 straps every 50 um along each strap, so the drop is judged from those points
-[power]
-sources.VDD = [["M9", 168.76, 25], ["M9", 168.76, 75], ["M9", 168.76, 125], ["M9", 168.76, 175], ["M9", 168.76, 225], ["M9", 168.76, 275], ["M9", 148.76, 25], ["M9", 148.76, 75], ["M9", 148.76, 125], ["M9", 148.76, 175], ["M9", 148.76, 225], ["M9", 148.76, 275], ["M9", 128.76, 25], ["M9", 128.76, 75], ["M9", 128.76, 125], ["M9", 128.76, 175], ["M9", 128.76, 225], ["M9", 128.76, 275], ["M9", 108.76, 25], ["M9", 108.76, 75], ["M9", 108.76, 125], ["M9", 108.76, 175], ["M9", 108.76, 225], ["M9", 108.76, 275], ["M9", 88.76, 25], ["M9", 88.76, 75], ["M9", 88.76, 125], ["M9", 88.76, 175], ["M9", 88.76, 225], ["M9", 88.76, 275], ["M9", 68.76, 25], ["M9", 68.76, 75], ["M9", 68.76, 125], ["M9", 68.76, 175], ["M9", 68.76, 225], ["M9", 68.76, 275], ["M9", 48.76, 25], ["M9", 48.76, 75], ["M9", 48.76, 125], ["M9", 48.76, 175], ["M9", 48.76, 225], ["M9", 48.76, 275], ["M9", 28.76, 25], ["M9", 28.76, 75], ["M9", 28.76, 125], ["M9", 28.76, 175], ["M9", 28.76, 225], ["M9", 28.76, 275], ["M9", 8.76, 25], ["M9", 8.76, 75], ["M9", 8.76, 125], ["M9", 8.76, 175], ["M9", 8.76, 225], ["M9", 8.76, 275]]
-sources.VSS = [["M9", 166.16, 25], ["M9", 166.16, 75], ["M9", 166.16, 125], ["M9", 166.16, 175], ["M9", 166.16, 225], ["M9", 166.16, 275], ["M9", 146.16, 25], ["M9", 146.16, 75], ["M9", 146.16, 125], ["M9", 146.16, 175], ["M9", 146.16, 225], ["M9", 146.16, 275], ["M9", 126.16, 25], ["M9", 126.16, 75], ["M9", 126.16, 125], ["M9", 126.16, 175], ["M9", 126.16, 225], ["M9", 126.16, 275], ["M9", 106.16, 25], ["M9", 106.16, 75], ["M9", 106.16, 125], ["M9", 106.16, 175], ["M9", 106.16, 225], ["M9", 106.16, 275], ["M9", 86.16, 25], ["M9", 86.16, 75], ["M9", 86.16, 125], ["M9", 86.16, 175], ["M9", 86.16, 225], ["M9", 86.16, 275], ["M9", 66.16, 25], ["M9", 66.16, 75], ["M9", 66.16, 125], ["M9", 66.16, 175], ["M9", 66.16, 225], ["M9", 66.16, 275], ["M9", 46.16, 25], ["M9", 46.16, 75], ["M9", 46.16, 125], ["M9", 46.16, 175], ["M9", 46.16, 225], ["M9", 46.16, 275], ["M9", 26.16, 25], ["M9", 26.16, 75], ["M9", 26.16, 125], ["M9", 26.16, 175], ["M9", 26.16, 225], ["M9", 26.16, 275], ["M9", 6.16, 25], ["M9", 6.16, 75], ["M9", 6.16, 125], ["M9", 6.16, 175], ["M9", 6.16, 225], ["M9", 6.16, 275]]
-
 # PORTS OUTSIDE THE LOCKED TABLE
 [[timing.port]]
 name = "scan_*"
@@ -100,7 +94,7 @@ load_ff = 10.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again by clock leaf after the clock tree"
 
 # FREEZE AGAINST REVISION A
 # The ECO starts from revision A's routed layout. Macros and every other start cell keep their places, and the clock
@@ -118,3 +112,15 @@ reason = "the valid flag of the write register is the ECO's one new flop, and it
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
+
+# AREA RECOVERY
+# Release 1.1 places at most 85,300 instances, revision A's bound plus the ECO's 300, and the logic and clock power
+# on the workload stays within release 1.0's 6.48 mW (73.48 mW in all, 67.00 mW of it the macros' estimate)
+[[goal]]
+figure = "placed_cells"
+max = 85300
+
+[[goal]]
+figure = "logic_and_clock_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.48
