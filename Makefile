@@ -204,8 +204,8 @@ check-clock-fails: $(FINAL_DEF)
 # SIGN-OFF
 # From a clean checkout: revision A's layout, its whole sign-off, equivalence of its final netlist and the own checks;
 # then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the views of both.
-# The release bars (SIGNOFF_FLAGS=--release) allow no pending row. Release 1.1 carries the placed-instance goal as
-# pending, so the sign-offs run without them.
+# The release bars (SIGNOFF_FLAGS=--release) allow no pending row. Release 1.1 carries its placed-instance and power
+# goals as pending, so the sign-offs run without them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 12
 signoff: layout

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """The DRC windows that one sign-off run drew: the tile of the die that each window GDS of its drc folder covers.
 
-Sign-off cuts the die into tiles and runs the deck on a draw of them, each as a GDS of its own. A window's tile is
-found from the shapes in its GDS: layers whose shapes span more than half the die (the supply straps) are left out,
-and the centre of the box of the layer with the most shapes among the others gives the tile. The script fails if a window holds no such shape or two
+Sign-off cuts the die into tiles and runs the deck on a draw of them, each as a GDS of its own, which holds the whole
+shapes and cells that reach into its tile. A window's tile is the one that its shapes cover most, leaving out layers
+whose shapes span more than half the die (the supply straps). The script fails if a window holds no such shape or two
 windows give one tile.
 """
 import argparse
@@ -36,7 +36,9 @@ def main():
         layout.read(path)
         top = layout.top_cell()
         die = top.dbbox()
-        best = None
+        width = die.width() / args.columns
+        height = die.height() / args.rows
+        local = db.Region()
         for index in layout.layer_indexes():
             region = db.Region(top.begin_shapes_rec(index))
             if region.is_empty():
@@ -44,16 +46,23 @@ def main():
             bbox = region.bbox().to_dtype(layout.dbu)
             if bbox.width() > die.width() / 2 or bbox.height() > die.height() / 2:
                 continue
-            if best is None or region.count() > best[0]:
-                best = (region.count(), bbox.center())
-        if best is None:
+            local += region
+        if local.is_empty():
             print(f"FAIL  {os.path.basename(path)} holds no shape inside one tile")
             return 1
-        width = die.width() / args.columns
-        height = die.height() / args.rows
-        x, y = best[1].x, best[1].y
-        column = math.floor((x - die.left) / width)
-        row = math.floor((y - die.bottom) / height)
+        local.merge()
+        span = local.bbox().to_dtype(layout.dbu)
+        best = None
+        for column in range(max(0, math.floor((span.left - die.left) / width)),
+                            min(args.columns, math.floor((span.right - die.left) / width) + 1)):
+            for row in range(max(0, math.floor((span.bottom - die.bottom) / height)),
+                             min(args.rows, math.floor((span.top - die.bottom) / height) + 1)):
+                tile = db.DBox(die.left + column * width, die.bottom + row * height,
+                               die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+                covered = (local & db.Region(tile.to_itype(layout.dbu))).area()
+                if best is None or covered > best[0]:
+                    best = (covered, column, row)
+        _, column, row = best
         name = os.path.basename(path)[:-4]
         if (column, row) in tiles:
             print(f"FAIL  {name} and {tiles[(column, row)]} give the same tile ({column}, {row})")

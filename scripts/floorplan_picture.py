@@ -239,7 +239,7 @@ def main():
         middle = min(spaces, key=lambda index: abs(index - len(group) / 2), default=None)
         layouts = [[group]] + ([[group[:middle], group[middle + 1:]]] if spaces else [])
         fits = [(vertical, words) for vertical in (False, True) for words in layouts
-                if max(len(word) for word in words) * advance < 0.9 * (box.height() if vertical else box.width())
+                if max(len(word) for word in words) * advance <= 0.9 * (box.height() if vertical else box.width()) + 1e-6
                 and len(words) * step < (box.width() if vertical else box.height())]
         if not fits:
             sys.exit(f"no room for the label of {master} at {box}")
