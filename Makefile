@@ -223,16 +223,22 @@ signoff: layout
 	$(MAKE) check-powerup
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
-# sign-offs draw seed 1; drc_windows.py also lists their windows.
-DRC_SEEDS = 2 3
-DRC_THREADS ?= 3
-.PHONY: drc-draws drc-windows
+# sign-offs draw seed 1. A seed draws the same windows on both revisions; revision B's seeds are those that reach the
+# tiles of its ECO cells and room.
+DRC_SEEDS_A = 3 4 5 7 8
+DRC_SEEDS_B = 2 6 7 8 10
+DRC_THREADS ?= 4
+.PHONY: drc-draws drc-windows drc-coverage
 drc-draws:
-	for config in napoli napoli_eco; do for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/$$config.toml --only drc --seed $$seed -j $(DRC_THREADS) --out $(BUILD)/signoff/drc-$$config-seed$$seed \
+	for seed in $(DRC_SEEDS_A); do \
+	  signoff run signoff/napoli.toml --only drc --seed $$seed -j $(DRC_THREADS) --out $(BUILD)/signoff/drc-napoli-seed$$seed \
 	    || exit 1; \
-	done; done
-	$(MAKE) drc-windows
+	done
+	for seed in $(DRC_SEEDS_B); do \
+	  signoff run signoff/napoli_eco.toml --only drc --seed $$seed -j $(DRC_THREADS) \
+	    --out $(BUILD)/signoff/drc-napoli_eco-seed$$seed || exit 1; \
+	done
+	$(MAKE) drc-windows drc-coverage
 
 drc-windows:
 	for folder in $(wildcard $(BUILD)/signoff/napoli/drc $(BUILD)/signoff/napoli_eco/drc $(BUILD)/signoff/drc-*/drc); do \
@@ -240,6 +246,15 @@ drc-windows:
 	    || { cat $$(dirname $$folder)/windows.txt; exit 1; }; \
 	  head -2 $$(dirname $$folder)/windows.txt; \
 	done
+
+# Tiles drawn on each revision: revision A against 90% of the tiles, revision B against the tiles of its ECO
+drc-coverage:
+	failed=0; \
+	python3 scripts/drc_coverage.py $(wildcard $(BUILD)/signoff/napoli/windows.txt $(BUILD)/signoff/drc-napoli-seed*/windows.txt) \
+	  --least 90 | tee $(BUILD)/signoff/drc_coverage_a.txt || failed=1; \
+	python3 scripts/drc_coverage.py $(wildcard $(BUILD)/signoff/napoli_eco/windows.txt $(BUILD)/signoff/drc-napoli_eco-seed*/windows.txt) \
+	  --start-def $(FINAL_DEF) --eco-def $(ECO_DEF) | tee $(BUILD)/signoff/drc_coverage_b.txt || failed=1; \
+	exit $$failed
 
 # Instances by class and unit, and the clock tree by level with the clock wire by layer, for the plan's Size and
 # Clock and power sections

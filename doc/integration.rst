@@ -2,7 +2,7 @@ Integration notes
 =================
 
 napoli is one hard block per decoder core, so the media chip places two
-copies. Each copy is a flat layout of 185.313 by 293.909 um with a clock tree,
+copies. Each copy is a flat layout of 184.761 by 293.026 um with a clock tree,
 power grid and scan chains of its own, built in ASAP7 for 850 MHz. These notes
 give what the core integrator receives and what the core must provide around
 the block. Port behaviour is in the interface specification.
@@ -21,11 +21,11 @@ committed. Revision B's files carry the suffix ``_eco`` after the design name
    * - View
      - File in ``build/views/``
      - Made by
-     - Size (V4, revision A)
+     - Size (V5, revision A)
    * - layout
      - ``napoli.gds``
      - the flow's GDS merge
-     - 157.0 MB
+     - 151.4 MB
    * - abstract
      - ``napoli.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the router's database
@@ -37,11 +37,11 @@ committed. Revision B's files carry the suffix ``_eco`` after the design name
    * - netlist with scan
      - ``napoli.v``
      - the final netlist, 13,330 scan flops on 8 chains (revision B 13,331)
-     - 12.6 MB
+     - 12.0 MB
    * - parasitics
      - ``napoli.spef``
      - the flow's extraction of the routed layout
-     - 181.3 MB
+     - 174.0 MB
    * - constraints
      - ``napoli_func_slow.sdc``, ``napoli_func_fast.sdc``,
        ``napoli_shift_slow.sdc``, ``napoli_shift_fast.sdc``
@@ -55,8 +55,8 @@ The abstract, the GDS labels and both models carry exactly the 1,009 ports of
 the netlist. Each model is also timed in a top that holds one instance of it,
 under the same constraints as the layout, and every port's worst setup and
 hold slack must match the routed layout's within 3 ps. They matched within
-0.99 ps in run V4 on the released layouts of both revisions, R7 and RB4
-(``runs/views.rst``).
+0.87 ps in run V5, the views that the release run REL2 built from the layouts
+of release 1.1, L2 and RB5 (``runs/views.rst``).
 
 Outline and pins
 ----------------
@@ -73,19 +73,19 @@ Signal pins are 0.024 by 0.084 um on the 48 nm tracks that M4 and M5 share.
    * - west
      - M4
      - 777
-     - ``lst_data`` from y = 2.16 um, the list handshakes, ``sel_``, then
-       ``hdr_`` up to y = 291.72 um
+     - ``lst_data`` from y = 2.17 um, the list handshakes, ``sel_``, then
+       ``hdr_`` up to y = 290.84 um
    * - north
      - M5
      - 130
-     - ``tmv_valid``, ``tmv_ready``, ``tmv_data`` from x = 62.88 to
-       122.42 um
+     - ``tmv_valid``, ``tmv_ready``, ``tmv_data`` from x = 62.60 to
+       122.17 um
    * - south
      - M5
      - 102
      - ``presetn``, ``pclk``, APB, ``scan_en``, ``scan_in``, ``scan_out``
-       from x = 10.80 to 174.50 um, then ``rst_n`` at 181.87 um and ``clk``
-       at 183.31 um
+       from x = 10.81 um, then ``rst_n`` at 181.31 um and ``clk`` at
+       182.75 um
    * - east
      -
      - 0
@@ -99,15 +99,15 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9, nine straps each, 1.6 um wide at a pitch
-of 20 um, running from y = 2.151 to 291.609 um. The ``VDD`` straps are centred
+of 20 um, running from y = 2.151 to 290.799 um. The ``VDD`` straps are centred
 at x = 8.76 + 20k um and the ``VSS`` straps at x = 6.16 + 20k um
 (k = 0 to 8). The models have no supply pins.
 
 The drop figure holds only if the core's grid joins every strap at least
 every 50 um along it. Sign-off judges the drop with the supplies held at those
 points (y = 25, 75 and so on
-up to 275 um, 54 points a rail), and F7 read a static drop of 2.49%
-(17.4 mV; FB4 on revision B the same) against the specification's 3% a rail. The core's drop down to
+up to 275 um, 54 points a rail), and REL2 read a static drop of 2.54%
+(17.8 mV, both revisions) against the specification's 3% a rail. The core's drop down to
 the M9 straps comes on top and must be budgeted at the core level.
 
 Clocks and insertion delay
@@ -128,34 +128,32 @@ driver (``BUFx2_ASAP7_75t_R``) on the clock port.
    :header-rows: 1
 
    * - Clock, corner
-     - Model, min to max (ps)
+     - Registers, min to max, ideal edge (ps)
      - Mean, ideal edge (ps)
      - Mean with the driver (ps)
    * - ``clk``, slow
-     - 248.9 to 307.0
-     - 269.48
-     - 283.84
+     - 260.2 to 290.7
+     - 273.26
+     - 287.59
    * - ``clk``, fast
-     - 167.2 to 218.2
-     - 181.55
-     - 188.20
+     - 171.8 to 196.4
+     - 184.10
+     - 190.75
    * - ``pclk``, slow
-     - 89.1 to 95.7
-     - 92.36
-     - 106.27
+     - 72.3 to 74.6
+     - 73.59
+     - 87.41
    * - ``pclk``, fast
-     - 61.4 to 65.8
-     - 63.62
-     - 70.12
+     - 50.4 to 52.3
+     - 51.29
+     - 57.74
 
-The figures are revision A's from V4 (R7), with the flow's extraction; the
-model's range is for an ideal rising edge at the least input transition.
-Revision B (RB4) has one ``clk`` register more. Its model's latest ``clk``
-path is 0.8 ps later at slow and 0.5 ps later at fast, and its mean
-arrival 0.10 ps and 0.06 ps later (283.94 and 188.26 ps with the driver).
-Sign-off F7 extracts afresh and read a mean arrival of 286.29 ps at SS and
-191.13 ps at FF, and a skew of 41 ps at SS. The port registers lie within 28
-ps of the mean (F7 and FB4), against 58.8 ps allowed.
+The figures are revision A's from V5 (L2), with the flow's extraction, over
+the 13,173 ``clk`` and 157 ``pclk`` registers that the views time. Revision
+B (RB5) has one ``clk`` register more. Sign-off REL2 extracts afresh and read
+a mean arrival of 289.50 ps at SS and 193.41 ps at FF, and a skew of 31.8 ps
+at SS. The port registers lie within 12 ps of the mean (15 ps in revision B),
+against 58.8 ps allowed.
 
 We give one model for each corner because a session with both corners loaded
 gives the fast model the slow corner's clock-to-output times, which hides hold
@@ -163,7 +161,7 @@ misses at the top. The models are written from constraints without
 ``set_driving_cell``, since a driver on the clock port would be counted into
 every arc. Their arcs are not derated, so the core must apply the block's 5%
 cell and net derates, early and late, as the block's constraints do. With
-these, the model reproduced the layout's port slack within 0.99 ps (V4).
+these, the model reproduced the layout's port slack within 0.87 ps (V5).
 
 Port budgets
 ------------
@@ -206,8 +204,8 @@ at the clock pin, with propagated clocks. An input delay is the budget plus
 the mean arrival with the driver, and an output delay is the budget minus it.
 The arrival differs by corner, so each mode has one file for each corner, to
 be read with the model of the same corner. At the slow corner, for example,
-the parser's inputs get ``-max 753.84`` and ``-min 283.84``, and its outputs
-``-max 186.16`` and ``-min -283.84`` (revision A, V4).
+the parser's inputs get ``-max 757.59`` and ``-min 287.59``, and its outputs
+``-max 182.41`` and ``-min -287.59`` (revision A, V5).
 
 Resets
 ------
@@ -218,15 +216,15 @@ Resets
 - Inside the block the wire from each reset port to its first stage is bounded
   to 1,176 ps by ``set_max_delay -ignore_clock_latency``, with no hold check.
 - The models leave out exceptions with ``-to`` or ``-through``, so their reset
-  arcs are setup checks (``rst_n``: slack 1,039 ps through the slow model
-  against 800 ps in the layout, V4). The core must bound its reset wires with a
+  arcs are setup checks (``rst_n``: slack 1,095 ps through the slow model
+  against 923 ps in the layout, V5). The core must bound its reset wires with a
   ``set_max_delay`` of its constraints and not rely on the model for them.
 
 Power
 -----
 
-All figures are from sign-off F7 (revision A; FB4 on revision B read the
-same to 0.01 mW), on the bench's workload at 1.176 ns with
+All figures are from sign-off REL2 (revision A; revision B read 0.01 mW more
+in all), on the bench's workload at 1.176 ns with
 activity from a run without cell delays, so glitch power is left out. The
 macros' power is only what their Liberty states, so it and the total are
 estimates.
@@ -241,11 +239,11 @@ estimates.
    * - registers
      - 2.7
    * - clock tree
-     - 2.2
+     - 2.3
    * - other logic
      - 1.6
    * - total (estimate)
-     - 73.5
+     - 73.6
 
 Revision A and revision B
 -------------------------
@@ -256,8 +254,8 @@ does not insert a record whose vector key and type equal those of the write
 register while the flag is set. It is made as an ECO on revision A's routed
 layout, which adds the flag's register and its compare and gating logic beside
 the MV bank. The outline, pins, macros, power grid and clock tree stay as they
-are, and the check of V4 found revision B's abstract equal to revision A's.
-Revision B adds 129 cells and moves none (FB4).
+are, and the check of V5 found revision B's abstract equal to revision A's.
+Revision B adds 115 cells and moves none (REL2).
 Both revisions have the same ports, budgets and insertion delay to within the
 figures above.
 
@@ -286,10 +284,10 @@ Known limits
   The macros' power is an estimate.
 - The kit ships no layout for the macros. They are empty cells in the GDS,
   and the chip's GDS will need their layout from elsewhere.
-- DRC was run on windows drawn by seed: 114 of the 570 windows of 10 um in
-  each of three draws on each revision's final GDS (seed 1 in F7 and FB4,
-  seeds 2 and 3 in DA2, DA3, DB2 and DB3), which may overlap. No marker was
-  found, but most of the area was not checked.
+- DRC was run on windows drawn by seed: six draws of 114 of the 570 windows
+  on each revision's final GDS (REL2, DA11, DB11), which cover 52% of
+  revision A's tiles and 19 of the 20 tiles of revision B's ECO. No marker
+  was found, but half of the area was not checked.
 - LVS traced the GDS's metal and vias to the cells' pins and compared nets
   only. The kit has no device extraction, and the macros were black boxes
   taken as their LEF pins.

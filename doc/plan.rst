@@ -10,8 +10,8 @@ the block, fits one more model by least squares and prunes the set to four.
 The two lists leave as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks before
 the next block is looked at. The block is ASAP7 at 850 MHz (1.176 ns), with 19
-SRAM macros and about 94,000 placed instances (the requirements estimated
-about 50,000, see Size). A media chip has two decoder
+SRAM macros and about 86,500 placed instances in release 1.1 (94,907 in
+release 1.0, and the requirements estimated about 50,000, see Size). A media chip has two decoder
 cores and so two copies.
 
 The ports, formats and the exact candidate rules are in the interface
@@ -198,6 +198,27 @@ only when two of those are missing or dropped as duplicates, and each bank
 model costs a read of the macro in the block's schedule. The eight entries stay
 in the specification, so that a revision that reads deeper needs no change to
 the pointers, the counts or the macro.
+The bank's ``pointer`` and ``count`` hold seven entries, one for each single
+reference 0 to 6, and are indexed with three bits, so an index of 7 lies past
+their end. The RTL keeps such an index away from every register:
+
+- Inserts use ``insert_reference``, which is ``motion_flags[2:0]``, and
+  ``insert`` is asserted only with ``motion_flags[4:0] < 7`` (warp_unit).
+  The update of ``pointer`` and ``count`` and the saturation test on
+  ``count`` are used only under ``insert``, so they are in range.
+- Reads use ``read_reference``, which is ``ref_index`` (``block_ref[2:0]``).
+  ``read_newest`` and ``read_older`` are ``front_step == 3`` and
+  ``front_step == 4``, each with ``warp_allowed``, which is loaded with
+  ``ref_index`` at ``block_start`` as ``block_warp && block_ref < 7``.
+- With an index of 7, ``warp_allowed`` is low, so neither read is issued.
+  ``stored`` is loaded only on ``read_newest`` and keeps its value. The
+  index reaches only ``read_pointer`` and through it ``macro_address``, and
+  ``macro_enable`` is low unless ``write_pending`` is set, in which case the
+  address is ``write_address``.
+
+Reading past the end therefore only drives the address of a disabled macro,
+and no register, port or macro write depends on it.
+
 Because the older six entries are unseen, a fault that folds address bit 2 of
 the bank, or that corrupts the upper half of a word, cannot be seen at the
 ports. The mutation record in runs/ lists the two such mutants with the
@@ -293,13 +314,15 @@ Floorplan
 
 The first estimate was 6,900 um2 of cells and 14,990 um2 of macros, which at
 52% utilisation and 1.6:1 gave a core of about 162 by 259 um. As built, the
-core is sized from the synthesized netlist instead: its cells and macros,
-with the scan flops and taps that come after sizing (4.3% more area), fill
-52% of a core of 180.954 by 289.440 um at the floorplan. With 2.16 um around
-it, the die is 185.313 by 293.909 um (54,465 um2), the locked outline. The
-columns are scaled to the core. Since the RTL freeze the flow sets this
-outline directly rather than sizing it from the netlist, so later RTL changes
-keep it. Macro pins all
+core is sized by the flow from the netlist as it is placed: the scan flops
+are swapped in first, and the cells and macros (27,096 um2) then fill 52% of
+a core of 180.414 by 288.630 um. With 2.16 um around it, the die of release
+1.1 is 184.761 by 293.026 um (54,140 um2), under the locked bound of 54,466
+um2. Release 1.0's die was 185.313 by 293.909 um, sized before the scan swap
+and held fixed since the RTL freeze. The columns, channels, blockages, ECO
+room, grid and pins are placed from the outline by query, and each macro's
+halo edge stands 0.25 um over a row boundary, so that moving the macros onto
+the M4 tracks at the tree stage keeps clear of the rows. Macro pins all
 lie on one vertical edge (M4), so the macros stand in columns, each facing
 logic, and back-to-back columns abut.
 
@@ -573,6 +596,63 @@ The figures come from ``make size`` (scripts/size_by_class.py) on the
 synthesized netlist and on R3's final DEF. T1 with three lanes gave 1,021
 more cells, so the lane count is not where the size is.
 
+Release 1.1 recovers most of the cells that the layout added (record in
+runs/area.rst). The same classes, by the step that added them, in R7 (release
+1.0, rebuilt) and in L2 (the layout of release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - R7
+     - L2
+   * - from synthesis, after repair removed or merged some
+     - 75,042
+     - 75,700
+   * - timing buffering, in placement and setup repair
+     - 11,919 (7,736 inverters)
+     - 4,025 (724 inverters)
+   * - electrical repair (slew and capacitance)
+     - 179
+     - 3,590
+   * - hold repair
+     - 5,989
+     - 1,193
+   * - clock tree buffers
+     - 961
+     - 1,016
+   * - port and scan port buffers
+     - 817
+     - 970
+   * - placed instances
+     - 94,907
+     - 86,494
+
+In R7, 4,871 hold cells sat on scan links between flops of two clock leaves,
+because the chains were stitched by place before the tree, and timing-driven
+placement kept 12,116 cells of its own repairs, 7,736 of them inverters built
+as pairs. The chains are now stitched again by leaf after the tree, placement
+keeps none of its buffering, setup repair buffers without inverters and sizes
+first, and drivers of wide nets are sized before electrical repair buffers
+them.
+
+What is left follows from the function:
+
+- Electrical repair buffers wide nets that no driver can serve alone: each
+  bit of a merge key is read by 20 to 30 compare gates spread over 100 to
+  200 um, and about 400 of the flops that drive such nets are at the
+  largest scan flop already.
+- Timing buffering serves the warp solver's gain channels, the temporal
+  scaling and the rank compares, which miss the clock by up to 320 ps after
+  placement with ideal clocks.
+- Of the 1,193 hold cells, 585 are at SRAM inputs, which need their hold at
+  FF with the macros' 10% derate.
+- The 954 port buffers are one a switching port, and the clock tree is about
+  one buffer for 13 flops.
+
+L2 places 86,494 instances against the goal of 85,000. Between draws of
+global placement the same flow placed 86,494 to 88,260 (A40).
+
 Budgets
 -------
 
@@ -601,5 +681,5 @@ Budgets
      - counted from the mean arrival of all ``clk`` registers (306 ps at SS
        in F3); port registers within 5% of the period of it (28 ps in F3)
    * - instances
-     - about 94,000 placed (the requirements' estimate was about 50,000), see
-       Size
+     - at most 85,000 placed (a goal of release 1.1, missed at 86,494); the
+       requirements' estimate was about 50,000, see Size

@@ -291,10 +291,60 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      -
      - `release.rst`
+   * - A0 to A41
+     - uncommitted variants of 804b2ba to f6c0b5c
+     - area trials, synthesis to GDS, placed instances 94,907 (A0, R7 rebuilt) down to 85,677
+     - see `area.rst`
+     -
+     -
+     -
+     -
+     -
+     - `area.rst`
+   * - L2
+     - f6c0b5c
+     - routed, filled, GDS, one ECO round; the layout of release 1.1 (A40, seed 2), 86,494 placed
+     - 24.5 (flow)
+     - 0
+     - 12.2 (FF, flow)
+     - 284 tracks at global route, none left
+     - 0 in the drawn windows
+     - 13,209
+     - `area.rst`
+   * - FA1
+     - f6c0b5c
+     - whole sign-off of revision A on L2: all checks pass but goals (placed instances, power) and record
+     - 34.6
+     - 0
+     - 12.1 (FF)
+     -
+     - 0
+     - 13,209
+     - `area.rst`
+   * - REL2
+     - 5185a44
+     - release run of 1.1, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: SIGNOFF OPEN for both revisions (the two goals pending), own checks, views and power-up check
+     - 34.6
+     - 0
+     - 12.1 (FF)
+     -
+     - 0
+     - 13,209
+     - `release.rst`
+   * - RB5
+     - 5185a44
+     - revision B by the ECO on L2, built in REL2
+     - 13.5 (flow)
+     - 0
+     - 12.2 (FF, flow)
+     -
+     -
+     -
+     - `eco.rst`
 
-``signoff.csv`` holds the main figures of F7 (revision A) and FB4
-(revision B), written by the sign-off command (``--record``); later whole
-runs are compared with it.
+``signoff.csv`` holds the main figures of REL2 for both revisions (release
+1.1), written by the sign-off command (``--record``); later whole runs are
+compared with it.
 
 Hand-off views
 --------------

@@ -6,8 +6,9 @@ write register while its new valid flag is set (interface specification,
 sections "MV bank insert" and "Bank clear"). It is built as a functional ECO
 on revision A's routed database (``6_final.odb`` as ``make layout`` rebuilds
 it) with ``flow/eco_bank_rule.tcl``, run by ``make eco-layout``. The RTL
-change is ``eco/rtl.patch``. The current base is R7, the layout of revision
-A after the DR-24 change, and the current ECO layout is RB4. The first
+change is ``eco/rtl.patch``. The current base is L2, the layout of revision A
+in release 1.1, and the current ECO layout is RB5, made by the same script with
+no edit. Release 1.0's base was R7 with the ECO layout RB4 (below). The first
 layouts RB1 and RB2 were built on R3 and R4; their record is at the end.
 
 The ECO
@@ -49,8 +50,51 @@ bank's scan flop nearest the room (``write_register[54]``), driven by
 scan chain 1. The leaf is not the one of the latest sink, so the flop does not
 move the tree's worst arrival (plan, review CR-3).
 
-Results
--------
+Release 1.1: RB5 on L2
+----------------------
+
+RB5 was built by the release run REL2 (``make signoff`` from a clean clone of
+5185a44) on L2, whose DEF equals the one signed off in FA1. The script found
+its objects anew on the new outline and the new scan order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RB4 on R7 (1.0)
+     - RB5 on L2 (1.1)
+   * - cells added for the change
+     - 121
+     - 111
+   * - cells added by repair
+     - 8
+     - 4
+   * - cells of revision A moved, resized or removed
+     - 0
+     - 0
+   * - nets rerouted by the script
+     - 278
+     - 257
+   * - bank loop, worst setup into the MV bank at SS (flow), before and after
+     - +203.2, +11.6 ps
+     - +166.1, +13.5 ps
+   * - clock leaf of the new flag
+     - ``clknet_leaf_39_clk``
+     - ``clknet_leaf_112_clk``, ahead of ``u_mv_bank.count[106]`` in its chain
+
+Sign-off of revision B in REL2 (excerpt ``signoff/REL2_napoli_eco.txt``)
+ended SIGNOFF OPEN with 29 checks passed: frozen against L2 (115 cells
+added, none moved, resized or removed; 293 nets rerouted by its count),
+setup +34.6 ps and hold +12.1 ps, the carried-back netlist equivalent, gate
+simulation 24 of 24, faults 13 of 13. The goals stand open: 86,609 placed
+instances against 85,300, and 6.596 mW of logic and clock power against
+6.48. The own checks of revision B in REL2 passed: the final netlist and the
+carried-back netlist equivalent to the patched RTL, the new flop on an
+ungated leaf of revision A in chain 1, scan shift on 8 chains, clock
+insertion 310.7 ps and skew 36.2 ps.
+
+Results of RB4
+--------------
 
 RB4 was built at 4f37eaf by ``make eco-sources eco-synth eco-layout`` on R7,
 and judged at d54e780 (the same layout, with the carried-back synthesised

@@ -1,7 +1,136 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit 32e21ac (tag ``v1.0``). Later commits add these
+Each release is named by its commit; the repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - What changed
+   * - 1.0
+     - 32e21ac
+     - REL1, 61 minutes, both sign-offs SIGNOFF PASS under the release bars
+     - first release: revision A (R7) and revision B by ECO (RB4)
+   * - 1.1
+     - 5185a44
+     - REL2
+     - area recovery (94,907 to 86,494 placed instances in revision A), the
+       outline from 52% of the netlist as placed (die 54,140 um2), deliberate
+       faults planted by every whole sign-off, DRC on six draws a revision
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5185a44. Later commits add these records, the DRC
+coverage target (``make drc-coverage``), documents and the recorded
+figures, and change no design, flow or constraint file. It recovers area at
+the targets of release 1.0 (record in ``area.rst``): revision A places 86,494
+instances against 94,907, on a die sized anew from 52% of the netlist as
+placed (184.761 x 293.026 um, 54,140 um2 against 54,465).
+
+Release run REL2
+^^^^^^^^^^^^^^^^
+
+REL2 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+5185a44, with the build folder empty, started at 08:37 and ended at 09:33 (56
+minutes; sign-off at 12 threads, layout at the flow's pinned 4 and 8). The
+release bars were not applied, because the two goals below stand in
+``signoff/pending`` and the bars allow no pending row. In that one command:
+
+- revision A: synthesis, layout to GDS (L2 again: the final DEF equal byte
+  for byte to the one that FA1 judged), ``signoff run signoff/napoli.toml
+  --record -j 12``: **SIGNOFF OPEN**, 28 passed, the goals open, faults 10 of
+  10 caught
+- revision A's own checks: final netlist equivalent to the RTL, floorplan
+  check (52.4% at the floorplan, channels 24.73 and 38.34 um), clock check
+  (310.6 ps insertion and 36.1 ps skew at SS), reset, scan shift on 8 chains,
+  SLVT 8.2%, utilisation 54.5%, and each ``-fails`` target failing on its bad
+  input
+- revision B: patched sources, synthesis of the patched RTL, the ECO (RB5:
+  115 cells added, none moved), ``signoff run signoff/napoli_eco.toml
+  --record -j 12``: **SIGNOFF OPEN**, 29 passed, the goals open, faults 13 of
+  13 caught
+- revision B's own checks: the final netlist and the carried-back netlist
+  equivalent to the patched RTL, the bad copy ``NOT-EQUIVALENT (exit 1)``,
+  the new flop on a leaf and chain of revision A, scan shift on 8 chains,
+  clock check (310.7 ps and 36.2 ps), and the ``-fails`` targets
+- ``make views views-fails``: every view of both revisions read and checked,
+  the models within 0.87 ps of the layout's port slack
+- ``make check-powerup``: 30 of 30 power-up starts pass
+
+.. list-table:: Open goals of release 1.1
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Revision A
+     - Revision B
+   * - placed instances
+     - 85,000 and 85,300
+     - 86,494
+     - 86,609
+   * - logic and clock power on the workload
+     - 6.48 mW
+     - 6.589 mW
+     - 6.596 mW
+
+Excerpts: `signoff/REL2_napoli.txt` and `signoff/REL2_napoli_eco.txt`. Both
+sign-offs read setup +34.6 ps at SS, hold +12.1 ps at FF, skew 31.8 ps, IR
+drop 2.54%, list interval 16, mutants 93.3% and 100% in control logic.
+``runs/signoff.csv`` holds their figures. The two faults planted only under
+``--release`` (the removed list valid reset and the bad copy of revision B's
+carried-back netlist) were not planted in REL2; their make targets
+(``check-reset-fails``, ``eco-equiv-fails``) ran and failed as they must.
+
+DRC draws of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off draws its DRC windows by seed, 114 of the die's 570 tiles (19 by 30
+tiles of 9.72 x 9.77 um) a draw, and it favours tiles that hold many cells:
+over eleven seeds whose windows were listed, the dense west band and the
+south band were drawn again and again, and tiles over the macro columns and
+the sparse east side hardly ever. Seeds were chosen by the windows they draw:
+each candidate seed's run was started with ``--only drc -j 1`` until it had
+written its window files, its windows were listed with
+``scripts/drc_windows.py``, and the run was stopped. The chosen seeds then ran
+in full on REL2's final GDS of each revision (runs DA11 and DB11, ``signoff
+run signoff/CONFIG.toml --only drc --seed N -j 4``, as ``make drc-draws``
+does). A seed draws the same windows on both revisions (checked on seed 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Seeds, full runs
+     - Result
+     - Tiles drawn
+   * - A
+     - 1 (REL2), 3, 4, 5, 7, 8
+     - 0 markers in each
+     - 296 of 570 (51.9%) against the 90% asked for
+   * - B
+     - 1 (REL2), 2, 6, 7, 8, 10
+     - 0 markers in each
+     - 287 of 570; 19 of the 20 tiles that hold an ECO cell or the ECO room,
+       all but tile (0, 14) at the west edge
+
+The stock markers, in the 13 or 14 rules that stock blocks break too, are not
+judged (65,020 to 69,304 a draw). 90% of revision A's tiles could not be
+reached by draws in this release: at the rate seen, most of the 274 tiles
+never drawn lie where a draw hardly ever falls. A run of the kit's deck on
+the whole of revision A's GDS was started as a stand-in and stopped at line
+186 of the deck's 561 after about 40 minutes, unfinished. The lists of
+windows, the tiles never drawn and revision B's missing tile are in
+``drc/`` (``REL2_*``, ``DA11_*``, ``DB11_*``, ``coverage_*_1.1.txt``, made by
+``make drc-windows drc-coverage``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 32e21ac. Later commits add these
 records, the DRC draw targets (``make drc-draws``, ``drc-windows``) and
 documents, and change no design, flow, constraint or sign-off file. Both
 revisions ship: revision A, the design as
@@ -9,7 +138,7 @@ frozen (layout R7), and revision B, the MV bank rule added by the functional
 ECO on revision A's routed database (layout RB4).
 
 Release run REL1
-----------------
+^^^^^^^^^^^^^^^^
 
 REL1 is ``make signoff`` from a clean clone of 32e21ac, with the build folder
 empty, started at 02:22 and ended at 03:23 (61 minutes; sign-off at 12
@@ -46,8 +175,8 @@ The release bars (``--release``) apply to both sign-offs in ``make
 signoff``, so REL1 is both the sign-off of each revision and its release
 run. ``signoff/pending`` is empty.
 
-DRC draws
----------
+DRC draws of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each whole sign-off runs the deck on 114 of the die's 570 windows (19 by 30
 tiles of 9.75 x 9.80 um), drawn by seed 1. Seeds 2 and 3 were drawn on each

@@ -1,8 +1,43 @@
 Hand-off views
 ==============
 
-V4: the released layouts
-------------------------
+V5: the layouts of release 1.1
+------------------------------
+
+V5 is the ``make views views-fails`` step of the release run REL2 at
+5185a44, on L2 (revision A) and RB5 (revision B). Every view read and every
+check passed, and the bad constraints file failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - GDS, LEF, pins
+     - 184.761 x 293.026 um, 1,009 signal pins, 5 macros without layout
+     - the same; the LEF equals revision A's
+   * - slow model against the layout's port slack (limit 3 ps)
+     - setup +0.86 ps at ``lst_data[154]``, hold -0.87 ps at ``lst_data[192]``
+     - +0.84 ps and -0.87 ps
+   * - fast model
+     - setup -0.41 ps at ``lst_data[472]``, hold -0.45 ps at ``lst_data[31]``
+     - -0.40 ps and -0.46 ps
+   * - mean ``clk`` arrival with the driver, slow and fast
+     - 287.59 and 190.75 ps over 13,173 registers
+     - one register more
+   * - constraints, four files a revision
+     - read without a message
+     - read without a message
+
+Report lines of V5, revision A::
+
+    PASS  model napoli_slow: 1958 port slacks within 3 ps of the layout's (worst setup +0.86 ps at lst_data[154], hold -0.87 ps at lst_data[192])
+    PASS  model napoli_fast: 1958 port slacks within 3 ps of the layout's (worst setup -0.41 ps at lst_data[472], hold -0.45 ps at lst_data[31])
+    PASS  abstract: revision B's LEF is revision A's
+
+V4: the released layouts of 1.0
+-------------------------------
 
 V4 is ``make views views-fails`` at dd72c99 on R7 (revision A) and RB4
 (revision B), the layouts of release 1.0. Every view read and every check
