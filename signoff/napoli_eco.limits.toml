@@ -83,6 +83,7 @@ figure = "bench_list_interval_cycles"
 max = 16.0
 
 # OUTLINE
+# The released outline, 184.761 x 293.026 um, is in the integrator's floorplan: the die may shrink, never grow.
 [[goal]]
 figure = "die_area_um2"
-max = 54466.0
+max = 54140.0
