@@ -2,6 +2,7 @@
 module header_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // HEADER PORT
   input  logic        hdr_valid,
@@ -21,6 +22,8 @@ module header_queue (
   logic head_load;
   logic skid_load;
   logic skid_valid_next;
+  logic head_clk;
+  logic skid_clk;
 
   // TRANSFERS
   assign push = hdr_valid & hdr_ready;
@@ -54,13 +57,26 @@ module header_queue (
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= skid_valid ? skid_data : hdr_data;
-    end
-    if (skid_load) begin
-      skid_data <= hdr_data;
-    end
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : hdr_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= hdr_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module list_output (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // BEATS FROM THE BUILDERS
   input  logic         beat0_valid,
@@ -32,6 +33,7 @@ module list_output (
   logic load_beat0;
   logic load_beat1;
   logic select_beat1;
+  logic data_clk;
 
   // ADVANCE
   // The port readies go straight into the advance enable, so the next beat
@@ -82,11 +84,17 @@ module list_output (
   end
 
   // OUTPUT REGISTER
-  // The data select comes from flops alone, so only the enable waits for the readies.
-  always_ff @(posedge clk) begin
-    if (load_beat0 | load_beat1) begin
-      lst_data <= select_beat1 ? beat1_data : beat0_data;
-    end
+  // The data select comes from flops alone, so only the clock gate's enable
+  // waits for the readies.
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_beat0 | load_beat1),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    lst_data <= select_beat1 ? beat1_data : beat0_data;
   end
 
 endmodule

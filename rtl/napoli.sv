@@ -118,6 +118,7 @@ module napoli #(
     .set_waiting            (set_waiting),
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .frame_start_taken      (frame_start_taken),
     .active_temporal_enable (active_temporal_enable),
     .active_frame_wmax      (active_frame_wmax),
@@ -133,6 +134,7 @@ module napoli #(
   header_queue u_header_queue (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .hdr_valid  (hdr_valid),
     .hdr_ready  (hdr_ready),
     .hdr_data   (hdr_data),
@@ -171,6 +173,7 @@ module napoli #(
   block_sequencer u_sequencer (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .head_valid             (head_valid),
     .head_data              (head_data),
     .head_taken             (head_taken),
@@ -218,6 +221,7 @@ module napoli #(
   motion_update u_motion_update (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .sel_valid           (sel_valid),
     .sel_ready           (sel_ready),
     .sel_data            (sel_data),
@@ -426,6 +430,7 @@ module napoli #(
   list_output u_list_output (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .beat0_valid      (beat0_valid),
     .beat0_data       (beat0_data),
     .beat0_taken      (beat0_taken),

@@ -33,6 +33,7 @@ module temporal_buffer (
 );
 
   logic [110:0] beat;
+  logic         beat_clk;
   logic [2:0]   write_slot;      // one-hot: entry 0, 1 or 2 of the beat is written
   logic         current;         // buffer that holds the current field
   logic         read_buffer_held;
@@ -52,10 +53,15 @@ module temporal_buffer (
   logic [1:0][33:0] read_data;
 
   // BEAT INTAKE
-  always_ff @(posedge clk) begin
-    if (tmv_valid & tmv_ready) begin
-      beat <= tmv_data[110:0];
-    end
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (tmv_valid & tmv_ready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= tmv_data[110:0];
   end
 
   // ENTRY WRITES

@@ -108,6 +108,9 @@ module warp_solver (
   logic [12:0] gain_b;
   logic [12:0] gain_c;
   logic [12:0] gain_d;
+  logic        mean_clk;
+  logic        first_gain_clk;
+  logic        second_gain_clk;
   logic        range_a;
   logic        range_b;
   logic        range_c;
@@ -339,23 +342,44 @@ module warp_solver (
   );
 
   // MODEL FIELDS
-  always_ff @(posedge clk) begin
-    if (phase[1]) begin
-      mean_u <= scaled_u;
-      mean_v <= scaled_v;
-    end
-    if (phase[3]) begin
-      gain_a <= scaled_u[12:0];
-      gain_c <= scaled_v[12:0];
-      range_a <= in_range_u;
-      range_c <= in_range_v;
-    end
-    if (phase[4]) begin
-      gain_b <= scaled_u[12:0];
-      gain_d <= scaled_v[12:0];
-      range_b <= in_range_u;
-      range_d <= in_range_v;
-    end
+  clock_gate u_mean_gate (
+    .clk         (clk),
+    .enable      (phase[1]),
+    .test_enable (scan_en),
+    .gated_clk   (mean_clk)
+  );
+
+  clock_gate u_first_gain_gate (
+    .clk         (clk),
+    .enable      (phase[3]),
+    .test_enable (scan_en),
+    .gated_clk   (first_gain_clk)
+  );
+
+  clock_gate u_second_gain_gate (
+    .clk         (clk),
+    .enable      (phase[4]),
+    .test_enable (scan_en),
+    .gated_clk   (second_gain_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    mean_u <= scaled_u;
+    mean_v <= scaled_v;
+  end
+
+  always_ff @(posedge first_gain_clk) begin
+    gain_a <= scaled_u[12:0];
+    gain_c <= scaled_v[12:0];
+    range_a <= in_range_u;
+    range_c <= in_range_v;
+  end
+
+  always_ff @(posedge second_gain_clk) begin
+    gain_b <= scaled_u[12:0];
+    gain_d <= scaled_v[12:0];
+    range_b <= in_range_u;
+    range_d <= in_range_v;
   end
 
   // 8192 plus a gain within -4096..4095 only flips bit 13 of the sign-extended gain.

@@ -272,11 +272,18 @@ module warp_unit #(
     .translation (extend_translation)
   );
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (front_step == 4'(k + 4)) begin
-        extended[k] <= extend_translation;
-      end
+  for (genvar k = 0; k < 8; k++) begin : g_extended
+    logic extended_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (front_step == 4'(k + 4)),
+      .test_enable (scan_en),
+      .gated_clk   (extended_clk)
+    );
+
+    always_ff @(posedge extended_clk) begin
+      extended[k] <= extend_translation;
     end
   end
 
