@@ -92,9 +92,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again by clock leaf after the clock tree"
 
-# AREA RECOVERY
-# Release 1.1 places at most 85,000 instances, and the logic and clock power on the workload stays within release
-# 1.0's 6.48 mW (73.48 mW in all, 67.00 mW of it the macros' estimate)
+# AREA AND POWER
+# At most 85,000 placed instances, and the logic and clock power on the workload at most 6.17 mW, 5% below release
+# 1.0's 6.495 mW
 [[goal]]
 figure = "placed_cells"
 max = 85000
@@ -102,4 +102,4 @@ max = 85000
 [[goal]]
 figure = "logic_and_clock_power_mw"
 value = "power_mw - macro_power_mw"
-max = 6.48
+max = 6.17

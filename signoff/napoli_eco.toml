@@ -113,9 +113,9 @@ figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
 
-# AREA RECOVERY
-# Release 1.1 places at most 85,300 instances, revision A's bound plus the ECO's 300, and the logic and clock power
-# on the workload stays within release 1.0's 6.48 mW (73.48 mW in all, 67.00 mW of it the macros' estimate)
+# AREA AND POWER
+# Revision B places at most 85,300 instances, revision A's bound plus the ECO's 300, and its logic and clock power on
+# the workload is at most 6.17 mW, 5% below release 1.0's 6.495 mW
 [[goal]]
 figure = "placed_cells"
 max = 85300
@@ -123,4 +123,4 @@ max = 85300
 [[goal]]
 figure = "logic_and_clock_power_mw"
 value = "power_mw - macro_power_mw"
-max = 6.48
+max = 6.17
