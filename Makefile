@@ -174,10 +174,12 @@ $(CHECK_DIR)/pass: $(PLACED_DEF) $(PLACE_DIR)/floorplan.def scripts/check_floorp
 
 check-floorplan: $(CHECK_DIR)/pass
 
-# A mirrored MV bank macro and a top routing layer of M8 must each fail the check
+# A mirrored MV bank macro and a top routing layer of M8 must each fail the check. The mirrored macro is drawn on
+# the placed layout of this build.
 check-floorplan-fails: $(PLACED_DEF)
 	mkdir -p $(CHECK_DIR)
-	! python3 scripts/check_floorplan.py --def tests/cases/flipped_macro.def --config flow/config.mk > $(CHECK_DIR)/flipped_macro.txt
+	python3 scripts/flip_macro.py $(PLACED_DEF) 'u_mv_bank.g_macro\[0\].u_sram.u_macro' > $(CHECK_DIR)/flipped_macro.def
+	! python3 scripts/check_floorplan.py --def $(CHECK_DIR)/flipped_macro.def --config flow/config.mk > $(CHECK_DIR)/flipped_macro.txt
 	grep "^FAIL  pins face logic" $(CHECK_DIR)/flipped_macro.txt
 	! python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config tests/cases/top_layer_m8.mk > $(CHECK_DIR)/top_layer_m8.txt
 	grep "^FAIL  routing layers" $(CHECK_DIR)/top_layer_m8.txt
