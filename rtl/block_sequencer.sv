@@ -2,7 +2,6 @@
 module block_sequencer (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_en,
 
   // HEADER QUEUE
   input  logic        head_valid,
@@ -45,7 +44,6 @@ module block_sequencer (
   output logic [11:2] stage            // stage[k] is high in cycle Ck of the open block
 );
 
-  logic block_clk;      // open block register clock, running in launch cycles
   logic block_open;     // launched and its answer not yet taken
   logic frame_applied;  // the head's frame start has already moved the pending set
   logic open;
@@ -103,23 +101,18 @@ module block_sequencer (
   end
 
   // OPEN BLOCK REGISTER
-  clock_gate u_block_gate (
-    .clk         (clk),
-    .enable      (launch),
-    .test_enable (scan_en),
-    .gated_clk   (block_clk)
-  );
-
-  always_ff @(posedge block_clk) begin
-    block_col <= launch_col;
-    block_row <= launch_row;
-    block_wcode <= launch_wcode;
-    block_hcode <= launch_hcode;
-    block_ref <= launch_ref;
-    block_tag <= head_data[63:36];
-    block_above_available <= launch_above_available;
-    block_left_available <= launch_left_available;
-    block_temporal <= temporal_enable & (launch_ref < 5'd7) & opened;
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      block_col <= launch_col;
+      block_row <= launch_row;
+      block_wcode <= launch_wcode;
+      block_hcode <= launch_hcode;
+      block_ref <= launch_ref;
+      block_tag <= head_data[63:36];
+      block_above_available <= launch_above_available;
+      block_left_available <= launch_left_available;
+      block_temporal <= temporal_enable & (launch_ref < 5'd7) & opened;
+    end
   end
 
 endmodule

@@ -16,7 +16,6 @@ module config_sync (
   // CLK DOMAIN
   input  logic            clk,
   input  logic            reset,
-  input  logic            scan_en,
   input  logic            frame_start_taken,
   output logic            active_temporal_enable,
   output logic [10:0]     active_frame_wmax,
@@ -40,7 +39,6 @@ module config_sync (
   logic waiting;         // clk, pending set not yet active
   logic pclk_running;    // clk, presetn seen high
   logic copy;
-  logic active_clk;      // clk, running in reset and in the cycle that applies a set
 
   // STAGING SET
   // Staging has no reset, so a reset of pclk during a request cannot change
@@ -122,21 +120,13 @@ module config_sync (
   end
 
   // ACTIVE SET
-  // The gate also runs in reset, to load the reset values.
-  clock_gate u_active_gate (
-    .clk         (clk),
-    .enable      (reset | (frame_start_taken & waiting)),
-    .test_enable (scan_en),
-    .gated_clk   (active_clk)
-  );
-
-  always_ff @(posedge active_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       active_temporal_enable <= 1'b0;
       active_frame_wmax <= 11'h7FF;
       active_frame_hmax <= 11'h7FF;
       active_ref_dist <= '0;
-    end else begin
+    end else if (frame_start_taken & waiting) begin
       active_temporal_enable <= pending_temporal_enable;
       active_frame_wmax <= pending_frame_wmax;
       active_frame_hmax <= pending_frame_hmax;

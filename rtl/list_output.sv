@@ -33,7 +33,6 @@ module list_output (
   logic load_beat0;
   logic load_beat1;
   logic select_beat1;
-  logic data_clk;
 
   // ADVANCE
   // The port readies go straight into the advance enable, so the next beat
@@ -84,17 +83,23 @@ module list_output (
   end
 
   // OUTPUT REGISTER
-  // The data select comes from flops alone, so only the clock gate's enable
-  // waits for the readies.
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (load_beat0 | load_beat1),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  // The data select comes from flops alone, so only the clock gates' enable
+  // waits for the readies. Each quarter has a gate of its own beside its
+  // pins, because one gate for the whole bus put a branch of the clock tree
+  // along the west edge that made the tree 45 ps later.
+  for (genvar q = 0; q < 4; q++) begin : g_data
+    logic data_clk;
 
-  always_ff @(posedge data_clk) begin
-    lst_data <= select_beat1 ? beat1_data : beat0_data;
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_beat0 | load_beat1),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      lst_data[128 * q +: 128] <= select_beat1 ? beat1_data[128 * q +: 128] : beat0_data[128 * q +: 128];
+    end
   end
 
 endmodule

@@ -2,7 +2,6 @@
 module motion_update (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
 
   // ANSWER PORT
   input  logic         sel_valid,
@@ -38,8 +37,6 @@ module motion_update (
   logic [4:0] mapped_ref;
   logic [2:0] groups;
   logic [7:0] narrow_mask;
-  logic       answer_clk;
-  logic       forward_clk;
 
   // ANSWER PORT
   always_ff @(posedge clk) begin
@@ -56,15 +53,10 @@ module motion_update (
     end
   end
 
-  clock_gate u_answer_gate (
-    .clk         (clk),
-    .enable      (sel_valid & sel_ready),
-    .test_enable (scan_en),
-    .gated_clk   (answer_clk)
-  );
-
-  always_ff @(posedge answer_clk) begin
-    answer <= sel_data;
+  always_ff @(posedge clk) begin
+    if (sel_valid & sel_ready) begin
+      answer <= sel_data;
+    end
   end
 
   // STORED MOTION AND MODEL
@@ -102,22 +94,12 @@ module motion_update (
     end
   end
 
-  clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (update_valid),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    forward_record <= update_motion;
-    forward_col <= block_col;
-    forward_wcode <= block_wcode;
-    above_write_mask <= narrow_mask;
-  end
-
   always_ff @(posedge clk) begin
     if (update_valid) begin
+      forward_record <= update_motion;
+      forward_col <= block_col;
+      forward_wcode <= block_wcode;
+      above_write_mask <= narrow_mask;
       above_write_address <= block_col[10:3];
     end else if (groups_left != 3'd0) begin
       above_write_address <= above_write_address + 8'd1;

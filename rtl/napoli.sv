@@ -118,7 +118,6 @@ module napoli #(
     .set_waiting            (set_waiting),
     .clk                    (clk),
     .reset                  (reset),
-    .scan_en                (scan_en),
     .frame_start_taken      (frame_start_taken),
     .active_temporal_enable (active_temporal_enable),
     .active_frame_wmax      (active_frame_wmax),
@@ -173,7 +172,6 @@ module napoli #(
   block_sequencer u_sequencer (
     .clk                    (clk),
     .reset                  (reset),
-    .scan_en                (scan_en),
     .head_valid             (head_valid),
     .head_data              (head_data),
     .head_taken             (head_taken),
@@ -221,7 +219,6 @@ module napoli #(
   motion_update u_motion_update (
     .clk                 (clk),
     .reset               (reset),
-    .scan_en             (scan_en),
     .sel_valid           (sel_valid),
     .sel_ready           (sel_ready),
     .sel_data            (sel_data),
