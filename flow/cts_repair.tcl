@@ -36,51 +36,66 @@ source $::env(TIMING_SDC)
 estimate_parasitics -placement
 
 # SRAM LEAVES
-# Each SRAM goes on one of the four nearest leaves of its own clock net that hold no other SRAM, the one whose clock
-# comes first, so that the SRAM's inputs need less hold delay. The leaf's driver is raised to a size that takes the
-# SRAM's clock pin and the longer wire without a slow edge.
-set leaf_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set taken {}
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net above one of the four nearest
+# leaves of its own clock net. Hung on a leaf itself, an SRAM took the leaf's long wire: with the gated
+# registers on leaves of their own, the nearest free leaves lay up to 118 um away, and the SRAMs' inputs needed 866
+# hold cells against 585 (trial G).
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach entry $::sram_clock_pins {
   lassign $entry name net_name
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
+  set box [$inst getBBox]
   lassign [$pin getAvgXY] found pin_x pin_y
   if {!$found} {
-    set box [$inst getBBox]
     set pin_x [$box xMin]
     set pin_y [$box yMin]
   }
-  set best [$block findNet $net_name]
-  set best_distance inf
   set near {}
-  foreach leaf [::clock_leaves $best] {
+  foreach leaf [::clock_leaves [$block findNet $net_name]] {
     lassign $leaf net x y
-    if {[$net getName] in $taken} continue
     lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
-  set best_arrival inf
-  foreach entry [lrange [lsort -integer -index 0 $near] 0 3] {
-    lassign $entry distance net
-    set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+  # Of the nets above those leaves, the one whose clock would reach the SRAM first, counting the wire from its
+  # nearest pin at about 0.15 ps a micron
+  set parent ""
+  set best_cost inf
+  foreach candidate [lrange [lsort -integer -index 0 $near] 0 3] {
+    set net [lindex $candidate 1]
+    set leaf_driver [lindex [lmap term [$net getITerms] { if {[$term getIoType] eq "OUTPUT"} { $term getInst } else continue }] 0]
+    set above [[$leaf_driver findITerm A] getNet]
+    set driver [get_pins -of_objects [get_nets [$above getName]] -filter "direction == output"]
     set arrival [get_property [lindex $driver 0] arrival_max_rise]
-    if {$arrival < $best_arrival} {
+    set reach inf
+    foreach term [$above getITerms] {
+      lassign [$term getAvgXY] found x y
+      if {$found} { set reach [expr {min($reach, abs($x - $pin_x) + abs($y - $pin_y))}] }
+    }
+    set cost [expr {$arrival + 0.15 * $reach / double($dbu)}]
+    if {$cost < $best_cost} {
+      set parent $above
       set best $net
-      set best_distance $distance
-      set best_arrival $arrival
+      set best_cost $cost
     }
   }
-  $pin connect $best
-  lappend taken [$best getName]
+
+  # The buffer stands just outside the SRAM's edge that holds the clock pin
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$side < 0 ? [$box xMin] - 3 * $dbu : [$box xMax] + 3 * $dbu}]
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$moved"]
+  set leaf [odb::dbNet_create $block "clknet_sram_$moved"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
   incr moved
-  set driver [lindex [lmap term [$best getITerms] { if {[$term getIoType] eq "OUTPUT"} { $term getInst } else continue }] 0]
-  if {$driver ne "" && [regexp {^BUFx([0-9]+)} [[$driver getMaster] getName] -> size] && $size < 12} {
-    $driver swapMaster $leaf_driver
-  }
-  puts [format "sram clock: %s on %s, %.1f um from its driver" $name [$best getName] \
-    [expr {$best_distance eq "inf" ? 0 : $best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "sram clock: %s on its own leaf below %s, beside %s" $name [$parent getName] [$best getName]]
 }
+global_connect
 puts "sram clock pins put back on the tree: $moved"
 estimate_parasitics -placement
 
