@@ -172,6 +172,7 @@ def main():
     # the pins that its tail reaches
     chains = collections.Counter()
     chain_cells = collections.Counter()
+    index_by_name = {name: index for index, (_, name, _) in enumerate(instances)}
     chain_list = []
     scan_pairs = collections.Counter()
     for index, (master, name, pins) in enumerate(instances):
@@ -201,7 +202,8 @@ def main():
             launch = head[0]
             while is_added(launch):
                 launch = driver[in_net(launch)][0]
-            capture = next(load for load, pin in _tail_loads(index, loads, out_net, instances) if pin == "SI")
+            # The capture flop may stand behind a buffer that repair added after the chain
+            capture = index_by_name[next(pin for pin in sink_pins if pin.endswith("/SI")).rsplit("/", 1)[0]]
             same = clock_leaf(launch) == clock_leaf(capture)
             scan_pairs["same leaf" if same else "other leaf"] += 1
     print()
@@ -279,18 +281,6 @@ def main():
 def sta_name(pin):
     instance, port = pin.rsplit("/", 1)
     return instance.replace("[", "\\[").replace("]", "\\]") + "/" + port
-
-
-def _tail_loads(index, loads, out_net, instances):
-    cursor = index
-    for _ in range(200):
-        following = loads.get(out_net(cursor), [])
-        nexts = [load for load, pin in following if step_of(instances[load][1]) == "hold repair"]
-        if len(nexts) == 1 and len(following) == 1:
-            cursor = nexts[0]
-            continue
-        return following
-    return []
 
 
 if __name__ == "__main__":
