@@ -2,7 +2,7 @@ Integration notes
 =================
 
 napoli is one hard block per decoder core, so the media chip places two
-copies. Each copy is a flat layout of 184.761 by 293.026 um with a clock tree,
+copies. Each copy is a flat layout of 184.302 by 292.291 um with a clock tree,
 power grid and scan chains of its own, built in ASAP7 for 850 MHz. These notes
 give what the core integrator receives and what the core must provide around
 the block. Port behaviour is in the interface specification.
@@ -21,11 +21,11 @@ committed. Revision B's files carry the suffix ``_eco`` after the design name
    * - View
      - File in ``build/views/``
      - Made by
-     - Size (V5, revision A)
+     - Size (V6, revision A)
    * - layout
      - ``napoli.gds``
      - the flow's GDS merge
-     - 151.4 MB
+     - 150.2 MB
    * - abstract
      - ``napoli.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the router's database
@@ -37,11 +37,11 @@ committed. Revision B's files carry the suffix ``_eco`` after the design name
    * - netlist with scan
      - ``napoli.v``
      - the final netlist, 13,330 scan flops on 8 chains (revision B 13,331)
-     - 12.0 MB
+     - 11.9 MB
    * - parasitics
      - ``napoli.spef``
      - the flow's extraction of the routed layout
-     - 174.0 MB
+     - 172.2 MB
    * - constraints
      - ``napoli_func_slow.sdc``, ``napoli_func_fast.sdc``,
        ``napoli_shift_slow.sdc``, ``napoli_shift_fast.sdc``
@@ -55,8 +55,8 @@ The abstract, the GDS labels and both models carry exactly the 1,009 ports of
 the netlist. Each model is also timed in a top that holds one instance of it,
 under the same constraints as the layout, and every port's worst setup and
 hold slack must match the routed layout's within 3 ps. They matched within
-0.87 ps in run V5, the views that the release run REL2 built from the layouts
-of release 1.1, L2 and RB5 (``runs/views.rst``).
+0.96 ps in run V6, the views that the release run REL3 built from the layouts
+of release 1.2, L3 and RB6 (``runs/views.rst``).
 
 Outline and pins
 ----------------
@@ -74,18 +74,18 @@ Signal pins are 0.024 by 0.084 um on the 48 nm tracks that M4 and M5 share.
      - M4
      - 777
      - ``lst_data`` from y = 2.17 um, the list handshakes, ``sel_``, then
-       ``hdr_`` up to y = 290.84 um
+       ``hdr_`` up to y = 290.12 um
    * - north
      - M5
      - 130
-     - ``tmv_valid``, ``tmv_ready``, ``tmv_data`` from x = 62.60 to
-       122.17 um
+     - ``tmv_valid``, ``tmv_ready``, ``tmv_data`` from x = 62.36 to
+       121.93 um
    * - south
      - M5
      - 102
      - ``presetn``, ``pclk``, APB, ``scan_en``, ``scan_in``, ``scan_out``
-       from x = 10.81 um, then ``rst_n`` at 181.31 um and ``clk`` at
-       182.75 um
+       from x = 10.81 um, then ``rst_n`` at 180.88 um and ``clk`` at
+       182.32 um
    * - east
      -
      - 0
@@ -99,15 +99,15 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9, nine straps each, 1.6 um wide at a pitch
-of 20 um, running from y = 2.151 to 290.799 um. The ``VDD`` straps are centred
+of 20 um, running from y = 2.151 to 289.989 um. The ``VDD`` straps are centred
 at x = 8.76 + 20k um and the ``VSS`` straps at x = 6.16 + 20k um
 (k = 0 to 8). The models have no supply pins.
 
 The drop figure holds only if the core's grid joins every strap at least
 every 50 um along it. Sign-off judges the drop with the supplies held at those
 points (y = 25, 75 and so on
-up to 275 um, 54 points a rail), and REL2 read a static drop of 2.54%
-(17.8 mV, both revisions) against the specification's 3% a rail. The core's drop down to
+up to 275 um, 54 points a rail), and REL3 read a static drop of 2.55%
+(17.9 mV, both revisions) against the specification's 3% a rail. The core's drop down to
 the M9 straps comes on top and must be budgeted at the core level.
 
 Clocks and insertion delay
@@ -132,27 +132,27 @@ driver (``BUFx2_ASAP7_75t_R``) on the clock port.
      - Mean, ideal edge (ps)
      - Mean with the driver (ps)
    * - ``clk``, slow
-     - 260.2 to 290.7
-     - 273.26
-     - 287.59
+     - 248.1 to 294.5
+     - 267.14
+     - 287.14
    * - ``clk``, fast
-     - 171.8 to 196.4
-     - 184.10
-     - 190.75
+     - 169.3 to 199.8
+     - 182.67
+     - 191.37
    * - ``pclk``, slow
-     - 72.3 to 74.6
-     - 73.59
-     - 87.41
+     - 134.1 to 136.4
+     - 135.48
+     - 149.29
    * - ``pclk``, fast
-     - 50.4 to 52.3
-     - 51.29
-     - 57.74
+     - 93.5 to 95.6
+     - 94.66
+     - 101.10
 
-The figures are revision A's from V5 (L2), with the flow's extraction, over
+The figures are revision A's from V6 (L3), with the flow's extraction, over
 the 13,173 ``clk`` and 157 ``pclk`` registers that the views time. Revision
-B (RB5) has one ``clk`` register more. Sign-off REL2 extracts afresh and read
-a mean arrival of 289.50 ps at SS and 193.41 ps at FF, and a skew of 31.8 ps
-at SS. The port registers lie within 12 ps of the mean (15 ps in revision B),
+B (RB6) has one ``clk`` register more. Sign-off REL3 extracts afresh and read
+a mean arrival of 288.91 ps at SS and 193.59 ps at FF, and a skew of 44.6 ps
+at SS. The port registers lie within 27.4 ps of the mean in both revisions,
 against 58.8 ps allowed.
 
 We give one model for each corner because a session with both corners loaded
@@ -161,7 +161,7 @@ misses at the top. The models are written from constraints without
 ``set_driving_cell``, since a driver on the clock port would be counted into
 every arc. Their arcs are not derated, so the core must apply the block's 5%
 cell and net derates, early and late, as the block's constraints do. With
-these, the model reproduced the layout's port slack within 0.87 ps (V5).
+these, the model reproduced the layout's port slack within 0.96 ps (V6).
 
 Port budgets
 ------------
@@ -204,8 +204,8 @@ at the clock pin, with propagated clocks. An input delay is the budget plus
 the mean arrival with the driver, and an output delay is the budget minus it.
 The arrival differs by corner, so each mode has one file for each corner, to
 be read with the model of the same corner. At the slow corner, for example,
-the parser's inputs get ``-max 757.59`` and ``-min 287.59``, and its outputs
-``-max 182.41`` and ``-min -287.59`` (revision A, V5).
+the parser's inputs get ``-max 757.14`` and ``-min 287.14``, and its outputs
+``-max 182.86`` and ``-min -287.14`` (revision A, V6).
 
 Resets
 ------
@@ -216,15 +216,15 @@ Resets
 - Inside the block the wire from each reset port to its first stage is bounded
   to 1,176 ps by ``set_max_delay -ignore_clock_latency``, with no hold check.
 - The models leave out exceptions with ``-to`` or ``-through``, so their reset
-  arcs are setup checks (``rst_n``: slack 1,095 ps through the slow model
-  against 923 ps in the layout, V5). The core must bound its reset wires with a
+  arcs are setup checks (``rst_n``: slack 1,048 ps through the slow model
+  against 791 ps in the layout, V6). The core must bound its reset wires with a
   ``set_max_delay`` of its constraints and not rely on the model for them.
 
 Power
 -----
 
-All figures are from sign-off REL2 (revision A; revision B read 0.01 mW more
-in all), on the bench's workload at 1.176 ns with
+All figures are from sign-off REL3 of release 1.2 (revision A; revision B
+read 0.01 mW more in all), on the bench's workload at 1.176 ns with
 activity from a run without cell delays, so glitch power is left out. The
 macros' power is only what their Liberty states, so it and the total are
 estimates.
@@ -235,15 +235,19 @@ estimates.
    * - Part
      - Power (mW)
    * - SRAM macros (estimate)
-     - 67.0
+     - 66.97
    * - registers
-     - 2.7
-   * - clock tree
-     - 2.3
+     - 1.90
+   * - clock tree and clock gates
+     - 2.04
    * - other logic
-     - 1.6
-   * - total (estimate)
-     - 73.6
+     - 1.47
+   * - logic and clock, revision A
+     - 5.42
+   * - logic and clock, revision B
+     - 5.43
+   * - total, revision A (estimate)
+     - 72.39
 
 Revision A and revision B
 -------------------------
@@ -254,8 +258,8 @@ does not insert a record whose vector key and type equal those of the write
 register while the flag is set. It is made as an ECO on revision A's routed
 layout, which adds the flag's register and its compare and gating logic beside
 the MV bank. The outline, pins, macros, power grid and clock tree stay as they
-are, and the check of V5 found revision B's abstract equal to revision A's.
-Revision B adds 115 cells and moves none (REL2).
+are, and the check of V6 found revision B's abstract equal to revision A's.
+Revision B adds 120 cells and moves none (REL3).
 Both revisions have the same ports, budgets and insertion delay to within the
 figures above.
 
@@ -284,10 +288,9 @@ Known limits
   The macros' power is an estimate.
 - The kit ships no layout for the macros. They are empty cells in the GDS,
   and the chip's GDS will need their layout from elsewhere.
-- DRC was run on windows drawn by seed: six draws of 114 of the 570 windows
-  on each revision's final GDS (REL2, DA11, DB11), which cover 52% of
-  revision A's tiles and 19 of the 20 tiles of revision B's ECO. No marker
-  was found, but half of the area was not checked.
+- DRC was run on windows drawn by seed, 114 of the 570 tiles a draw, on
+  each revision's final GDS (REL3 and the draws listed in
+  ``runs/release.rst``). No marker was found, but not every tile was drawn.
 - LVS traced the GDS's metal and vias to the cells' pins and compared nets
   only. The kit has no device extraction, and the macros were black boxes
   taken as their LEF pins.

@@ -10,8 +10,9 @@ the block, fits one more model by least squares and prunes the set to four.
 The two lists leave as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks before
 the next block is looked at. The block is ASAP7 at 850 MHz (1.176 ns), with 19
-SRAM macros and about 86,500 placed instances in release 1.1 (94,907 in
-release 1.0, and the requirements estimated about 50,000, see Size). A media chip has two decoder
+SRAM macros and 85,562 placed instances in release 1.2 (86,494 in release
+1.1, 94,907 in release 1.0, and the requirements estimated about 50,000, see
+Size). A media chip has two decoder
 cores and so two copies.
 
 The ports, formats and the exact candidate rules are in the interface
@@ -456,6 +457,61 @@ pins are M4 stripes) and an M8 and M9 mesh with the block's supply pins on M9.
 Signal routing stops at M7. The static IR drop limit is 3% per rail with
 1.2 mW per SRAM. As built, M7 straps under the M9 straps join M6 to M8, since
 M6 and M8 both run east to west (DR-23).
+
+
+Power
+^^^^^
+
+On the workload, at TT, the logic and the clock took 6.589 mW in release 1.1
+(run REL2) against 67.0 mW for the macros' estimate. The breakdown by class
+(``scripts/power_breakdown.py``, record in runs/power.rst) showed where:
+
+- The 2,005 registers on the free clock took 1.98 mW, 30% of the total,
+  about 1 uW each, while the 11,168 behind the 94 clock gates took 0.73
+  mW. The clock pin's internal power is paid on every edge, and 1,778 of the
+  free registers change on fewer than 5% of the cycles, most of them enable
+  registers that hold their value through a multiplexer.
+- The free part of the tree (176 buffers, the clock pins of the free
+  registers, the gates and the SRAMs) took 1.88 mW; the 832 buffers behind
+  the gates took 0.35 mW.
+- The logic's leakage is 0.13 mW, 0.11 mW of it SLVT, so a swap of threshold
+  voltage after routing cannot win much.
+
+Release 1.1's tree had 1,016 buffers against release 1.0's 961 on a smaller
+die, with the same registers, gates and tree settings. Compared at the tree
+stage (``scripts/clock_tree_compare.tcl``), 50 of the 55 came behind the
+gates: the registers of the 32 left context gates lay more spread out (a
+mean box of 4,452 um2 against 2,583), so the 40 um cluster limit cut them
+into small leaves (66 more buffers there, 217 gated leaves of one to ten
+sinks against 97), partly offset by gates whose registers lay closer. Twelve
+more came on the free tree, where most gates now sat one level deeper, and
+pclk took seven fewer. The left context gates open on 0.4% of the cycles,
+so those 260 buffers drew only 23 uW; the tree's rise from 2.202 to 2.273 mW
+was not split further, since release 1.0 has no power table by class.
+
+Release 1.2 therefore puts clock gates on the registers that load once a
+block or less and sit together: the list output register (a gate for each
+quarter), the header entries, the temporal beat, the eight warp translations
+and the warp solver's mean and gain fields, 18 gates on 967 registers.
+Registers that are read all over the die keep their enables (the answer, the
+forwarding record, the open block and the active configuration set), because
+a gate's branch must then span the die and the tree builder delays every
+sink to match it. The answer register also starts revision B's bank
+compare, which has no time for a gated branch. The MV bank's pointers,
+counts and write register keep their structure for the same ECO.
+
+With 967 more registers gated, the free leaves near the SRAMs became few,
+and an SRAM hung on a leaf 118 um away needed more hold cells at its inputs.
+Each SRAM now gets a BUFx8 leaf buffer of its own beside its clock pin,
+driven from the net above one of its four nearest free leaves, the one whose
+clock reaches it first with the wire counted.
+
+On L3 (release 1.2, run REL3) the tree has 1,129 cells on ``clk`` (1,017
+buffers and 112 clock gates), up to ten deep. At SS the free registers
+arrive at 284.5 ps on average, the gated ones at 287.4 ps and the SRAMs at
+302.1 ps, at most 315.9 ps; the own check reads 47.8 ps of skew. The draw of
+global placement moves this latency by up to 60 ps on the same netlist, so
+the flow keeps the draw that meets the bound with room (runs/power.rst).
 
 Size
 ----

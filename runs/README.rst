@@ -341,9 +341,39 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      -
      - `eco.rst`
+   * - G, J, K, S, T, V, W
+     - uncommitted variants of d8c51f7 to f66b037
+     - power trials, synthesis to GDS on seeds 1 to 3: clock gates, SRAM leaf buffers, gates split or dropped; 85,562 to 89,326 placed, 316 to 388 ps of insertion
+     - see `power.rst`
+     -
+     -
+     -
+     -
+     -
+     - `power.rst`
+   * - REL3
+     - 0b8f4fb
+     - release run of 1.2, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: SIGNOFF OPEN for both revisions (placed-instance goals pending), own checks, views and power-up check; L3 equals W seed 3, 85,562 placed, 5.420 mW of logic and clock power
+     - 28.4
+     - 0
+     - 11.5 (FF)
+     -
+     - 0
+     - 13,092
+     - `release.rst`, `power.rst`
+   * - RB6
+     - 0b8f4fb
+     - revision B by the ECO on L3, built in REL3: 120 cells added, none moved
+     - 22.2 (flow; bank loop +83.0)
+     - 0
+     - 11.9 (FF, flow)
+     -
+     -
+     -
+     - `eco.rst`
 
-``signoff.csv`` holds the main figures of REL2 for both revisions (release
-1.1), written by the sign-off command (``--record``); later whole runs are
+``signoff.csv`` holds the main figures of REL3 for both revisions (release
+1.2), written by the sign-off command (``--record``); later whole runs are
 compared with it.
 
 Hand-off views

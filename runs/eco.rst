@@ -6,8 +6,8 @@ write register while its new valid flag is set (interface specification,
 sections "MV bank insert" and "Bank clear"). It is built as a functional ECO
 on revision A's routed database (``6_final.odb`` as ``make layout`` rebuilds
 it) with ``flow/eco_bank_rule.tcl``, run by ``make eco-layout``. The RTL
-change is ``eco/rtl.patch``. The current base is L2, the layout of revision A
-in release 1.1, and the current ECO layout is RB5, made by the same script with
+change is ``eco/rtl.patch``. The current base is L3, the layout of revision A
+in release 1.2, and the current ECO layout is RB6, made by the same script with
 no edit. Release 1.0's base was R7 with the ECO layout RB4 (below). The first
 layouts RB1 and RB2 were built on R3 and R4; their record is at the end.
 
@@ -49,6 +49,27 @@ bank's scan flop nearest the room (``write_register[54]``), driven by
 ``clkbuf_leaf_39_clk`` in both revisions, and sits just ahead of that flop in
 scan chain 1. The leaf is not the one of the latest sink, so the flop does not
 move the tree's worst arrival (plan, review CR-3).
+
+Release 1.2: RB6 on L3
+----------------------
+
+RB6 was built by the release run REL3 (``make signoff`` from a clean clone of
+0b8f4fb) on L3 with the same script, unedited. The answer register, whose
+type and inter bits start the compare, stays on the free clock in release
+1.2: gated, it was clocked 60 ps late and the compare missed setup by 81.8
+ps on a trial base (``power.rst``, trial J).
+
+- 116 cells added for the change and 4 by repair, 120 in all; no cell of
+  revision A moved, resized or removed; 167 pins moved to the gates on the
+  bank's side; 261 nets rerouted.
+- The flag hangs on ``clknet_leaf_54_clk``, an ungated leaf driven by the same
+  buffer in both revisions, just ahead of ``u_mv_bank.read_type[1]`` in scan
+  chain 1.
+- Worst setup into the MV bank at SS (flow): 127.4 ps before the ECO, 83.0
+  ps after; the block's worst setup stays 22.2 ps and hold at FF 11.9 ps.
+- The final and the carried-back netlists are equivalent to the patched RTL,
+  and sign-off SIGNOFF OPEN with only the placed-instance goal open (85,682
+  against 85,300), eco_instances 120 against 300.
 
 Release 1.1: RB5 on L2
 ----------------------

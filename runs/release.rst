@@ -20,6 +20,93 @@ Each release is named by its commit; the repository holds no tags.
      - area recovery (94,907 to 86,494 placed instances in revision A), the
        outline from 52% of the netlist as placed (die 54,140 um2), deliberate
        faults planted by every whole sign-off, DRC on six draws a revision
+   * - 1.2
+     - 0b8f4fb
+     - REL3, 57 minutes, both sign-offs SIGNOFF OPEN on the placed-instance
+       goals alone
+     - power recovery (logic and clock 6.589 to 5.420 mW in revision A) by
+       clock gates on registers that idle, SRAM leaf buffers, the draw of
+       global placement that keeps the tree within its bound; 85,562 placed
+       instances, die 53,870 um2
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 0b8f4fb. Later commits add these records, documents
+and DRC draws, and change no design, flow, constraint or sign-off file. It
+recovers power at the targets of release 1.0 (record in ``power.rst``): the
+logic and clock power on the workload falls from 6.589 to 5.420 mW in
+revision A, against the goal of 6.17 mW. The die is sized anew from 52% of
+the smaller netlist (184.302 x 292.291 um, 53,870 um2 against 54,140), with
+the same pin sides and the clock at the southeast corner.
+
+Release run REL3
+^^^^^^^^^^^^^^^^
+
+REL3 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+0b8f4fb, with the build folder empty, started at 14:15 and ended at 15:12
+(57 minutes). The release bars were not applied, because the placed-instance
+goals stand in ``signoff/pending``. In that one command:
+
+- revision A: synthesis (74,579 cells), layout to GDS (L3, the final DEF
+  equal byte for byte to trial W3's), ``signoff run signoff/napoli.toml
+  --record -j 12``: **SIGNOFF OPEN**, 28 passed, the placed-instance goal
+  open, faults 10 of 10 caught
+- revision A's own checks: final netlist equivalent to the RTL, floorplan
+  check (52.4% at the floorplan, channels 24.62 and 38.17 um), clock check
+  (315.9 ps insertion and 47.8 ps skew at SS), reset, scan shift on 8
+  chains, SLVT 8.0% (8.2% in L2), utilisation 54.6%, and each ``-fails`` target failing on its
+  bad input (the mirrored macro now drawn on L3's placed DEF)
+- revision B: patched sources, synthesis of the patched RTL, the ECO (RB6:
+  120 cells added, none moved, 261 nets rerouted), ``signoff run
+  signoff/napoli_eco.toml --record -j 12``: **SIGNOFF OPEN**, 29 passed, the
+  placed-instance goal open, faults 13 of 13 caught
+- revision B's own checks: the final and the carried-back netlists
+  equivalent to the patched RTL and the bad copy not, the new flop on
+  ``clknet_leaf_54_clk`` and in chain 1, scan shift, clock check (315.9 ps
+  and 47.8 ps), and the ``-fails`` targets
+- ``make views views-fails``: every view of both revisions read and checked,
+  the models within 0.96 ps of the layout's port slack
+- ``make check-powerup``: 30 of 30 power-up starts pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (L3)
+     - Revision B (RB6)
+   * - logic and clock power on the workload (goal 6.17 mW)
+     - 5.420 mW
+     - 5.427 mW
+   * - placed instances (goals 85,000 and 85,300)
+     - 85,562, open
+     - 85,682, open
+   * - setup at SS, hold at FF
+     - +28.4 ps, +11.5 ps
+     - +28.4 ps, +10.8 ps
+   * - skew at SS, port registers from the mean arrival
+     - 44.6 ps, 27.4 ps
+     - 44.6 ps, 27.4 ps
+   * - IR drop
+     - 2.55%
+     - 2.55%
+
+Excerpts: ``signoff/REL3_napoli.txt`` and ``signoff/REL3_napoli_eco.txt``;
+``signoff.csv`` holds their figures. The mutant draw left survivors 14 and 28
+of the default draw, whose arguments are in ``mutants.rst``. The two faults
+planted only under ``--release`` were not planted; their make targets ran
+and failed as they must.
+
+DRC draws of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off draws 114 of the die's 570 tiles (19 by 30) a seed, favouring
+tiles that hold many cells. REL3's own draw (seed 1) and the full runs DA12
+(seeds 2 to 5, ``signoff run signoff/napoli.toml --only drc --seed N -j 3``
+on REL3's final GDS, as ``make drc-draws`` does) found no marker and drew
+275 of revision A's 570 tiles (48.2%). Revision B's 24 tiles that hold an ECO
+cell or the ECO room had 6 drawn by REL3's seed 1. More draws are running;
+this section is brought up to date with them.
 
 Release 1.1
 -----------

@@ -1,6 +1,41 @@
 Hand-off views
 ==============
 
+V6: the layouts of release 1.2
+------------------------------
+
+V6 is the ``make views views-fails`` step of the release run REL3 at
+0b8f4fb, on L3 (revision A) and RB6 (revision B). Every view read and every
+check passed, and the bad constraints file failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - GDS, LEF, pins
+     - 184.302 x 292.291 um, 1,009 signal pins, 5 macros without layout
+     - the same; the LEF equals revision A's
+   * - slow model against the layout's port slack (limit 3 ps)
+     - setup +0.96 ps at ``lst_data[86]``, hold -0.91 ps at ``lst_data[307]``
+     - +0.92 ps and -0.91 ps
+   * - fast model
+     - setup -0.41 ps at ``lst_data[253]``, hold -0.44 ps at ``lst_data[244]``
+     - -0.41 ps and -0.44 ps
+   * - mean ``clk`` arrival with the driver, slow and fast
+     - 287.14 and 191.37 ps over 13,173 registers
+     - one register more
+   * - constraints, four files a revision
+     - read without a message
+     - read without a message
+
+Report lines of V6, revision A::
+
+    PASS  model napoli_slow: 1958 port slacks within 3 ps of the layout's (worst setup +0.96 ps at lst_data[86], hold -0.91 ps at lst_data[307])
+    PASS  model napoli_fast: 1958 port slacks within 3 ps of the layout's (worst setup -0.41 ps at lst_data[253], hold -0.44 ps at lst_data[244])
+    PASS  abstract: revision B's LEF is revision A's
+
 V5: the layouts of release 1.1
 ------------------------------
 
