@@ -316,10 +316,11 @@ Floorplan
 The first estimate was 6,900 um2 of cells and 14,990 um2 of macros, which at
 52% utilisation and 1.6:1 gave a core of about 162 by 259 um. As built, the
 core is sized by the flow from the netlist as it is placed: the scan flops
-are swapped in first, and the cells and macros (27,096 um2) then fill 52% of
-a core of 180.414 by 288.630 um. With 2.16 um around it, the die of release
-1.1 is 184.761 by 293.026 um (54,140 um2), under the locked bound of 54,466
-um2. Release 1.0's die was 185.313 by 293.909 um, sized before the scan swap
+are swapped in first, and the cells and macros (27,160 um2 in release 1.2)
+then fill 52% of a core of 179.982 by 287.820 um. With 2.16 um around it, the
+die of release 1.2 is 184.302 by 292.291 um (53,870 um2), under the locked
+bound of 54,140 um2, release 1.1's outline (184.761 by 293.026 um), which the
+die may not exceed. Release 1.0's die was 185.313 by 293.909 um, sized before the scan swap
 and held fixed since the RTL freeze. The columns, channels, blockages, ECO
 room, grid and pins are placed from the outline by query, and each macro's
 halo edge stands 0.25 um over a row boundary, so that moving the macros onto
@@ -662,27 +663,39 @@ runs/area.rst). The same classes, by the step that added them, in R7 (release
    * - Cells
      - R7
      - L2
+     - L3
    * - from synthesis, after repair removed or merged some
      - 75,042
      - 75,700
+     - 74,442
    * - timing buffering, in placement and setup repair
      - 11,919 (7,736 inverters)
      - 4,025 (724 inverters)
+     - 3,894 (608 inverters)
    * - electrical repair (slew and capacitance)
      - 179
      - 3,590
+     - 3,625
    * - hold repair
      - 5,989
      - 1,193
+     - 1,412
    * - clock tree buffers
      - 961
      - 1,016
+     - 1,032
    * - port and scan port buffers
      - 817
      - 970
+     - 981
+   * - tie cells split by repair, SRAM leaf buffers and the rest
+     - counted above
+     - counted above
+     - 176
    * - placed instances
      - 94,907
      - 86,494
+     - 85,562
 
 In R7, 4,871 hold cells sat on scan links between flops of two clock leaves,
 because the chains were stitched by place before the tree, and timing-driven
@@ -707,7 +720,11 @@ What is left follows from the function:
   one buffer for 13 flops.
 
 L2 places 86,494 instances against the goal of 85,000. Between draws of
-global placement the same flow placed 86,494 to 88,260 (A40).
+global placement the same flow placed 86,494 to 88,260 (A40). In release 1.2
+the clock gates took out 1,698 enable multiplexers in synthesis, but the
+port-fed registers that lost them needed hold cells at their inputs, and the
+count still moves by up to 3,000 between draws. L3 places 85,562, against
+87,851 and 88,562 on the other two draws of its flow (runs/power.rst).
 
 Budgets
 -------
