@@ -225,10 +225,10 @@ signoff: layout
 	$(MAKE) check-powerup
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
-# sign-offs draw seed 1. A seed draws the same windows on both revisions; revision B's seeds are those that reach the
-# tiles of its ECO cells and room.
-DRC_SEEDS_A = 3 4 5 7 8
-DRC_SEEDS_B = 2 6 7 8 10
+# sign-offs draw seed 1. The seeds of revision A were chosen among listed draws for the tiles they add, and those of
+# revision B for the tiles of its ECO cells and room.
+DRC_SEEDS_A = 2 3 4 5 6 7 14 18 23 26 27 28
+DRC_SEEDS_B = 2 4 5 15 16 18 19
 DRC_THREADS ?= 4
 .PHONY: drc-draws drc-windows drc-coverage
 drc-draws:

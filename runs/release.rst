@@ -101,12 +101,41 @@ DRC draws of release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Sign-off draws 114 of the die's 570 tiles (19 by 30) a seed, favouring
-tiles that hold many cells. REL3's own draw (seed 1) and the full runs DA12
-(seeds 2 to 5, ``signoff run signoff/napoli.toml --only drc --seed N -j 3``
-on REL3's final GDS, as ``make drc-draws`` does) found no marker and drew
-275 of revision A's 570 tiles (48.2%). Revision B's 24 tiles that hold an ECO
-cell or the ECO room had 6 drawn by REL3's seed 1. More draws are running;
-this section is brought up to date with them.
+tiles that hold many cells, and in release 1.2 a seed no longer draws quite
+the same windows on both revisions. Seeds were chosen by the windows they
+draw: 16 candidate seeds (14 to 29) were started on revision A's GDS until
+they had written their window files, listed with ``scripts/drc_windows.py``
+and stopped, and the seeds that added the most tiles ran in full. Revision
+B's seeds were chosen for the tiles of its ECO cells and room in revision
+A's lists. Each full run is ``signoff run signoff/CONFIG.toml --only drc
+--seed N -j 3`` on REL3's final GDS, as ``make drc-draws`` does (DA12 for
+revision A, DB12 for revision B). Three runs stopped when the disk filled
+and were run again; the window files of each finished run were then removed
+after listing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Seeds, full runs
+     - Result
+     - Tiles drawn
+   * - A
+     - 1 (REL3), 2, 3, 4, 5, 6, 7, 14, 18, 23, 26, 27 and 28
+     - 0 markers in each
+     - 358 of 570 (62.8%) against the 90% asked for
+   * - B
+     - 1 (REL3), 2, 4, 5, 15, 16, 18 and 19
+     - 0 markers in each
+     - 310 of 570; 22 of the 24 tiles that hold an ECO cell or the ECO
+       room, all but (5, 18) and (6, 26)
+
+The stock markers, in rules that stock blocks break too, are not judged.
+90% of revision A's tiles was not reached: the last draws added two to
+eleven tiles each, and the tiles over the macro columns and on the sparse
+east side are hardly ever drawn. The lists of windows and the tiles never
+drawn are in ``drc/`` (``REL3_*``, ``DA12_*``, ``DB12_*``,
+``coverage_*_1.2.txt``, made by ``make drc-windows drc-coverage``).
 
 Release 1.1
 -----------

@@ -87,7 +87,7 @@ row names another run; release 1.0 is REL1 at 32e21ac (R7, RB4) and release
 | LVS (pins and nets traced, no device extraction in the kit) | sign-off | pass | pass | pass | met |
 | routing, placement, grid, macros, structure, crossings | sign-off | pass | pass; frozen against revision A passes | pass | met |
 | deliberate faults planted by the whole run | every one caught | 10 of 10 | 13 of 13 | 10, 13 (1.1) | met; the two release-only faults were not planted (no `--release`) |
-| DRC, drawn windows on the final GDS | no violation | 0 markers in 5 draws so far (REL3 seed 1, DA12 seeds 2 to 5); 275 of 570 tiles (48.2%) | 0 markers in REL3 (seed 1); further draws in progress | 51.9% of tiles (1.1) | open: 90% of revision A's tiles and the ECO's 24 tiles not reached ([runs/release.rst](runs/release.rst)) |
+| DRC, drawn windows on the final GDS | no violation | 0 markers in 13 draws; 358 of 570 tiles (62.8%) | 0 markers in 8 draws; 22 of the 24 tiles of the ECO | 51.9% of tiles (1.1) | open: 90% of revision A's tiles not reached, ECO tiles (5, 18) and (6, 26) not drawn ([runs/release.rst](runs/release.rst)); REL3 (seed 1), DA12, DB12 on REL3's GDS |
 | own clock check: insertion and skew at SS over every sink, SRAM pins included, extracted | 350 ps, 80 ps | 315.9 ps, 47.8 ps | 315.9 ps, 47.8 ps | 310.6 ps, 36.1 ps (1.1) | met; 34 ps of margin on the kept draw only (below) |
 | SLVT share | at most 28% | 8.0% of 85,562 | | 8.2% (1.1) | met |
 | utilisation at the floorplan, and routed | starting 52% | 52.4% (floorplan check), 54.6% routed | | 52.4%, 54.5% (1.1) | met |
@@ -132,7 +132,7 @@ Known weaknesses, found by review, probes or reading:
 - Hold at FF has about 11 ps of margin.
 - The macros have typical timing views only, so paths through them are
   estimates.
-- DRC runs on drawn windows (48.2% of revision A's tiles in release 1.2 so far, against 90% asked for), and LVS traces pins and nets
+- DRC runs on drawn windows (62.8% of revision A's tiles and 22 of the 24 tiles of the ECO in release 1.2), and LVS traces pins and nets
   only.
 - 882 RTL compare points rest on random cycles, not on proof.
 - The surviving mutants rest on written arguments, not tool proofs.
