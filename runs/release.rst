@@ -109,9 +109,10 @@ and stopped, and the seeds that added the most tiles ran in full. Revision
 B's seeds were chosen for the tiles of its ECO cells and room in revision
 A's lists. Each full run is ``signoff run signoff/CONFIG.toml --only drc
 --seed N -j 3`` on REL3's final GDS, as ``make drc-draws`` does (DA12 for
-revision A, DB12 for revision B). Three runs stopped when the disk filled
-and were run again; the window files of each finished run were then removed
-after listing.
+revision A, DB12 for revision B). Three runs stopped with an error when the
+disk filled (seeds 15 and 22 of revision A, seed 4 of revision B); seed 4 ran
+again, and the other two were left out. The window files of each later run
+were removed after listing.
 
 .. list-table::
    :header-rows: 1
