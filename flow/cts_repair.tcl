@@ -104,6 +104,12 @@ set ::scan_by_leaf 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 
+# SPARE FLOPS
+# Left free for the tree builder, and kept from repair once the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # SETUP
 proc ::count_cells {pattern} {
   set count 0

@@ -3,7 +3,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ROOM BESIDE THE MV BANK
 # Half-density room of 20 x 15 um west of the MV bank's halo, at the bank's mid height, left for the bank's later
-# change. Taps and endcaps are fixed and may not lie under a blockage, so the room is cut into pieces between them.
+# change. Its bottom four rows stay outside the blockage for the spare cells of the bank pool, which are fixed
+# after global placement. Taps and endcaps are fixed and may not lie under a blockage, so the room is cut into
+# pieces between them.
 set left 1e12
 set bottom 1e12
 set top 0
@@ -18,6 +20,9 @@ set room_right [expr {$left - 2 * $dbu}]
 set room_left [expr {$room_right - 20 * $dbu}]
 set room_bottom [expr {($bottom + $top) / 2 - 7.5 * $dbu}]
 set room_top [expr {($bottom + $top) / 2 + 7.5 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [[$block getCoreArea] yMin]
+set room_bottom [expr {$row_origin + (int($room_bottom - $row_origin) / $row_height + 4) * $row_height}]
 
 set taken {}
 foreach inst [$block getInsts] {

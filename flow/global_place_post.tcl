@@ -1,2 +1,3 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
