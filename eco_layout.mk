@@ -9,6 +9,7 @@ ECO_DEF = $(ECO_LAYOUT_DIR)/napoli_eco_final.def
 ECO_GDS = $(ECO_LAYOUT_DIR)/napoli_eco_final.gds
 ECO_NETLIST = $(ECO_LAYOUT_DIR)/napoli_eco_final.v
 ECO_SPEF = $(ECO_LAYOUT_DIR)/napoli_eco_final.spef
+ECO_SPARES = $(ECO_LAYOUT_DIR)/eco_spares.txt
 
 $(ECO_LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.done flow/eco_bank_rule.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
@@ -24,9 +25,10 @@ $(ECO_LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.done flow/eco_bank_rule.tcl
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_SPEF)
+	cp $(ECO_RESULTS)/eco_spares.txt $(ECO_SPARES)
 	touch $@
 
-$(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF): $(ECO_LAYOUT_DIR)/eco.done
+$(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_SPARES): $(ECO_LAYOUT_DIR)/eco.done
 
 # Worst slack by corner and the worst paths into the MV bank's registers, before and after the ECO
 $(ECO_LAYOUT_DIR)/timing_before.txt: $(LAYOUT_DIR)/eco.done flow/eco_report.tcl
@@ -59,14 +61,16 @@ eco-netlist: $(ECO_SYNTH_NETLIST)
 
 # CHECKS OF REVISION B
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
-NEW_FLOP = u_mv_bank.write_valid
+SPARE_TAKEN = awk '$$1 == "$(1)" { print $$2 }' $(ECO_SPARES)
 
 .PHONY: check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails
 
-# The new flop on an ungated clock leaf that revision A has, and in a clk scan chain, with chains 0 to 6 balanced
-$(ECO_CHECKS_DIR)/flop.txt: $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_flop_check.py scripts/scan_chains.py
+# The flag is a spare flop of revision A on an ungated clock leaf, at its place in a clk scan chain, with chains 0 to 6
+# balanced
+$(ECO_CHECKS_DIR)/flop.txt: $(ECO_NETLIST) $(ECO_SPARES) $(FINAL_NETLIST) scripts/eco_flop_check.py scripts/scan_chains.py
 	mkdir -p $(ECO_CHECKS_DIR)
-	python3 scripts/eco_flop_check.py --start $(FINAL_NETLIST) --netlist $(ECO_NETLIST) --flop $(NEW_FLOP) > $@.new \
+	flop=$$($(call SPARE_TAKEN,valid_flag)) && test -n "$$flop" && \
+	python3 scripts/eco_flop_check.py --start $(FINAL_NETLIST) --netlist $(ECO_NETLIST) --flop $$flop > $@.new \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -74,11 +78,13 @@ $(ECO_CHECKS_DIR)/flop.txt: $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_flop_che
 check-eco-flop: $(ECO_CHECKS_DIR)/flop.txt
 
 # A copy of the netlist with the flop's clock pin on a net of its own must fail
-check-eco-flop-fails: $(ECO_NETLIST) $(FINAL_NETLIST)
+check-eco-flop-fails: $(ECO_NETLIST) $(ECO_SPARES) $(FINAL_NETLIST)
 	mkdir -p $(ECO_CHECKS_DIR)
-	sed '/$(NEW_FLOP)/s/\.CLK([^)]*)/.CLK(stray_clock)/' $(ECO_NETLIST) > $(ECO_CHECKS_DIR)/stray_clock.v
+	flop=$$($(call SPARE_TAKEN,valid_flag)) && test -n "$$flop" && \
+	sed "/ $$flop /s/\.CLK([^)]*)/.CLK(stray_clock)/" $(ECO_NETLIST) > $(ECO_CHECKS_DIR)/stray_clock.v && \
+	! cmp -s $(ECO_NETLIST) $(ECO_CHECKS_DIR)/stray_clock.v && \
 	! python3 scripts/eco_flop_check.py --start $(FINAL_NETLIST) --netlist $(ECO_CHECKS_DIR)/stray_clock.v \
-	  --flop $(NEW_FLOP) > $(ECO_CHECKS_DIR)/stray_clock.txt
+	  --flop $$flop > $(ECO_CHECKS_DIR)/stray_clock.txt
 	grep '^FAIL' $(ECO_CHECKS_DIR)/stray_clock.txt
 
 # The scan shift through every chain of revision B's netlist, with its own chain order and inversions

@@ -58,23 +58,25 @@ proc constant {net} {
   lindex $text 1
 }
 
-# THE ROOM
-# The half-density blockage west of the MV bank
-set room_left inf
-set room_bottom inf
-set room_right -inf
-set room_top -inf
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] <= 0 || [$blockage getMaxDensity] >= 100} continue
-  set box [$blockage getBBox]
-  set room_left [expr {min($room_left, [$box xMin])}]
-  set room_bottom [expr {min($room_bottom, [$box yMin])}]
-  set room_right [expr {max($room_right, [$box xMax])}]
-  set room_top [expr {max($room_top, [$box yMax])}]
+# SPARE CELLS
+# A spare is free while every input but a flop's clock and scan pins lies on a tie net of its group
+proc is_tie_net {net} {
+  expr {$net ne "NULL" && [string match spare_*_tie*_lo [$net getName]]}
 }
-if {$room_left == inf} { error "eco: no room beside the MV bank" }
-set room_x [expr {($room_left + $room_right) / 2}]
-set room_y [expr {($room_bottom + $room_top) / 2}]
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} continue
+  set free 1
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getName] in {CLK SE SI}} continue
+    if {![is_tie_net [$term getNet]]} { set free 0 }
+  }
+  if {$free} { dict lappend spares [[$inst getMaster] getName] $inst }
+}
+if {![dict size $spares]} { error "eco: no free spare cell" }
+puts "eco: [tcl::mathop::+ {*}[lmap list [dict values $spares] { llength $list }]] free spares"
 
 # MV BANK CONE
 # The insert is the update's valid and the answer's inter bit (61). The bank's side of the inter bit's fan-out is
@@ -132,7 +134,8 @@ unset_case_analysis [sta_pin [driver $inter_low]]
 
 # TAPS
 # A register's output reaches the bank through buffers and inverters. The new logic takes the copy that is cheapest
-# in arrival plus distance to the room (1 ps a um), with its polarity.
+# in arrival plus distance to the write register's centre (1 ps a um), with its polarity, since the compare takes its
+# spares beside it.
 proc copies {net parity} {
   set found [list [list $net $parity]]
   foreach term [$net getITerms] {
@@ -154,7 +157,7 @@ proc tap {name {parity any}} {
     set distance inf
     foreach term [$net getITerms] {
       lassign [[$term getInst] getLocation] x y
-      set distance [expr {min($distance, (abs($x - $::room_x) + abs($y - $::room_y)) / double($::dbu))}]
+      set distance [expr {min($distance, (abs($x - $::compare_x) + abs($y - $::compare_y)) / double($::dbu))}]
     }
     set cost [expr {[arrival $net] + $distance}]
     if {$cost < $best_cost} {
@@ -165,68 +168,173 @@ proc tap {name {parity any}} {
   return $best
 }
 
-remove_fillers
 global_route -start_incremental
 
-# NEW CELLS
-# Every new cell and net takes the prefix eco_bank_, and every net that gains or loses a pin is rerouted. A net is
-# named after its driver with a suffix, since netlist readers refuse a cell and a net of one name.
-set new_cells {}
+# TAKING SPARES
+# Each cell of the change takes the free spare of its type in the bank pool nearest to the mean place of its inputs'
+# drivers (or a place given), and a spare elsewhere only once the pool has none left. Its inputs leave the tie net, and its output gets a net of its own, named after the cell of the
+# change with a suffix. Every net that gains or loses a pin is rerouted; no cell is added, moved or resized.
 set touched {}
-set known_cells {}
-foreach inst [$block getInsts] {
-  dict set known_cells [$inst getName] 1
+set taken {}
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  list [$box xCenter] [$box yCenter]
 }
 
-proc add_cell {master name inputs} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] eco_bank_$name]
+proc net_place {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [place_of [$term getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} { return [list $x $y] }
+  }
+  error "eco: [$net getName] has no driver"
+}
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+proc nearest_spare {master x y {pattern *}} {
+  set best ""
+  set best_distance inf
+  set free [dict get [dict merge [list $master {}] $::spares] $master]
+  set candidates [lmap inst $free { if {[string match $pattern [$inst getName]]} { set inst } else continue }]
+  if {![llength $candidates]} { set candidates $free }
+  foreach inst $candidates {
+    lassign [place_of $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no free spare $master left" }
+  dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $best]
+  return $best
+}
+
+# Moves a spare's input from its tie net, or from nothing, to a net
+proc connect_input {term net} {
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $term disconnect
+    $old setDoNotTouch 1
+    touch $old
+  }
+  $term connect $net
+  touch $net
+}
+
+proc add_cell {master name inputs {place ""}} {
+  if {$place eq ""} {
+    set x 0
+    set y 0
+    foreach {pin net} $inputs {
+      lassign [net_place $net] nx ny
+      set x [expr {$x + $nx}]
+      set y [expr {$y + $ny}]
+    }
+    set place [list [expr {$x * 2 / [llength $inputs]}] [expr {$y * 2 / [llength $inputs]}]]
+  }
+  set inst [nearest_spare $master {*}$place spare_bank_*]
+  $inst setDoNotTouch 0
   foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
-    dict set ::touched [$net getName] $net
+    connect_input [$inst findITerm $pin] $net
   }
   set output [odb::dbNet_create $::block eco_bank_${name}_out]
   [$inst getFirstOutput] connect $output
-  dict set ::touched [$output getName] $output
-  lappend ::new_cells $inst
-  dict set ::known_cells [$inst getName] 1
+  touch $output
+  $inst setDoNotTouch 1
+  lappend ::taken [list $name $inst]
   return $output
 }
 
 proc move_term {term net} {
   set old [$term getNet]
-  dict set ::touched [$old getName] $old
+  touch $old
   $term disconnect
   $term connect $net
-  dict set ::touched [$net getName] $net
+  touch $net
+}
+
+# CLOCK LEAF
+# Whether a clock net comes from the clk port through buffers alone
+proc ungated_leaf {net} {
+  set buffered 0
+  while {![llength [$net getBTerms]]} {
+    set source [[driver $net] getInst]
+    if {![regexp {^BUF} [[$source getMaster] getName]]} { return 0 }
+    set net [[$source findITerm A] getNet]
+    set buffered 1
+  }
+  expr {$buffered && [[lindex [$net getBTerms] 0] getName] eq "clk"}
 }
 
 # WRITE REGISTER VALID FLAG
-# The flop takes the register name that synthesis gives the RTL's flag, so that equivalence pairs the two
-set valid [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] {u_mv_bank.write_valid$_DFFE_PP_}]
-set valid_low [odb::dbNet_create $block eco_bank_valid_low]
-[$valid findITerm QN] connect $valid_low
-lappend new_cells $valid
-dict set known_cells [$valid getName] 1
-dict set touched [$valid_low getName] $valid_low
+# The spare scan flop nearest to the write register, where the compare stands, on an ungated leaf and in a scan chain
+# since revision A. Its output already drives the next flop's scan input, and only its data input
+# changes.
+set compare_x 0
+set compare_y 0
+set compare_count 0
+dict for {name inst} $registers {
+  if {![string match u_mv_bank.write_register* $name]} continue
+  lassign [place_of $inst] x y
+  set compare_x [expr {$compare_x + $x}]
+  set compare_y [expr {$compare_y + $y}]
+  incr compare_count
+}
+set compare_x [expr {$compare_x / $compare_count}]
+set compare_y [expr {$compare_y / $compare_count}]
+set compare_place [list $compare_x $compare_y]
+set flops [lsort -real -index 0 [lmap inst [dict get $spares SDFHx1_ASAP7_75t_R] {
+  lassign [place_of $inst] x y
+  list [expr {abs($x - $compare_x) + abs($y - $compare_y)}] $inst
+}]]
+set valid ""
+foreach entry $flops {
+  set inst [lindex $entry 1]
+  if {[ungated_leaf [[$inst findITerm CLK] getNet]] && [[$inst findITerm SI] getNet] ne "NULL" && [[$inst findITerm QN] getNet] ne "NULL"} {
+    set valid $inst
+    break
+  }
+}
+if {$valid eq ""} { error "eco: no spare scan flop on an ungated clk leaf" }
+dict set spares SDFHx1_ASAP7_75t_R [lsearch -all -inline -not -exact [dict get $spares SDFHx1_ASAP7_75t_R] $valid]
+set valid_low [[$valid findITerm QN] getNet]
+lappend taken [list valid_flag $valid]
+puts "eco: valid flag on [$valid getName], clocked by [[[$valid findITerm CLK] getNet] getName], scan input from [[[$valid findITerm SI] getNet] getName]"
 
 # COMPARE
 # A term is 1 where the held record differs from the update. The write register drives QN only. The update's type
-# is the answer's with types 28 to 31 mapped to 0, and it is rebuilt here, because synthesis kept no net of it.
-set differ {}
-for {set bit 0} {$bit < 56} {incr bit} {
-  lassign [tap u_motion_update.answer\[$bit\]] update inverted
-  set master [expr {$inverted ? "XOR2x2_ASAP7_75t_R" : "XNOR2x2_ASAP7_75t_R"}]
-  lappend differ [add_cell $master differ_$bit [list A $update B [pin_net u_mv_bank.write_register\[$bit\] QN]]]
-}
+# is the answer's with types 28 to 31 mapped to 0, and it is rebuilt here, because synthesis kept no net of it. The
+# compare takes the spares nearest to the write register's centre. The
+# type's terms arrive last, so they take their spares first and lead the OR tree, and the key's bits follow from the
+# latest to the earliest.
 set type_low {}
 for {set bit 56} {$bit < 61} {incr bit} {
   dict set type_low $bit [lindex [tap u_motion_update.answer\[$bit\] 1] 0]
 }
 set reserved [add_cell NOR3x1_ASAP7_75t_R reserved_type \
-  [list A [dict get $type_low 58] B [dict get $type_low 59] C [dict get $type_low 60]]]
+  [list A [dict get $type_low 58] B [dict get $type_low 59] C [dict get $type_low 60]] $compare_place]
+set differ {}
 for {set bit 56} {$bit < 61} {incr bit} {
-  set mapped [add_cell NOR2x1_ASAP7_75t_R mapped_$bit [list A [dict get $type_low $bit] B $reserved]]
-  lappend differ [add_cell XNOR2x2_ASAP7_75t_R differ_$bit [list A $mapped B [pin_net u_mv_bank.write_register\[$bit\] QN]]]
+  set mapped [add_cell NOR2x1_ASAP7_75t_R mapped_$bit [list A [dict get $type_low $bit] B $reserved] $compare_place]
+  lappend differ [add_cell XNOR2x2_ASAP7_75t_R differ_$bit [list A $mapped B [pin_net u_mv_bank.write_register\[$bit\] QN]] $compare_place]
+}
+set key_taps {}
+for {set bit 0} {$bit < 56} {incr bit} {
+  lassign [tap u_motion_update.answer\[$bit\]] update inverted
+  lappend key_taps [list [arrival $update] $bit $update $inverted]
+}
+foreach entry [lsort -real -decreasing -index 0 $key_taps] {
+  lassign $entry at bit update inverted
+  set master [expr {$inverted ? "XOR2x2_ASAP7_75t_R" : "XNOR2x2_ASAP7_75t_R"}]
+  lappend differ [add_cell $master differ_$bit [list A $update B [pin_net u_mv_bank.write_register\[$bit\] QN]] $compare_place]
 }
 lappend differ $valid_low
 
@@ -243,7 +351,7 @@ proc any_of {terms name} {
     if {$count == 1} {
       lappend joined [lindex $inputs 1]
     } else {
-      lappend joined [add_cell [dict get {2 OR2x2 3 OR3x1 4 OR4x1 5 OR5x1} $count]_ASAP7_75t_R ${name}_$group $inputs]
+      lappend joined [add_cell [dict get {2 OR2x2 3 OR3x1 4 OR4x1 5 OR5x1} $count]_ASAP7_75t_R ${name}_$group $inputs $::compare_place]
     }
     incr group
   }
@@ -251,140 +359,88 @@ proc any_of {terms name} {
 }
 set terms [any_of [any_of $differ differ_any_a] differ_any_b]
 if {[llength $terms] != 3} { error "eco: the compare tree ends in [llength $terms] terms" }
-set repeat [add_cell NOR3x1_ASAP7_75t_R repeat [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]]]
-set no_repeat [add_cell OR3x1_ASAP7_75t_R no_repeat [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]]]
+set repeat [add_cell NOR3x1_ASAP7_75t_R repeat [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]] $compare_place]
+set no_repeat [add_cell OR3x1_ASAP7_75t_R no_repeat [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]] $compare_place]
 
-# PLACEMENT
-# New cells start on a grid over the room, and only they are legalised: every other placed cell is locked for the
-# legaliser and placed again after it.
-proc legalise {} {
-  set movable {}
-  foreach inst $::new_cells {
-    dict set movable [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+# Both results run east to the gates beside the count and pointer registers, each from a strong buffer beside the
+# compare
+set repeat [add_cell BUFx6f_ASAP7_75t_R repeat_drive [list A $repeat] $compare_place]
+set no_repeat [add_cell BUFx6f_ASAP7_75t_R no_repeat_drive [list A $no_repeat] $compare_place]
+
+# REPAIR ON SPARES
+# Repair may only buffer, with the buffer types of the pool; every cell is kept from sizing and moving. Each buffer
+# that it adds is then replaced by the free spare of its type nearest to it, and the repair's own cell is deleted.
+set pool_buffers [lmap master [dict keys $spares] { if {[regexp {^(BUF|HB)} $master] && [llength [dict get $spares $master]]} { set master } else continue }]
+
+# The buffer type of the pool that stands in for a repair buffer: the same, else the next stronger one left, else the
+# next weaker one
+proc pool_buffer {master} {
+  set left [lmap type $::pool_buffers { if {[llength [dict get $::spares $type]]} { set type } else continue }]
+  if {$master in $left} { return $master }
+  set strength [lmap type $left { list [regexp -inline {^[A-Z]+} $type] [scan [regexp -inline {x[0-9]+} $type] x%d] $type }]
+  if {![regexp {^([A-Z]+)x([0-9]+)} $master -> family size]} { error "eco: no free spare $master left" }
+  set stronger [lsort -integer -index 1 [lmap entry $strength { if {[lindex $entry 0] eq $family && [lindex $entry 1] > $size} { set entry } else continue }]]
+  set weaker [lsort -integer -decreasing -index 1 [lmap entry $strength { if {[lindex $entry 0] eq $family && [lindex $entry 1] <= $size} { set entry } else continue }]]
+  set choice [lindex [concat $stronger $weaker] 0 2]
+  if {$choice eq ""} { error "eco: no free spare in place of $master" }
+  puts "eco: $choice in place of $master"
+  return $choice
 }
 
-# Cells that repair adds join the new cells, and their nets are rerouted
-proc adopt_repair_cells {} {
+proc repair_on_spares {commands} {
+  set before {}
+  set kept {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::known_cells [$inst getName]]} continue
-    dict set ::known_cells [$inst getName] 1
-    lappend ::new_cells $inst
+    dict set before [$inst getName] 1
+    if {![$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 1
+    }
+  }
+  set_dont_use [get_lib_cells *]
+  foreach master $::pool_buffers { unset_dont_use [get_lib_cells */$master] }
+  foreach command $commands { uplevel #0 $command }
+  unset_dont_use [get_lib_cells *]
+  set_dont_use $::env(DONT_USE_CELLS)
+  foreach inst $kept { $inst setDoNotTouch 0 }
+
+  set mapped 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    set spare [nearest_spare [pool_buffer $master] {*}[place_of $inst]]
+    $spare setDoNotTouch 0
     foreach term [$inst getITerms] {
-      if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
-        dict set ::touched [[$term getNet] getName] [$term getNet]
+      set net [$term getNet]
+      set mterm [$term getMTerm]
+      if {$net eq "NULL" || [$mterm getSigType] in {POWER GROUND}} continue
+      $term disconnect
+      if {[$mterm getIoType] eq "INPUT"} {
+        connect_input [$spare findITerm [$mterm getName]] $net
+      } else {
+        [$spare findITerm [$mterm getName]] connect $net
+        touch $net
       }
     }
+    $spare setDoNotTouch 1
+    lappend ::taken [list repair_[$inst getName] $spare]
+    odb::dbInst_destroy $inst
+    incr mapped
   }
+  return $mapped
 }
-
-proc place_in_room {insts} {
-  set columns 10
-  set rows [expr {([llength $insts] + $columns - 1) / $columns}]
-  set index 0
-  foreach inst $insts {
-    set x [expr {$::room_left + ($index % $columns) * ($::room_right - $::room_left) / $columns}]
-    set y [expr {$::room_bottom + ($index / $columns) * ($::room_top - $::room_bottom) / $rows}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
-  }
-}
-place_in_room $new_cells
-global_connect
-legalise
-
-# CLOCK LEAF AND SCAN CHAIN
-# Whether a clock net comes from the clk port through buffers alone
-proc ungated_leaf {net} {
-  set buffered 0
-  while {![llength [$net getBTerms]]} {
-    set source [[driver $net] getInst]
-    if {![regexp {^BUF} [[$source getMaster] getName]]} { return 0 }
-    set net [[$source findITerm A] getNet]
-    set buffered 1
-  }
-  expr {$buffered && [[lindex [$net getBTerms] 0] getName] eq "clk"}
-}
-
-# The flag joins the leaf and the scan chain of the bank's flop nearest the room on an ungated clk leaf, just ahead
-# of that flop
-set neighbour ""
-set best inf
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || ![string match u_mv_bank.* [$inst getName]]} continue
-  if {$inst eq $valid} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $room_x) + abs($y - $room_y)}]
-  if {$distance >= $best || ![ungated_leaf [[$inst findITerm CLK] getNet]]} continue
-  set neighbour $inst
-  set best $distance
-}
-if {$neighbour eq ""} { error "eco: no scan flop of the bank on an ungated clk leaf" }
-set leaf [[$neighbour findITerm CLK] getNet]
-[$valid findITerm CLK] connect $leaf
-[$valid findITerm SE] connect [[$neighbour findITerm SE] getNet]
-[$valid findITerm SI] connect [[$neighbour findITerm SI] getNet]
-dict set touched [$leaf getName] $leaf
-move_term [$neighbour findITerm SI] $valid_low
-puts "eco: valid flag on [$leaf getName], ahead of [$neighbour getName] in its scan chain"
 
 # SLEW AND LOAD OF THE COMPARE
-# The taps can be long wires, which are buffered before the repeat's arrival is taken. Revision A's cells keep their
-# sizes here and in the repair below. Repair shifts neighbours to make room for its buffers, so each of revision
-# A's cells goes back to its place after it, and the legaliser then moves the new cells instead.
-proc hold_start_cells {hold} {
-  set new {}
-  foreach inst $::new_cells {
-    dict set new [$inst getName] 1
-  }
-  if {$hold} { set ::places {} }
-  foreach inst [$::block getInsts] {
-    if {[dict exists $new [$inst getName]]} continue
-    if {$hold} {
-      $inst setDoNotTouch 1
-      dict set ::places [$inst getName] [list $inst [$inst getLocation] [$inst getOrient]]
-    }
-  }
-  if {!$hold} {
-    set returned 0
-    dict for {name entry} $::places {
-      lassign $entry inst location orient
-      $inst setDoNotTouch 0
-      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        $inst setOrient $orient
-        $inst setLocation {*}$location
-        incr returned
-      }
-    }
-    puts "eco: $returned cells of revision A put back after repair"
-  }
-}
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*]
-hold_start_cells 1
-repair_design -verbose
-hold_start_cells 0
-adopt_repair_cells
-legalise
+# The taps can be long wires, which are buffered before the repeat's arrival is taken
+set slew_buffers [repair_on_spares {{repair_design -verbose}}]
+puts "eco: $slew_buffers slew buffers taken from the spares"
 
 # GATES ON THE BANK'S SIDE
 # A net of the cone that is constant once the inter bit is 0 is held at that constant on a repeat, which is what a
 # 0 on the inter bit would give. The bank's loads of the inter bit are followed down such nets while they arrive
 # before the repeat does, and are moved to a gated copy of the last one, so that the compare adds to the bank loop
-# only where it arrives last. The other loads keep the original nets.
+# only where it arrives last. The other loads keep the original nets. Each gate takes the spare nearest to the
+# driver of the net that it gates.
 set repeat_arrival [arrival $repeat]
 puts [format "eco: repeat arrives at %.1f ps" $repeat_arrival]
 set cuts {}
@@ -395,7 +451,7 @@ proc follow {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set inst [$term getInst]
-    if {[string match eco_bank_* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[is_register $inst]} {
       if {[is_bank_endpoint $term]} { dict lappend ::cuts [$net getName] $term }
       continue
@@ -412,61 +468,68 @@ proc follow {net} {
 }
 follow $inter_low
 
-set gates {}
+set gates 0
 set moved_pins 0
 dict for {name terms} $cuts {
   set net [$block findNet $name]
+  set place [net_place $net]
   if {[dict get $cone $name held] == 1} {
-    set gated [add_cell OR2x2_ASAP7_75t_R gate_[dict size $gates] [list A $net B $repeat]]
+    set gated [add_cell OR2x2_ASAP7_75t_R gate_$gates [list A $net B $repeat] $place]
   } else {
-    set gated [add_cell AND2x2_ASAP7_75t_R gate_[dict size $gates] [list A $net B $no_repeat]]
+    set gated [add_cell AND2x2_ASAP7_75t_R gate_$gates [list A $net B $no_repeat] $place]
   }
-  set gate [lindex $new_cells end]
-  lassign [[[driver $net] getInst] getLocation] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  dict set gates $name $gate
+  incr gates
   foreach term $terms {
     move_term $term $gated
     incr moved_pins
   }
 }
-puts "eco: [dict size $gates] gates on the bank's side, $moved_pins pins moved"
+puts "eco: $gates gates on the bank's side, $moved_pins pins moved"
 
 # VALID FLAG UPDATE
 # Cleared by a reset or a bank clear, set by an insert. The write enable's next state is the gated insert without
 # reset. The sequencer's stage[2] flop takes the launch without reset, which the header's bits 34 and 35 (frame and
 # row start) make a bank clear.
-set first_new [llength $new_cells]
 set reset [lindex [tap u_clk_reset.second_stage 1] 0]
 set frame_start_low [lindex [tap u_header_queue.head_data\[34\] 1] 0]
 set row_start_low [lindex [tap u_header_queue.head_data\[35\] 1] 0]
-set hold [add_cell NOR2x1_ASAP7_75t_R valid_hold [list A $reset B $valid_low]]
-set frame_or_row [add_cell NAND2x1_ASAP7_75t_R frame_or_row [list A $frame_start_low B $row_start_low]]
-set no_clear [add_cell NAND2x1_ASAP7_75t_R no_clear [list A [pin_net u_sequencer.stage\[2\] D] B $frame_or_row]]
-set valid_next [add_cell OA21x2_ASAP7_75t_R valid_next [list A1 [pin_net u_mv_bank.write_enable D] A2 $hold B $no_clear]]
-[$valid findITerm D] connect $valid_next
-place_in_room [lrange $new_cells $first_new end]
-
-global_connect
-legalise
-set change_cells [llength $new_cells]
-puts "eco: $change_cells cells added for the change, the taps' slew buffers among them"
+set hold [add_cell NOR2x1_ASAP7_75t_R valid_hold [list A $reset B $valid_low] $compare_place]
+set frame_or_row [add_cell NAND2x1_ASAP7_75t_R frame_or_row [list A $frame_start_low B $row_start_low] $compare_place]
+set no_clear [add_cell NAND2x1_ASAP7_75t_R no_clear [list A [pin_net u_sequencer.stage\[2\] D] B $frame_or_row] $compare_place]
+set valid_next [add_cell OA21x2_ASAP7_75t_R valid_next [list A1 [pin_net u_mv_bank.write_enable D] A2 $hold B $no_clear] $compare_place]
+$valid setDoNotTouch 0
+connect_input [$valid findITerm D] $valid_next
+set change_cells [llength $taken]
+puts "eco: $change_cells spares taken for the change, the flag and the taps' slew buffers among them"
 
 # REPAIR
 # Only what now misses is mended. A hold margin of exactly 0 would also pad revision A's narrowest hold paths,
 # which is why it lies just below.
-hold_start_cells 1
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin -0.01 -verbose
-hold_start_cells 0
-adopt_repair_cells
-legalise
-puts "eco: [expr {[llength $new_cells] - $change_cells}] cells added by repair, [llength $new_cells] in all"
+set repair_buffers [repair_on_spares {
+  {repair_design -verbose}
+  {repair_timing -setup -setup_margin 0 -verbose}
+  {repair_timing -hold -hold_margin -0.01 -verbose}
+}]
+puts "eco: $repair_buffers buffers taken from the spares by repair, [llength $taken] spares taken in all"
+
+# RECORD
+set record [open $::env(RESULTS_DIR)/eco_spares.txt w]
+foreach entry $taken {
+  lassign $entry name inst
+  lassign [place_of $inst] x y
+  puts $record [format "%s %s %s %.3f %.3f" $name [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $record
+set by_type {}
+foreach entry $taken {
+  dict incr by_type [[[lindex $entry 1] getMaster] getName]
+}
+dict for {master count} $by_type {
+  puts "eco: spares taken $master $count"
+}
 
 # WIRES
-# Nets that gained or lost a pin lose their wires, and the router draws them again
+# Nets that gained or lost a pin lose their wires, and the router draws them again. Fill stays as it was.
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -476,10 +539,6 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

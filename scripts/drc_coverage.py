@@ -14,8 +14,9 @@ def read_tiles(path):
     return tiles
 
 
-def eco_tiles(start_def, eco_def, columns, rows):
-    """Tiles that hold a cell the ECO added or moved, or a part of a partial blockage (the ECO room)."""
+def eco_tiles(start_def, eco_def, columns, rows, taken=None):
+    """Tiles that hold a cell the ECO added, moved or took from the spares, or a part of a partial blockage (the ECO
+    room)."""
     def read(path):
         text = open(path).read()
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -34,6 +35,12 @@ def eco_tiles(start_def, eco_def, columns, rows):
     for name, (x, y) in eco.items():
         if start.get(name) != (x, y):
             tiles.add((int((x - die[0]) // width), int((y - die[1]) // height)))
+    if taken:
+        for line in open(taken):
+            words = line.split()
+            if len(words) >= 5:
+                x, y = float(words[3]), float(words[4])
+                tiles.add((int((x - die[0]) // width), int((y - die[1]) // height)))
     for left, bottom, right, top in rooms:
         for column in range(int((left - die[0]) // width), int((right - die[0] - 1e-6) // width) + 1):
             for row in range(int((bottom - die[1]) // height), int((top - die[1] - 1e-6) // height) + 1):
@@ -50,6 +57,7 @@ def main():
     parser.add_argument("--start-def", help="revision A's final DEF, with --eco-def")
     parser.add_argument("--eco-def", help="revision B's final DEF: the tiles of its added or moved cells and of the ECO "
                                           "room must all be drawn")
+    parser.add_argument("--taken", help="the ECO's record of the spare cells it took, with their places in um")
     args = parser.parse_args()
 
     drawn = set()
@@ -68,7 +76,7 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{verdict}  at least {args.least:g}% of the tiles drawn")
     if args.eco_def:
-        needed = eco_tiles(args.start_def, args.eco_def, args.columns, args.rows)
+        needed = eco_tiles(args.start_def, args.eco_def, args.columns, args.rows, args.taken)
         missing = sorted(needed - drawn)
         verdict = "FAIL" if missing or not needed else "PASS"
         failed |= verdict == "FAIL"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks that revision B's new flop hangs on an ungated clock leaf of revision A and sits in a balanced clk scan chain."""
+"""Checks that revision B's flag is a spare flop of revision A, on the same ungated clock leaf and at the same place in
+the same clk scan chain as there, with its data input no longer tied."""
 
 import argparse
 import sys
@@ -11,8 +12,17 @@ CLK_CHAINS = range(7)
 
 
 def find_flop(design, name):
-    found = [instance for instance in design.masters if scan_chains.shown(instance).startswith(name)]
+    found = [instance for instance in design.masters if scan_chains.shown(instance) == name]
     return found[0] if len(found) == 1 else None
+
+
+def chain_place(design, flop):
+    """The chain that holds the flop and its place there, or None"""
+    for index in range(scan_chains.CHAINS):
+        flops, _, _ = scan_chains.trace(design, index)
+        if flop in flops:
+            return index, flops.index(flop)
+    return None
 
 
 def ungated_source(design, net):
@@ -32,7 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="revision A's final netlist")
     parser.add_argument("--netlist", required=True, help="revision B's final netlist")
-    parser.add_argument("--flop", required=True, help="register name of the new flop, without the synthesis suffix")
+    parser.add_argument("--flop", required=True, help="instance name of the spare flop that the ECO takes")
     arguments = parser.parse_args()
 
     start = scan_chains.read_netlist(arguments.start)
@@ -48,8 +58,25 @@ def main():
     print(f"flop {scan_chains.shown(flop)} ({master})")
     if not scan_chains.is_scan_flop(master):
         failures.append(f"{master} is no scan flop")
-    if find_flop(start, arguments.flop) is not None:
-        failures.append("revision A already has the flop")
+    start_flop = find_flop(start, arguments.flop)
+    if start_flop is None:
+        failures.append("revision A lacks the flop, so it is no spare")
+    else:
+        if start.masters[start_flop] != master:
+            failures.append(f"the flop was {start.masters[start_flop]} in revision A")
+        tie, _ = start.driver(start.pins.get((start_flop, "D")))
+        if tie is None or not start.masters[tie].startswith("TIE"):
+            failures.append("the spare's data input was not tied in revision A")
+        else:
+            print(f"data input tied by {tie} in revision A")
+        driver_b, _ = design.driver(design.pins.get((flop, "D")))
+        if driver_b is None or design.masters[driver_b].startswith("TIE"):
+            failures.append("the flop's data input is still tied in revision B")
+        if chain_place(start, start_flop) != chain_place(design, flop):
+            failures.append(f"its chain and place were {chain_place(start, start_flop)} in revision A, "
+                            f"{chain_place(design, flop)} in revision B")
+        if start.pins.get((start_flop, "CLK")) != design.pins.get((flop, "CLK")):
+            failures.append("its clock net differs from revision A's")
 
     # CLOCK LEAF
     leaf = design.pins.get((flop, "CLK"))
@@ -90,7 +117,7 @@ def main():
     for failure in failures:
         print(f"FAIL  {failure}")
     if not failures:
-        print("PASS  new flop on an ungated clock leaf of revision A and in a balanced clk chain")
+        print("PASS  the flag is a spare flop of revision A, on its ungated clock leaf and at its place in a balanced clk chain")
     return 1 if failures else 0
 
 

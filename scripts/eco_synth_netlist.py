@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
 """Revision B's synthesised netlist: revision A's, with the ECO carried back from the final netlists.
 
-The ECO adds cells and moves pins on revision A's routed layout. This script finds that change as the difference
+The ECO takes spare cells of revision A's layout and moves pins. This script finds that change as the difference
 between revision A's and revision B's final netlists and applies it to revision A's synthesised netlist:
 
-- every cell that revision B's final netlist adds is added, but the new flop, which is written as the plain flop
-  that synthesis maps to (its scan pins are left out, as synthesis has none);
-- every input pin of a new cell on a net of revision A is joined to that net's source in the synthesised netlist,
+- every spare cell whose pins the ECO changed is added under its own name, and so is any cell that revision B adds;
+  a spare flop is written as the plain flop that synthesis maps to (its scan pins are left out, as synthesis has
+  none);
+- every input pin of such a cell on a net of revision A is joined to that net's source in the synthesised netlist,
   found by following revision A's buffers back until a cell or port that synthesis has (an inverter on the way adds
   an inverter here);
 - every pin of revision A that the ECO moved is moved here too; where it was a buffer that layout added, the pins
   behind that buffer are moved.
 
-It stops on anything else: a removed cell, a moved pin whose source differs from the net it leaves here, a bus pin,
-or a net that leads back to logic that synthesis lacks.
+It stops on anything else: a removed cell, a spare input left on its tie, a moved pin whose source differs from the
+net it leaves here, a bus pin, or a net that leads back to logic that synthesis lacks.
 """
 import argparse
 import re
@@ -192,6 +193,7 @@ def main():
     parser.add_argument("--final-a", required=True, help="revision A's final netlist")
     parser.add_argument("--final-b", required=True, help="revision B's final netlist")
     parser.add_argument("--flop", default="DFFHQNx1_ASAP7_75t_R", help="the plain flop of synthesis")
+    parser.add_argument("--spares", default="spare_", help="the start of the spare cells' names")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -202,7 +204,8 @@ def main():
     removed = [name for name in final_a.cells if name not in final_b.cells]
     if removed:
         raise SystemExit(f"FAIL  the ECO removed {len(removed)} cells, such as {removed[0]}")
-    added = [name for name in final_b.order if name not in final_a.cells]
+    added = [name for name in final_b.order if name not in final_a.cells
+             or (name.startswith(args.spares) and final_b.cells[name][1] != final_a.cells[name][1])]
 
     def root(net, inverted):
         """A net of synthesis and its parity, taken back through synthesis's own buffers and inverters"""
@@ -230,6 +233,8 @@ def main():
             if driver is None:
                 raise SystemExit(f"FAIL  {net} has no driver in revision A's final netlist")
             cell, pin = driver
+            if cell != "PORT" and final_a.cells[cell][0].startswith("TIE") and cell.startswith(args.spares):
+                raise SystemExit(f"FAIL  {net} is the tie net of a spare group")
             if cell == "PORT":
                 if synth.driver_of(net) == ("PORT", net):
                     return net, inverted
@@ -289,6 +294,8 @@ def main():
     moved_pins = 0
     swapped = 0
     for name, (master, pins) in final_a.cells.items():
+        if name in added:
+            continue
         pins_b = final_b.cells[name][1]
         for pin, connection in pins.items():
             if pins_b.get(pin) == connection or pin in ("SI", "SE"):
@@ -313,6 +320,8 @@ def main():
             else:
                 ends.append((name, pin, old_net, 0))
             for cell, load_pin, net, inverted in ends:
+                if load_pin in ("SI", "SE"):
+                    continue
                 if cell not in synth.cells:
                     raise SystemExit(f"FAIL  the ECO moved a pin of {cell}, which synthesis lacks")
                 if "[" in load_pin:
@@ -368,7 +377,7 @@ def main():
         write_cell(name, master, {pin: written(net) for pin, net in pins.items()})
     out.write("endmodule\n")
     out.close()
-    print(f"eco netlist: {len(new_cells)} cells added, {len(inverters)} inverters for inverted sources, "
+    print(f"eco netlist: {len(new_cells)} cells added ({sum(name.startswith(args.spares) for name in new_cells)} spares), {len(inverters)} inverters for inverted sources, "
           f"{moved_pins} pins moved, {swapped} of them on a pin that layout swapped")
 
 

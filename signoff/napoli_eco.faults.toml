@@ -40,10 +40,10 @@ fails = "bench:run/test=eco*"
 # reads, or it would rebuild both layouts. A damaged file is newer than what was made from it, so that is made again.
 [[fault]]
 name = "stray_clock"
-build = '''sed -i '/u_mv_bank.write_valid/s/\.CLK([^)]*)/.CLK(stray_clock)/' build/eco/layout/napoli_eco_final.v'''
+build = '''flop=$(awk '$1 == "valid_flag" { print $2 }' build/eco/layout/eco_spares.txt) && sed -i "/ $flop /s/\.CLK([^)]*)/.CLK(stray_clock)/" build/eco/layout/napoli_eco_final.v'''
 command = "make check-eco-flop -o build/eco/layout/eco.done -o build/layout/eco.done"
 says = "FAIL  clock net stray_clock"
-needs = ["build/eco/layout/napoli_eco_final.v", "build/layout/napoli_final.v"]
+needs = ["build/eco/layout/napoli_eco_final.v", "build/eco/layout/eco_spares.txt", "build/layout/napoli_final.v"]
 
 # SCAN
 [[fault]]
@@ -84,8 +84,8 @@ needs = ["build/flow/results/asap7/napoli/eco/6_final.odb", "build/eco/layout/na
 # the proof of the clean copy takes 7 to 9 minutes at four threads and the counterexample 3 more.
 [[fault]]
 name = "no_repeat_nor"
-build = '''sed -i -E '/ eco_bank_no_repeat /s/^(\s*)\S+/\1NOR3x1_ASAP7_75t_R/' build/eco/netlist/napoli.v'''
+build = '''gate=$(awk '$1 == "no_repeat" { print $2 }' build/eco/layout/eco_spares.txt) && sed -i -E "/ $gate /s/^(\s*)\S+/\1NOR3x1_ASAP7_75t_R/" build/eco/netlist/napoli.v'''
 command = "make build/eco/equiv-synth/pass THREADS=4 -o build/eco/layout/eco.done -o build/layout/eco.done -o build/synth/napoli.v -o build/eco/sources.stamp"
 says = "FAIL  equivalence: a counterexample"
 release = true
-needs = ["build/eco/netlist/napoli.v", "build/eco/synth/napoli.v", "build/eco/synth/stages/*", "build/layout/napoli_final.v"]
+needs = ["build/eco/netlist/napoli.v", "build/eco/layout/eco_spares.txt", "build/eco/synth/napoli.v", "build/eco/synth/stages/*", "build/layout/napoli_final.v"]

@@ -97,15 +97,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again by clock leaf after the clock tree"
 
 # FREEZE AGAINST REVISION A
-# The ECO starts from revision A's routed layout. Macros and every other start cell keep their places, and the clock
-# tree, the pins and the outline stay as they are. M8 and M9 hold only the power grid and are frozen whole. Below
-# them the grid shares its layers with rerouted signal wires, and the grid check judges it there.
+# The ECO starts from revision A's routed layout and changes only metal and vias: every cell, spares and fill
+# included, keeps its master and place, and the clock tree, the pins and the outline stay as they are. The flag is a
+# spare flop that revision A already clocks and holds in a scan chain. M8 and M9 hold only the power grid and are
+# frozen whole. Below them the grid shares its layers with rerouted signal wires, and the grid check judges it there.
 [frozen]
 start = "build/layout/napoli_final.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["u_mv_bank.write_valid*"]
-reason = "the valid flag of the write register is the ECO's one new flop, and it joins an existing leaf of the clock tree"
 
 # ECO SIZE
 [[goal]]
