@@ -30,9 +30,10 @@ eco-equiv: $(ECO_DIR)/equiv/pass $(ECO_DIR)/equiv-synth/pass
 # A copy of the carried-back netlist whose no_repeat gate is a NOR, which stops every insert, must be proved
 # different, with a counterexample (exit 1, not the exit 2 of no answer)
 .PHONY: eco-equiv-fails
-eco-equiv-fails: $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/napoli.v
+eco-equiv-fails: $(ECO_SYNTH_NETLIST) $(ECO_SPARES) $(ECO_SYNTH_DIR)/napoli.v
 	mkdir -p $(ECO_DIR)/equiv-bad
-	sed -E '/ eco_bank_no_repeat /s/^(\s*)\S+/\1NOR3x1_ASAP7_75t_R/' $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/equiv-bad/napoli.v
+	gate=$$($(call SPARE_TAKEN,no_repeat)) && test -n "$$gate" && \
+	sed -E "/ $$gate /s/^(\s*)\S+/\1NOR3x1_ASAP7_75t_R/" $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/equiv-bad/napoli.v
 	! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_DIR)/equiv-bad/napoli.v
 	! EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-bad/run $(ECO_DIR)/equiv-bad/napoli.v \
 	  $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
