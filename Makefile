@@ -37,9 +37,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
-PLACE_FILES = flow/config.mk flow/spare_cells.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl \
-  flow/clock_gate_split.tcl flow/resize_pre.tcl
-CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock_tune.tcl flow/scan_stitch.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
+PLACE_FILES = flow/config.mk flow/spare_cells.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl flow/resize_pre.tcl
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
 ROUTE_FILES = flow/config.mk flow/global_route.tcl
 FINAL_FILES = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
 

@@ -1,4 +1,3 @@
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
-source [file join [file dirname [info script]] clock_gate_split.tcl]
