@@ -50,9 +50,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and left 11,900 buffers and inverters in R7, where repair after the tree needs fewer.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
-# The placed count and the clock tree's latency move with the draw of global placement: the three draws of this flow
-# placed 87,851, 88,562 and 85,562 instances, and the latest sink of the tree stood at 358, 349 and 318 ps at
-# the tree stage. The third is kept.
+# The placed count and the clock tree's latency move with the draw of global placement, and the third draw is kept.
+# The figures of each draw are in the run records.
 export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_pre.tcl
 
