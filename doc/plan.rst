@@ -116,10 +116,13 @@ banks. The interval is a hard limit for any stage added inside this loop.
 
 The bank loop holds the insert decision, the pointer update and the write
 enable, and runs from the answer at the port (C0) to the next block's bank
-read data (C4). It cannot be pipelined away. One insert net drives the macro
-write enable, the pointer advance and the count advance, and the write
-register loads only on an insert, so that the functional ECO of revision B is
-a compare, a gate on that net and one flop.
+read data (C4). It cannot be pipelined away. In the RTL one insert signal
+drives the macro write enable, the pointer advance and the count advance, and
+the write register loads only on an insert, so that the functional ECO of
+revision B is a compare, gates on the insert's cone and one flop. Synthesis
+spreads the insert over the pointer, count and write register logic, so
+revision B gates the cone where it still has time (Spare cells, and the ECO
+record).
 
 Neighbours in Z-order
 ---------------------
@@ -363,6 +366,70 @@ under the ``tmv_`` pins, with about 15 um of free rows in front of the bank's
 pin face. The south band carries APB, the crossing, the scan ports, the warp
 rank and beat 1's path west. About 777 pins sit on the west edge, 130 on the
 north and 102 on the south.
+
+Spare cells
+-----------
+
+Revision B follows the next codec draft, so it must change only metal and
+via layers of revision A and share its base masks. Revision A therefore
+carries spare cells in its base layers, and revision B's ECO rewires them.
+A spare's inputs are tied low through a TIELO cell of its group (one for
+every eight cells) and its outputs are left open. The pool is placed by
+``flow/spare_cells.tcl`` right after global placement, when the bank's
+registers and the logic have places, and every spare is fixed from then on,
+so that repair, the tree, routing and fill go round it. Gates, ties and tie
+nets are kept from repair. Spare flops take the ``clk`` root net and the scan
+enable before the tree, so the tree builder hangs each on a free leaf near
+it and the scan stitch puts it in a chain. Once the tree is built they are
+kept from repair too. An ECO that takes a spare flop therefore changes no
+clock net and no chain, only its data input.
+
+The bank pool is sized from the mapped change of release 1.2 (RB6: 61 XOR
+and XNOR, 14 OR5, 11 AND2, 3 OR2, 2 OR3, 2 NOR3, 6 NOR2, 2 NAND2, one OA21,
+one scan flop, 15 buffers and one delay cell) with at least twice each type.
+The compare's late inputs come from the answer register at the west edge
+and its results gate nets beside the count and pointer registers, about
+70 um east, so the pool stands in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Cells
+   * - ``bank_write``
+     - centre of the write register, found by name
+     - 32 XOR2x2, 48 XNOR2x2 (a whole compare of either key polarity), 20
+       OR5x1, 3 OR3x1, 3 NOR3x1, 8 NOR2x1, 3 NAND2x1, OA21x2, 8 BUFx2,
+       HB1xp67, SDFHx1, and 4 BUFx6f to drive the compare's two results
+       east
+   * - ``bank_count``
+     - centre of the count and pointer registers
+     - 22 AND2x2 and 6 OR2x2 for the gates on the bank's side, 10 BUFx2, 6
+       BUFx3, 2 BUFx5
+   * - ``bank_room``
+     - the bottom four rows of the room west of the MV bank, below its
+       half-density blockage
+     - the rest of the compare pool: 24 XOR2x2, 18 XNOR2x2, 8 OR5x1, OR3x1,
+       NOR3x1, 4 NOR2x1, NAND2x1, OA21x2, 4 BUFx2, HB1xp67, SDFHx1
+
+Changes not yet known get a regional group of 18 cells (2 SDFHx1, 2 NAND2x1,
+2 NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2, OA21x2, AOI22x1, 2 INVx2, 2 BUFx2,
+BUFx4f, HB1xp67) at the centre of the logic placed in each 40 um tile of the
+die that holds at least 150 cells. The tile matches the tree's leaf cluster
+of 40 um, so a group's flops share leaves with the registers around them,
+and any placed cell lies within about 28 um of a group (half the tile's
+diagonal). That is about 10 ps of wire at SS, so a spare gate costs a change
+one gate and a short wire, and a group of 18 cells per 1,600 um2 of logic
+(about 0.4% of the cells there) can take a fix of a few gates and a flop in
+any region. On the release outline 28 tiles qualify, which gives 504
+regional cells and 56 spare flops.
+
+Sign-off's equivalence, rtl, structure and crossing checks take the spares
+as they are, since a tied spare drives nothing and a spare flop only feeds
+the next scan input. They pass with no allow entry and no RTL wrapper, so the
+RTL holds no spare. The spares are counted apart from the placed
+instances by ``scripts/spare_report.py``.
 
 Clock and power
 ---------------
