@@ -116,3 +116,16 @@ $(ECO_LAYOUT_DIR)/gds_layers.txt: $(FINAL_GDS) $(ECO_GDS) scripts/gds_layer_diff
 	cat $@
 
 gds-layers: $(ECO_LAYOUT_DIR)/gds_layers.txt
+
+# SPARE CELLS
+# Revision A's spares by group and type with their area and places, the placed instances without them, and the
+# spares that revision B took
+SPARE_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+.PHONY: spare-report
+$(LAYOUT_DIR)/spares.txt: $(FINAL_DEF) $(ECO_SPARES) scripts/spare_report.py
+	python3 scripts/spare_report.py --def $(FINAL_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --taken $(ECO_SPARES) > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+spare-report: $(LAYOUT_DIR)/spares.txt

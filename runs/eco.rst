@@ -3,16 +3,93 @@ Revision B layout
 
 Revision B drops a motion record whose vector key and type equal those of the
 write register while its new valid flag is set (interface specification,
-sections "MV bank insert" and "Bank clear"). It is built as a functional ECO
-on revision A's routed database (``6_final.odb`` as ``make layout`` rebuilds
-it) with ``flow/eco_bank_rule.tcl``, run by ``make eco-layout``. The RTL
-change is ``eco/rtl.patch``. The current base is L3, the layout of revision A
-in release 1.2, and the current ECO layout is RB6, made by the same script with
-no edit. Release 1.0's base was R7 with the ECO layout RB4 (below). The first
-layouts RB1 and RB2 were built on R3 and R4; their record is at the end.
+sections "MV bank insert" and "Bank clear"). Since release 1.3 it is a
+metal-only ECO on revision A's routed database (``6_final.odb`` as ``make
+layout`` rebuilds it): ``flow/eco_bank_rule.tcl``, run by ``make
+eco-layout``, takes spare cells that revision A already holds and changes
+only wires and vias, so both revisions share their base masks. The RTL change
+is ``eco/rtl.patch``. The current base is L4, the layout of revision A in
+release 1.3, and the current ECO layout is RB7. Releases 1.0 to 1.2 added
+cells instead (RB4 to RB6, below).
 
-The ECO
--------
+The metal-only ECO
+------------------
+
+The spare pool of revision A is described in the plan (Spare cells). The
+script finds every object by query, takes spares and adds no cell.
+
+- A spare is free while every input but a flop's clock and scan pins lies on
+  a tie net of its group. Each cell of the change takes the free spare of its
+  type nearest to its place, from the bank pool first and elsewhere only once
+  the pool has none left. Its inputs leave the tie net and its output gets a
+  net named ``eco_bank_<cell>_out``.
+- The flag is the spare scan flop nearest to the write register that hangs
+  on an ungated leaf and sits in a scan chain. Only its data input changes.
+  Revision A already clocks it and shifts through it, so sign-off's frozen
+  check needs no exception for it.
+- The compare takes the spares beside the write register. The type's terms
+  arrive last, so they take their spares first and lead the OR tree, and the
+  key's bits follow from the latest to the earliest. Each answer bit is taken
+  from the copy in its buffer tree that is cheapest in arrival plus distance
+  to the compare.
+- ``repeat`` and ``no_repeat`` run about 70 um east to the gates on the
+  bank's side, each from a spare BUFx6f beside the compare. Driven from the
+  OR3 alone, with a buffer at the far end, the bank loop ended 10.4 ps short
+  on trial SP3B.
+- The gates on the bank's side are found as in release 1.2 and take the
+  spares beside the count and pointer registers.
+- Repair may only buffer, with the buffer types of the pool, and every cell
+  is kept from sizing and moving. Each buffer that it adds is replaced by the
+  free spare of its type nearest to it (or of the next stronger type left),
+  and the repair's own cell is deleted.
+- Only the nets that gained or lost a pin lose their wires and are routed
+  again, by incremental global routing and detailed routing. Fill stays as
+  it was. The spares that the ECO took are listed in
+  ``build/eco/layout/eco_spares.txt``.
+
+The keep-net choice was left. Revision A could keep the insert enable by
+name through synthesis, so that revision B gates one net instead of 167
+pins. On SP3B the gate beside ``count[81]`` reached that register's data pin
+through four more cells of revision A in 284 ps (AO21, INV, AO332, AND2), and
+the bank loop was short there. A gate at the insert's root would put the
+insert's whole cone behind the compare, not only those last levels. The
+walk gates the cone where it arrives just before the compare does. The
+keep-net variant was not laid out, and the depth of the whole cone was not
+measured.
+
+Trials on seed 3 of the release flow, each laid out anew with its pool
+(flow estimate at SS after routing, worst path into the MV bank):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Compare's spares
+     - ``repeat`` estimate (ps)
+     - Bank loop (ps)
+   * - SP3
+     - nearest to each cell's inputs, anywhere
+     - 1,245.0
+     - -118.6 (estimate before routing)
+   * - SP3B
+     - room and write register, type path first
+     - 1,006.5
+     - -10.4
+   * - SP3C, SP3D
+     - beside the count and pointer registers
+     - 1,210.8 to 1,505.8
+     - -63.9 to -270.3
+   * - SP3E
+     - write register, BUFx6f drivers for the two results
+     - 1,095.3
+     - +45.0
+
+Beside the count and pointer registers the compare took the answer's type
+bits from the west edge over 70 um of wire through regional buffers, and the
+NOR3 of the reserved types alone took 245 ps.
+
+The ECO of releases 1.0 to 1.2
+------------------------------
 
 The script finds every object by query and adds the following cells.
 

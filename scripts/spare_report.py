@@ -25,14 +25,19 @@ def lef_sizes(paths):
 
 def components(path):
     inside = False
+    units = 1000
     for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
         if line.startswith("COMPONENTS"):
             inside = True
         elif line.startswith("END COMPONENTS"):
             return
         elif inside and line.lstrip().startswith("- "):
             words = line.split()
-            yield words[1].lstrip("\\"), words[2]
+            place = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+            x, y = (int(place.group(1)) / units, int(place.group(2)) / units) if place else (0.0, 0.0)
+            yield words[1].lstrip("\\"), words[2], x, y
 
 
 def main():
@@ -47,7 +52,8 @@ def main():
     area = Counter()
     placed = 0
     spares = 0
-    for name, master in components(args.def_file):
+    places = defaultdict(list)
+    for name, master, x, y in components(args.def_file):
         if not NOT_PLACED.match(master) and not NOT_PLACED.match(name):
             placed += 1
         match = SPARE.match(name)
@@ -57,6 +63,7 @@ def main():
             sys.exit(f"FAIL  no size for {master}")
         group = match.group(1)
         groups[group][master] += 1
+        places[group].append((x, y))
         area[group] += sizes[master]
         spares += 1
     if not spares:
@@ -75,6 +82,15 @@ def main():
     print()
     print("types: " + ", ".join(f"{master.replace('_ASAP7_75t', '')} {count}" for master, count in sorted(types.items())))
     print(f"placed instances {placed}, of which {spares} spare cells and ties; {placed - spares} without them")
+
+    print()
+    print("groups by place (centre in um, cells, types):")
+    for group in sorted(groups, key=lambda group: (not group.startswith("bank"), group)):
+        xs = [x for x, _ in places[group]]
+        ys = [y for _, y in places[group]]
+        kinds = ", ".join(f"{master.replace('_ASAP7_75t_R', '')} {count}" for master, count in sorted(groups[group].items())
+                          if not master.startswith("TIE"))
+        print(f"  {group:<11} {sum(xs) / len(xs):6.1f} {sum(ys) / len(ys):6.1f}  {sum(groups[group].values()):4d}  {kinds}")
 
     if args.taken:
         taken = Counter()
