@@ -208,6 +208,23 @@ def main():
     for blockage in design["blockages"]:
         add_box("blockage", db.DBox(*[value / dbu for value in blockage]))
 
+    # SPARE GROUPS
+    # Each group of spare cells shows as its box, at least 3 um a side so that a regional group stays visible
+    spare_boxes = {}
+    for name, master, x, y, orientation in design["components"]:
+        match = re.match(r"spare_(.+?)_(tie)?\d+$", name)
+        if not match:
+            continue
+        width, height, _, _ = masters[master]
+        spare_boxes.setdefault(match.group(1), db.DBox())
+        spare_boxes[match.group(1)] += placed_box(width, height, x / dbu, y / dbu, orientation)[1]
+    for group, box in spare_boxes.items():
+        centre = box.center()
+        half_x = max(box.width(), 3.0) / 2
+        half_y = max(box.height(), 3.0) / 2
+        add_box("spare bank" if group.startswith("bank") else "spare",
+                db.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y))
+
     # MACROS
     macros = []
     for name, master, x, y, orientation in design["components"]:
@@ -337,6 +354,11 @@ def main():
     y -= line + 3.0
     entry("blockage", block, "placement blockage")
     y -= swatch + 6.0
+    if spare_boxes:
+        entry("spare bank", block, "spare cells", "bank pool")
+        y -= 2 * line + 2.0
+        entry("spare", block, "spare cells", f"{sum(not group.startswith('bank') for group in spare_boxes)} regional groups")
+        y -= 2 * line + 4.0
 
     add_text("label", "standard-cell density", x, y, 0, 1)
     y -= line / 2 + 2.0 + swatch / 2
@@ -372,12 +394,13 @@ def main():
               "plate": (0xffffff, 0xffffff, 0), "label": (INK, INK, 0), "band label": (0x5b3a00, 0x5b3a00, 0),
               "legend note": (0x555555, 0x555555, 0), "pin": (PIN_COLOUR, PIN_COLOUR, 0),
               "clock pin": (CLOCK_COLOUR, CLOCK_COLOUR, 0), "clock label": (CLOCK_COLOUR, CLOCK_COLOUR, 0),
-              "pin label": (PIN_COLOUR, PIN_COLOUR, 0)}
+              "pin label": (PIN_COLOUR, PIN_COLOUR, 0), "spare bank": (0xc2185b, 0xc2185b, 1),
+              "spare": (0xffffff, 0xc2185b, 2)}
     for level, (_, colour) in enumerate(DENSITY_SHADES):
         styles[f"density {level}"] = (colour, colour, 0)
     for group, colour in GROUPS.values():
         styles[f"macro {group}"] = (colour, 0x303030, 1)
-    order = ["die"] + [f"density {level}" for level in range(len(DENSITY_SHADES))] + ["blockage"] + \
+    order = ["die"] + [f"density {level}" for level in range(len(DENSITY_SHADES))] + ["blockage", "spare bank", "spare"] + \
         [f"macro {group}" for group, _ in GROUPS.values()] + \
         ["pin face", "plate", "band label", "label", "legend note", "pin", "clock pin", "clock label", "pin label"]
     for name in order:
