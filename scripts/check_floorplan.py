@@ -278,14 +278,14 @@ def check_scan(report, design):
         # Loads on this pin behind the net and any buffers that repair put on it
         found = [inst for inst, p in nets.get(net, []) if p == pin and inst != "PIN"]
         for inst, p in nets.get(net, []):
-            if p == "A" and inst != "PIN" and components[inst][0].startswith("BUF") and depth < 8:
+            if p == "A" and inst != "PIN" and components[inst][0].startswith("BUF") and depth < 64:
                 found += reach(by_pin.get((inst, "Y")), pin, depth + 1)
         return found
 
     def reaches_port(net, port, depth=0):
         if ("PIN", port) in nets.get(net, []):
             return True
-        return depth < 8 and any(reaches_port(by_pin.get((inst, "Y")), port, depth + 1) for inst, p in nets.get(net, [])
+        return depth < 64 and any(reaches_port(by_pin.get((inst, "Y")), port, depth + 1) for inst, p in nets.get(net, [])
                                  if p == "A" and inst != "PIN" and components[inst][0].startswith("BUF"))
 
     def clock_of(inst):
