@@ -13,16 +13,20 @@ $(ECO_SYNTH_DIR)/napoli.v: $(ECO_SOURCES) constraints/func.sdc tools/synth.tcl
 .PHONY: eco-synth eco-equiv
 eco-synth: $(ECO_SYNTH_DIR)/napoli.v
 
+# The flag is a spare flop under its spare's name, and takes the name that synthesis gives the RTL's register for
+# the proof: without it the proof of RB7 ran past 2,000 s, with it 22 s
+ECO_FLAG_REGISTER = u_mv_bank.write_valid\$$_DFFE_PP_
+
 # The ECO's final netlist against the patched RTL. The proof took longer than the placed netlist's, so its
 # budget is an hour.
 ECO_EQUIV_BUDGET_S = 3600
 $(ECO_DIR)/equiv/pass: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/napoli.v tools/equiv.sh
-	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
+	EQUIV_RENAME="$$($(call SPARE_TAKEN,valid_flag)) $(ECO_FLAG_REGISTER)" EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
 	touch $@
 
 # Revision B's synthesised netlist, revision A's with the ECO carried back, against the patched RTL
 $(ECO_DIR)/equiv-synth/pass: $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/napoli.v tools/equiv.sh
-	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-synth $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
+	EQUIV_RENAME="$$($(call SPARE_TAKEN,valid_flag)) $(ECO_FLAG_REGISTER)" EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-synth $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
 	touch $@
 
 eco-equiv: $(ECO_DIR)/equiv/pass $(ECO_DIR)/equiv-synth/pass
@@ -35,6 +39,6 @@ eco-equiv-fails: $(ECO_SYNTH_NETLIST) $(ECO_SPARES) $(ECO_SYNTH_DIR)/napoli.v
 	gate=$$($(call SPARE_TAKEN,no_repeat)) && test -n "$$gate" && \
 	sed -E "/ $$gate /s/^(\s*)\S+/\1NOR3x1_ASAP7_75t_R/" $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/equiv-bad/napoli.v
 	! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_DIR)/equiv-bad/napoli.v
-	! EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-bad/run $(ECO_DIR)/equiv-bad/napoli.v \
+	! EQUIV_RENAME="$$($(call SPARE_TAKEN,valid_flag)) $(ECO_FLAG_REGISTER)" EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv-bad/run $(ECO_DIR)/equiv-bad/napoli.v \
 	  $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
 	grep 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv-bad/run/run.log

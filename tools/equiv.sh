@@ -36,6 +36,14 @@ sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
     -e '/^module napoli/,/);/s/\bscan_out,\s*//; /^module napoli/,/);/s/,\s*scan_out\b//' \
     "$netlist" > "$dir/in/net.v"
 
+# A spare flop that an ECO took keeps its spare's name in the netlist; it takes the RTL register's name here, so
+# that the synthesis stages pair the two
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  read -r spare register <<< "$EQUIV_RENAME"
+  sed -i "s/^\(\s*\S\+\s\+\)$spare (/\1\\\\$register  (/" "$dir/in/net.v"
+  grep -qF "\\$register " "$dir/in/net.v" || { echo "FAIL  no cell $spare to rename"; exit 1; }
+fi
+
 # JOB
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$dir/job.yaml" <<JOB
