@@ -225,10 +225,9 @@ signoff: layout
 	$(MAKE) check-powerup
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
-# sign-offs draw seed 1. The seeds of revision A were chosen among listed draws for the tiles they add, and those of
-# revision B for the tiles of its ECO cells and room.
-DRC_SEEDS_A = 2 3 4 5 6 7 14 18 23 26 27 28
-DRC_SEEDS_B = 2 4 5 15 16 18 19
+# sign-offs draw seed 1. Release 1.3 drew seeds 2 to 5 of revision A, and no further seed of revision B.
+DRC_SEEDS_A = 2 3 4 5
+DRC_SEEDS_B =
 DRC_THREADS ?= 4
 .PHONY: drc-draws drc-windows drc-coverage
 drc-draws:

@@ -371,9 +371,89 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      -
      - `eco.rst`
+   * - L2R, SL2R
+     - 5185a44
+     - release 1.1 rebuilt and its timing checks (``--only slack,clocks``), to trace the margins that moved in release 1.2
+     - 34.6
+     - 0
+     -
+     -
+     -
+     -
+     - `margins_1.1_to_1.2.rst`
+   * - SP3, SP3B to SP3E
+     - uncommitted variants of 4df1cbf and 28a1103
+     - spare pool and metal-only ECO on seed 3: pool places and the compare's spares; bank loop -118.6 (estimate) to +45.0 after routing
+     - 14.3 to 23.6 (flow, after the ECO)
+     - 0
+     -
+     -
+     -
+     -
+     - `eco.rst`
+   * - a to f, T13
+     - branch of 2da9834's parent, ecca55b
+     - clock gate split after placement and SRAM leaf tune, seeds 1 to 3; T13 with the spares: 309.3, 320.9 and 312.7 ps of insertion, not merged (equivalence checker without answer)
+     - 18.1 (T13 seed 3, flow)
+     - 0
+     - 12.1 (FF, flow)
+     -
+     -
+     -
+     - `clock_split.rst`
+   * - NS
+     - 2da9834's parent without the split
+     - SRAM leaf tune alone, seeds 1 to 3: seed 3 missed the skew bound (329.0, 83.9 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `clock_split.rst`
+   * - R13S1, R13S2
+     - c64a6c1
+     - seeds 1 and 2 of the release 1.3 flow: 352.7 and 363.8 ps of insertion (own clock check fails), 87,078 and 88,538 placed without spares
+     - 21.4, 24.9 (flow)
+     - 0
+     -
+     -
+     -
+     -
+     - `release.rst`
+   * - REL4A
+     - c64a6c1
+     - first release run of 1.3, stopped after revision A's sign-off: two fault entries could not run because the floorplan check broke a scan chain at nine buffer levels (fixed in b69b44e); its GDS equals REL4's and took the DRC draws DA13
+     - 32.5
+     - 0
+     - 12.2 (FF)
+     -
+     - 0
+     - 13,314
+     - `release.rst`
+   * - REL4
+     - b69b44e
+     - release run of 1.3 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: SIGNOFF OPEN for both revisions (placed-instance goals pending), own checks of revision A; stopped in revision B's equivalence proof, finished as REL4T with ccafe8b's tools files: equivalence, own checks of revision B, views, power-up check, layer report; L4 87,670 placed, 5.550 mW)
+     - 32.5
+     - 0
+     - 12.2 (FF)
+     -
+     - 0
+     - 13,314
+     - `release.rst`
+   * - RB7
+     - b69b44e
+     - revision B as a metal-only ECO on L4, built in REL4: no cell added, moved or resized, 112 spares taken, 289 nets rerouted (sign-off), bank loop +45.0 (flow)
+     - 32.4 (sign-off); 23.6 (flow)
+     - 0
+     - 12.2 (FF)
+     -
+     -
+     -
+     - `eco.rst`
 
-``signoff.csv`` holds the main figures of REL3 for both revisions (release
-1.2), written by the sign-off command (``--record``); later whole runs are
+``signoff.csv`` holds the main figures of REL4 for both revisions (release
+1.3), written by the sign-off command (``--record``); later whole runs are
 compared with it.
 
 Hand-off views

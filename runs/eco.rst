@@ -88,6 +88,30 @@ Beside the count and pointer registers the compare took the answer's type
 bits from the west edge over 70 um of wire through regional buffers, and the
 NOR3 of the reserved types alone took 245 ps.
 
+Release 1.3: RB7 on L4
+----------------------
+
+RB7 was built by the release run REL4 (``make signoff`` from a clean clone
+of b69b44e) on L4.
+
+- 112 spares taken: XNOR2x2 41, XOR2x2 20, OR5x1 14, AND2x2 11, NOR2x1 6,
+  BUFx2 5, BUFx6f 4, OR2x2 3, NOR3x1 2, OR3x1 2, NAND2x1 2, OA21x2 1 and the
+  flag's SDFHx1 (``spare_bank_write_127`` on ``clknet_leaf_79_clk``). Three
+  of the buffers mend the taps' slew and four came from repair; 167 pins
+  moved to 13 gates on the bank's side.
+- Sign-off's frozen check against L4 with ``base_layers``, ``ports``,
+  ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and M8 and M9, and no
+  exception: 0 cells added, removed, resized and moved, 289 nets rerouted.
+- Worst setup into the MV bank at SS (flow): 162.7 ps before the ECO, 45.0 ps
+  after; the block's worst setup 23.6 ps and hold at FF 12.0 ps (flow).
+  Sign-off: setup +32.4 ps, hold +12.2 ps.
+- ``make gds-layers`` (REL4T): M2 to M7 and V1 to V6 differ, and no other
+  layer.
+- The final and the carried-back netlists are equivalent to the patched RTL
+  (REL4T, 22 s each with the flag under the RTL register's name), and the
+  bad copy is not. The own flag check finds the flag a spare of L4 on the
+  same leaf and at the same place in chain 1, its data input tied in L4.
+
 The ECO of releases 1.0 to 1.2
 ------------------------------
 

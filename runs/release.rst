@@ -28,6 +28,99 @@ Each release is named by its commit; the repository holds no tags.
        clock gates on registers that idle, SRAM leaf buffers, the draw of
        global placement that keeps the tree within its bound; 85,562 placed
        instances, die 53,870 um2
+   * - 1.3
+     - b69b44e
+     - REL4, SIGNOFF OPEN for both revisions on the placed-instance goals
+       alone; stopped in revision B's equivalence proof and finished as
+       REL4T
+     - revision B as a metal-only ECO on a spare-cell pool of revision A
+       (746 spare cells, 115 ties); 87,670 placed instances, 5.550 mW
+
+Release 1.3
+-----------
+
+Release 1.3 is commit b69b44e. Revision A carries a pool of spare cells in
+its base layers (plan, Spare cells), and revision B is made from them as a
+metal-only ECO (``eco.rst``). Later commits add the equivalence checker's
+renaming of the flag (ccafe8b, tools/), these records and documents, and
+change no design, flow, constraint or sign-off file.
+
+The release run REL4 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of b69b44e with the build folder empty, 85 minutes until it stopped.
+``--release`` is barred by the pending rows of the placed-instance goals.
+
+- Revision A (L4): SIGNOFF OPEN, 28 checks passed, faults 10 of 10. Setup
+  +32.5 ps at func SS, hold +12.2 ps at FF, skew 49.6 ps, port registers
+  24.2 ps from the mean arrival, IR 2.55%, logic and clock power 5.550 mW
+  (72.522 mW in all). Own checks passed: equivalence of the final netlist
+  with the RTL, floorplan, clock (339.5 ps, 64.2 ps), reset, scan shift, SLVT
+  share (7.7%) and utilisation (55.0%), and each ``-fails`` target failed.
+- Revision B (RB7): SIGNOFF OPEN, 29 checks passed, faults 13 of 13. The
+  frozen check keeps ``base_layers`` with no exception and counts 0 cells
+  added, removed, resized and moved, and 289 nets rerouted. Setup +32.4 ps,
+  hold +12.2 ps, logic and clock power 5.553 mW.
+- The run stopped in the equivalence checker's proof of revision B's final
+  netlist against the patched RTL. The proof searched for the flag's
+  partner, since the flag keeps its spare's name, and was ended by hand at
+  2,040 s of its 3,600 s budget. With the RTL register's name given to the
+  flag in the checker's copy of the netlist (ccafe8b) the same proof took
+  22 s. The rest of the run then ran on the same build with ccafe8b's
+  tools files (REL4T, 7 minutes): both ECO proofs equivalent, the bad copy
+  not equivalent, the own checks of revision B, the views of both revisions
+  (models within 1.03 ps of the layout), the power-up check (30 of 30) and
+  the layer report (M2 to M7 and V1 to V6 differ, nothing else).
+- A first run REL4A at c64a6c1 stopped after revision A's sign-off: two
+  fault entries could not run because the floorplan check broke a scan
+  chain where the read pointer's output reaches the next scan input through
+  nine buffer levels. The check follows 64 levels since b69b44e. REL4A's
+  final DEF equals REL4's byte for byte, and the layer report finds no
+  difference between their GDS files.
+
+Draws of the release flow, own clock check on the routed layouts (seeds 1
+and 2 laid out as R13S1 and R13S2 with routing at four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Insertion, skew (ps)
+     - Placed, without spares
+   * - 1
+     - 352.7, 50.1 (fails)
+     - 87,078
+   * - 2
+     - 363.8, 60.9 (fails)
+     - 88,538
+   * - 3 (kept, L4)
+     - 339.5, 64.2
+     - 86,809
+
+The tree target is not met. The attempts are in ``clock_split.rst``: copies
+of the clock gates met it on all three draws but left the equivalence
+checker without an answer, and the SRAM leaf tune alone broke the skew bound.
+
+Release-only faults. ``signoff run ... --only faults --release`` is refused
+("a release runs every check: drop --only"), so each was planted by its own
+command on release 1.3's build. The bad copy of revision B's carried-back
+netlist (``no_repeat_nor``) is what ``make eco-equiv-fails`` builds, and in
+REL4T the checker found a counterexample (NOT-EQUIVALENT, exit 1), as the
+entry expects. The reset fault (``list_valid_reset_removed``) was applied to
+a clone of b69b44e, synthesised again and judged by ``signoff run ... --only
+gatesim`` with REL4A's layout: 12 gate-level items of the synthesised
+netlist failed (every bench run from the random starts and all ones,
+mismatch during reset), so the fault is caught. The entry names the items
+``test=resets*``, which the bench does not have, so sign-off's faults check
+would report this entry as not caught. The entry was not changed in this
+release.
+
+DRC draws of release 1.3. Revision A: sign-off's seed 1 (REL4) and seeds 2
+to 5 (DA13, ``signoff run signoff/napoli.toml --only drc --seed N -j 3`` on
+REL4A's GDS, equal to REL4's), no marker in any, 274 of 570 tiles (48.1%)
+against the 90% asked for. Revision B: seed 1 (REL4), no marker, and 4 of
+the 13 tiles that hold a spare it takes. Each draw took 22 to 26 minutes;
+the time left after the layout changes did not allow more. The window lists
+and the tiles never drawn are in ``drc/`` (``REL4_*``, ``DA13_*``,
+``coverage_*_1.3.txt``).
 
 Release 1.2
 -----------
