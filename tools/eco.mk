@@ -17,9 +17,9 @@ eco-synth: $(ECO_SYNTH_DIR)/napoli.v
 # the proof: without it the proof of RB7 ran past 2,000 s, with it 22 s
 ECO_FLAG_REGISTER = u_mv_bank.write_valid\$$_DFFE_PP_
 
-# The ECO's final netlist against the patched RTL. The proof took longer than the placed netlist's, so its
-# budget is an hour.
-ECO_EQUIV_BUDGET_S = 3600
+# The ECO's final netlist against the patched RTL. With the flag renamed the proof of RB7 took 22 s; its budget of
+# 600 s stays well below the release run's time, so that a stalled proof fails its step instead of holding the run.
+ECO_EQUIV_BUDGET_S = 600
 $(ECO_DIR)/equiv/pass: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/napoli.v tools/equiv.sh
 	EQUIV_RENAME="$$($(call SPARE_TAKEN,valid_flag)) $(ECO_FLAG_REGISTER)" EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) tools/equiv.sh $(ECO_DIR)/equiv $(ECO_NETLIST) $(ECO_SYNTH_DIR)/stages $(WARP_LANES) $(THREADS) $(ECO_RTL_FILES)
 	touch $@

@@ -45,6 +45,9 @@ if [ -n "${EQUIV_RENAME:-}" ]; then
 fi
 
 # JOB
+# Each proof has a wall budget well below the release run's own time, so that a proof that stalls ends as a failed
+# step. eqcheck stops itself at its budget; the outer time-out ends it 60 s later if it does not.
+budget=${EQUIV_BUDGET_S:-600}
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$dir/job.yaml" <<JOB
 input_paths:
@@ -63,7 +66,7 @@ reset: {rst_n: 0, presetn: 0}
 reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: ${EQUIV_BUDGET_S:-1200}
+budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
@@ -72,7 +75,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$dir/in/findings.txt"; the
 fi
 
 cd "$dir"
-if ! eqcheck --config job.yaml > run.log 2>&1; then
+if ! timeout --kill-after=30 $((budget + 60)) eqcheck --config job.yaml > run.log 2>&1; then
   tail -20 run.log
   if grep -q 'Verdict: NOT-EQUIVALENT' run.log; then echo "FAIL  equivalence: a counterexample tells the netlist from the RTL"; fi
   exit 1
