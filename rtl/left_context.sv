@@ -24,8 +24,6 @@ module left_context (
 
   logic [4:0]  block_mask;
   logic [31:0] in_block;
-  logic [31:0] left_clk;
-  logic [15:0] corner_clk;
   logic [4:1]  first_row;
   logic [1:0]  group;            // group of eight rows that holds the samples
   logic [1:0]  offset;           // first sample, in row pairs inside the group
@@ -48,18 +46,36 @@ module left_context (
   end
 
   // LEFT RECORDS
+  // Two gates on one enable: bits 27:0 and 63:56, and bits 55:28. The two
+  // motion vectors are read in different places, and one gate for the whole
+  // record spread its branch of the clock tree over up to 200 um.
   for (genvar row = 0; row < 32; row++) begin : g_left
-    clock_gate u_gate (
+    logic low_clk;
+    logic high_clk;
+
+    clock_gate u_low_gate (
       .clk         (clk),
       .enable      (update & in_block[row]),
       .test_enable (scan_en),
-      .gated_clk   (left_clk[row])
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (update & in_block[row]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
     );
 
     logic [63:0] record;
 
-    always_ff @(posedge left_clk[row]) begin
-      record <= update_record;
+    always_ff @(posedge low_clk) begin
+      record[27:0]  <= update_record[27:0];
+      record[63:56] <= update_record[63:56];
+    end
+
+    always_ff @(posedge high_clk) begin
+      record[55:28] <= update_record[55:28];
     end
 
     assign left[row] = record;
@@ -69,18 +85,34 @@ module left_context (
   // Blocks start on even rows, so only even rows are ever read as a corner.
   // An inside row takes the block's motion, which its left record holds
   // too, so only a block's top row keeps a value of its own.
+  // Gated in two parts, as the left records are.
   for (genvar pair = 0; pair < 16; pair++) begin : g_corner
-    clock_gate u_gate (
+    logic low_clk;
+    logic high_clk;
+
+    clock_gate u_low_gate (
       .clk         (clk),
       .enable      (update & (update_row == 5'(2 * pair))),
       .test_enable (scan_en),
-      .gated_clk   (corner_clk[pair])
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (update & (update_row == 5'(2 * pair))),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
     );
 
     logic [63:0] saved;
 
-    always_ff @(posedge corner_clk[pair]) begin
-      saved <= corner_value;
+    always_ff @(posedge low_clk) begin
+      saved[27:0]  <= corner_value[27:0];
+      saved[63:56] <= corner_value[63:56];
+    end
+
+    always_ff @(posedge high_clk) begin
+      saved[55:28] <= corner_value[55:28];
     end
 
     assign corner_saved[pair] = saved;

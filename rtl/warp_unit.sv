@@ -132,7 +132,6 @@ module warp_unit #(
   logic [4:0]   present;
   logic [4:0][127:0] candidate;
   logic [511:0] ranked;
-  logic         result_clk;
 
   // BLOCK
   always_ff @(posedge clk) begin
@@ -489,15 +488,21 @@ module warp_unit #(
   );
 
   // RESULT
-  clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (fit_done),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
+  // One gate a model on the same enable, since the list output reads model m
+  // into its quarter m. A single gate spread its branch over 130 x 250 um.
+  for (genvar m = 0; m < 4; m++) begin : g_result
+    logic model_clk;
 
-  always_ff @(posedge result_clk) begin
-    result_models <= ranked;
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fit_done),
+      .test_enable (scan_en),
+      .gated_clk   (model_clk)
+    );
+
+    always_ff @(posedge model_clk) begin
+      result_models[128 * m +: 128] <= ranked[128 * m +: 128];
+    end
   end
 
   always_ff @(posedge clk) begin
