@@ -38,7 +38,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/spare_cells.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl flow/resize_pre.tcl
-CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_stitch.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock_tune.tcl flow/scan_stitch.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
 ROUTE_FILES = flow/config.mk flow/global_route.tcl
 FINAL_FILES = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
 
@@ -109,6 +109,16 @@ $(LAYOUT_DIR)/clock_tree.txt: $(FINAL_DEF) scripts/clock_tree.tcl
 	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl > $(LAYOUT_DIR)/clock_tree.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(LAYOUT_DIR)/clock_tree.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(LAYOUT_DIR)/clock_tree.log | tee $@
+
+# Each clock gate of clk on the routed layout, latest first: its clock pin, its registers' box and latest arrival, and
+# the paths to the latest sinks. CLOCK_GATE_SINKS = pattern lists the registers of matching gates too.
+.PHONY: gate-tree
+gate-tree: $(LAYOUT_DIR)/clock_gates.txt
+$(LAYOUT_DIR)/clock_gates.txt: $(FINAL_DEF) scripts/clock_gate_tree.tcl
+	CLOCK_STAGE=6_final CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_GATE_SINKS='$(CLOCK_GATE_SINKS)' \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_gate_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^(gates|gate |latest|sinks|sink |register )' $@.log > $@
+	grep -E '^(gates|latest|sinks)' $@
 
 # ROUTING
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_FILES)

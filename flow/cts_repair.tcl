@@ -98,6 +98,7 @@ foreach entry $::sram_clock_pins {
 global_connect
 puts "sram clock pins put back on the tree: $moved"
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clock_tune.tcl]
 
 # SCAN ORDER BY LEAF
 set ::scan_by_leaf 1

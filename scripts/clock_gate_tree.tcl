@@ -1,5 +1,6 @@
 # Run in the layout flow with CLOCK_STAGE (4_cts or 6_final), and CLOCK_SPEF for a routed stage: each clock gate of
-# clk with its clock pin's arrival, the box of its registers and their latest arrival, and the path to the latest sinks
+# clk with its clock pin's arrival, the box of its registers and their latest arrival, and the path to the latest sinks.
+# With CLOCK_GATE_SINKS (a pattern of gate instance names), each register of those gates with its place and arrival.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOCK_STAGE).odb $::env(CLOCK_STAGE).sdc
 set_propagated_clock [all_clocks]
@@ -72,6 +73,9 @@ foreach inst [$block getInsts] {
     lappend ys $y
     set at [::arrival [::term_name $term]]
     if {$at < 0} continue
+    if {[info exists ::env(CLOCK_GATE_SINKS)] && [string match $::env(CLOCK_GATE_SINKS) [$inst getName]]} {
+      puts [format "register %s %.1f %.1f %.1f %s" [$inst getName] $x $y $at [[$term getInst] getName]]
+    }
     set latest [expr {max($latest, $at)}]
     set earliest [expr {min($earliest, $at)}]
     set deepest [expr {max($deepest, $depth)}]
