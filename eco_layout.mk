@@ -40,9 +40,17 @@ $(ECO_LAYOUT_DIR)/timing_after.txt: $(ECO_LAYOUT_DIR)/eco.done flow/eco_report.t
 	BANK_REPORT=$(abspath $@) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl > $(ECO_LAYOUT_DIR)/timing_after.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/timing_after.log; exit 1; }
 
+# Each buffer of repair against the spare that took its place: both places, the distance, and the slack and slews
+# through the spare on the ECO's extracted wires
+$(ECO_LAYOUT_DIR)/repair_spares.txt: $(ECO_LAYOUT_DIR)/eco.done scripts/repair_spares.tcl
+	REPAIR_REPORT=$(abspath $@) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/repair_spares.tcl > $(ECO_LAYOUT_DIR)/repair_spares.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR)/repair_spares.log; exit 1; }
+
 .PHONY: eco-layout
-eco-layout: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
+eco-layout: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt \
+  $(ECO_LAYOUT_DIR)/repair_spares.txt
 	head -4 $(ECO_LAYOUT_DIR)/timing_before.txt $(ECO_LAYOUT_DIR)/timing_after.txt
+	cat $(ECO_LAYOUT_DIR)/repair_spares.txt
 
 # REVISION B'S SYNTHESISED NETLIST
 # Revision A's synthesised netlist with the ECO's cells and pin moves carried back from the two final netlists, as

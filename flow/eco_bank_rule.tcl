@@ -372,6 +372,8 @@ set no_repeat [add_cell BUFx6f_ASAP7_75t_R no_repeat_drive [list A $no_repeat] $
 # that it adds is then replaced by the free spare of its type nearest to it, and the repair's own cell is deleted.
 set pool_buffers [lmap master [dict keys $spares] { if {[regexp {^(BUF|HB)} $master] && [llength [dict get $spares $master]]} { set master } else continue }]
 
+set repair_places {}
+
 # The buffer type of the pool that stands in for a repair buffer: the same, else the next stronger one left, else the
 # next weaker one
 proc pool_buffer {master} {
@@ -408,7 +410,8 @@ proc repair_on_spares {commands} {
   foreach inst [$::block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
     set master [[$inst getMaster] getName]
-    set spare [nearest_spare [pool_buffer $master] {*}[place_of $inst]]
+    set place [place_of $inst]
+    set spare [nearest_spare [pool_buffer $master] {*}$place]
     $spare setDoNotTouch 0
     foreach term [$inst getITerms] {
       set net [$term getNet]
@@ -424,6 +427,7 @@ proc repair_on_spares {commands} {
     }
     $spare setDoNotTouch 1
     lappend ::taken [list repair_[$inst getName] $spare]
+    lappend ::repair_places [list repair_[$inst getName] $master {*}$place]
     odb::dbInst_destroy $inst
     incr mapped
   }
@@ -518,6 +522,12 @@ foreach entry $taken {
   lassign $entry name inst
   lassign [place_of $inst] x y
   puts $record [format "%s %s %s %.3f %.3f" $name [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $record
+set record [open $::env(RESULTS_DIR)/eco_repair_places.txt w]
+foreach entry $repair_places {
+  lassign $entry name master x y
+  puts $record [format "%s %s %.3f %.3f" $name $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $record
 set by_type {}
