@@ -369,7 +369,7 @@ set no_repeat [add_cell BUFx6f_ASAP7_75t_R no_repeat_drive [list A $no_repeat] $
 
 # REPAIR ON SPARES
 # Repair may only buffer, with the buffer types of the pool; every cell is kept from sizing and moving. Each buffer
-# that it adds is then replaced by the free spare of its type nearest to it, and the repair's own cell is deleted.
+# that it adds is then replaced by a free spare near it, chosen by timing, and the repair's own cell is deleted.
 set pool_buffers [lmap master [dict keys $spares] { if {[regexp {^(BUF|HB)} $master] && [llength [dict get $spares $master]]} { set master } else continue }]
 
 set repair_places {}
@@ -387,6 +387,114 @@ proc pool_buffer {master} {
   if {$choice eq ""} { error "eco: no free spare in place of $master" }
   puts "eco: $choice in place of $master"
   return $choice
+}
+
+# Buffer types of the pool left that are stronger than a type, of its family
+proc stronger_buffers {master} {
+  regexp {^([A-Z]+)x([0-9]+)} $master -> family size
+  lmap type $::pool_buffers {
+    if {![llength [dict get $::spares $type]] || ![regexp {^([A-Z]+)x([0-9]+)} $type -> other_family other_size]} continue
+    if {$other_family ne $family || $other_size <= $size} continue
+    set type
+  }
+}
+
+# The free spares of a type as distance and cell, nearest to a place first
+proc spares_by_distance {master x y} {
+  lsort -real -index 0 [lmap inst [dict get $::spares $master] {
+    lassign [place_of $inst] sx sy
+    list [expr {abs($sx - $x) + abs($sy - $y)}] $inst
+  }]
+}
+
+# Puts a cell's pins on the nets given (NULL for none), and returns the nets that they leave
+proc rewire {inst pins} {
+  set left {}
+  set keep_inst [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach {pin net} $pins {
+    set term [$inst findITerm $pin]
+    set old [$term getNet]
+    lappend left $pin $old
+    if {$old ne "NULL"} {
+      set keep [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $term disconnect
+      $old setDoNotTouch $keep
+    }
+    if {$net ne "NULL"} {
+      set keep [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $term connect $net
+      $net setDoNotTouch $keep
+    }
+  }
+  $inst setDoNotTouch $keep_inst
+  return $left
+}
+
+# Worst slack of the paths through a pin at one corner, in ps
+proc slack_through {pin side scene} {
+  set worst 1e6
+  foreach path_end [find_timing_paths -through $pin -path_delay $side -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+proc slew_broken {pin} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators -net [get_nets -of_objects $pin] }
+  string match *VIOLATED* $text
+}
+
+# A spare wired in for a trial in place of a repair buffer. Its nets lose their extracted wires and are estimated
+# from the placement, as repair's own were. The driver's paths include those to the net's other loads, which a far
+# spare slows with its wire. The latest arrival at the loads counts where no path through them is timed yet, as on
+# the compare before the gates on the bank's side are wired.
+proc try_spare {spare pins} {
+  set ties [rewire $spare $pins]
+  set output [sta_pin [$spare getFirstOutput]]
+  set input [lindex [lmap {pin net} $pins { if {[[[$spare findITerm $pin] getMTerm] getIoType] eq "INPUT"} { set pin } else continue }] 0]
+  if {[catch {sta_pin [driver [[$spare findITerm $input] getNet]]} source]} {
+    set source [sta_pin [$spare findITerm $input]]
+  }
+  set broken [expr {[slack_through $source min fast] < 0 || [slew_broken $source] || [slew_broken $output]}]
+  set latest 0
+  set slew [get_property $output slew_max]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max])}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set result [list $broken [format %.0f [slack_through $source max slow]] [format %.0f [slack_through $output max slow]] \
+    [format %.0f $latest] $slew]
+  rewire $spare $ties
+  return $result
+}
+
+# The spare that stands in for a repair buffer, from the three free ones nearest to the repair's place of the pool
+# type and of each stronger buffer type left. Those that keep hold and the slew limits come first, and then the best
+# setup slack at SS through the buffer's driver, the best through itself, the earliest arrival at its loads (each to
+# 1 ps), the lowest slew and the shortest distance.
+proc best_spare {name master place pins} {
+  set base [pool_buffer $master]
+  set trials {}
+  foreach type [concat [list $base] [stronger_buffers $base]] {
+    foreach entry [lrange [spares_by_distance $type {*}$place] 0 2] {
+      lassign $entry distance spare
+      lappend trials [concat [try_spare $spare $pins] $distance $spare $type]
+    }
+  }
+  set nearest [lindex $trials 0]
+  foreach {index order} {5 -increasing 4 -increasing 3 -increasing 2 -decreasing 1 -decreasing 0 -increasing} {
+    set trials [lsort -real $order -index $index $trials]
+  }
+  lassign [lindex $trials 0] broken setup own latest slew distance spare type
+  dict set ::spares $type [lsearch -all -inline -not -exact [dict get $::spares $type] $spare]
+  # 1000000 stands for a pin that no timed path passes yet
+  puts [string map {1000000 -} [format "eco: %s on %s %s %.1f um off, slack %s and %s ps, loads at %s ps, against %s, %s and %s ps on the nearest, of %d tried" \
+    $name [$spare getName] [string map {_ASAP7_75t_R {}} $type] [expr {$distance / double($::dbu)}] \
+    $setup $own $latest {*}[lrange $nearest 1 3] [llength $trials]]]
+  return $spare
 }
 
 proc repair_on_spares {commands} {
@@ -411,17 +519,21 @@ proc repair_on_spares {commands} {
     if {[dict exists $before [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     set place [place_of $inst]
-    set spare [nearest_spare [pool_buffer $master] {*}$place]
-    $spare setDoNotTouch 0
+    set pins {}
     foreach term [$inst getITerms] {
       set net [$term getNet]
-      set mterm [$term getMTerm]
-      if {$net eq "NULL" || [$mterm getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+      lappend pins [[$term getMTerm] getName] $net
       $term disconnect
-      if {[$mterm getIoType] eq "INPUT"} {
-        connect_input [$spare findITerm [$mterm getName]] $net
+    }
+    set spare [best_spare [$inst getName] $master $place $pins]
+    $spare setDoNotTouch 0
+    foreach {pin net} $pins {
+      set term [$spare findITerm $pin]
+      if {[[$term getMTerm] getIoType] eq "INPUT"} {
+        connect_input $term $net
       } else {
-        [$spare findITerm [$mterm getName]] connect $net
+        $term connect $net
         touch $net
       }
     }
