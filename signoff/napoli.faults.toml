@@ -1,11 +1,12 @@
 # GATE-LEVEL BENCH
 # The bench passes on the patched RTL. Synthesis of it gives a netlist whose list valid can power up high, and the
-# gate-level runs from random starts and from all ones see it high during reset. Only at a release, because the
+# gate-level runs from random starts and from all ones see it high during reset. Every run of the synthesised
+# netlist fails (12 items), the reset test among them, which is named here in full. Only at a release, because the
 # gate-level runs take about 13 minutes on one core, in the faulty copy and again in a clean one.
 [[fault]]
 patch = "tests/cases/list_valid_reset_removed.patch"
 build = "make synth THREADS=1"
-fails = "gatesim:synth/test=resets*"
+fails = "gatesim:synth/test=resets,seed=1,verilator+quiet"
 release = true
 
 # RESET
