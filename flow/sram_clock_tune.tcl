@@ -58,6 +58,7 @@ foreach pass {1 2} {
     set buffer [[::driver_term $leaf_net] getInst]
     set input [$buffer findITerm A]
     set sram_pin [get_pins -of_objects [get_nets [$leaf_net getName]] -filter "direction == input"]
+    $buffer swapMaster $leaf_master
     lassign [$pin getAvgXY] found pin_x pin_y
     if {!$found} { lassign [$buffer getLocation] pin_x pin_y }
 
@@ -101,10 +102,27 @@ foreach pass {1 2} {
     if {$best eq ""} { set best $fallback }
     $input disconnect
     $input connect [lindex $best 1]
+
+    # An SRAM that comes early on every net tries weaker leaf buffers, which bring it nearer to its leaves
+    set best_at [lindex $best 0]
+    set best_master $leaf_master
+    if {$best_at < $target - 5} {
+      foreach type {BUFx6f BUFx4f BUFx3 BUFx2} {
+        set master [[ord::get_db] findMaster ${type}_ASAP7_75t_SL]
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set at [::latest_arrival $sram_pin]
+        if {$at <= $ceiling && abs($at - $target) < abs($best_at - $target)} {
+          set best_at $at
+          set best_master $master
+        }
+      }
+      $buffer swapMaster $best_master
+    }
     if {[lindex $best 1] ne $first($name)} { incr tuned }
     if {$pass == 1} continue
-    puts [format "sram clock: %s below %s at %.1f ps, latest register of its leaves %.1f ps, of all %.1f ps" $name \
-      [[lindex $best 1] getName] [lindex $best 0] $target [expr {$ceiling + 10}]]
+    puts [format "sram clock: %s below %s by %s at %.1f ps, latest register of its leaves %.1f ps, of all %.1f ps" \
+      $name [[lindex $best 1] getName] [$best_master getName] $best_at $target [expr {$ceiling + 10}]]
   }
 }
 estimate_parasitics -placement
