@@ -134,8 +134,7 @@ unset_case_analysis [sta_pin [driver $inter_low]]
 
 # TAPS
 # A register's output reaches the bank through buffers and inverters. The new logic takes the copy that is cheapest
-# in arrival plus distance to the write register's centre (1 ps a um), with its polarity, since the compare takes its
-# spares beside it.
+# in arrival plus distance to the compare's place (1 ps a um), with its polarity.
 proc copies {net parity} {
   set found [list [list $net $parity]]
   foreach term [$net getITerms] {
@@ -148,7 +147,9 @@ proc copies {net parity} {
   return $found
 }
 
-proc tap {name {parity any}} {
+proc tap {name {parity any} {place ""}} {
+  if {$place eq ""} { set place [list $::compare_x $::compare_y] }
+  lassign $place place_x place_y
   set best ""
   set best_cost inf
   foreach entry [copies [pin_net $name QN] 1] {
@@ -157,7 +158,7 @@ proc tap {name {parity any}} {
     set distance inf
     foreach term [$net getITerms] {
       lassign [[$term getInst] getLocation] x y
-      set distance [expr {min($distance, (abs($x - $::compare_x) + abs($y - $::compare_y)) / double($::dbu))}]
+      set distance [expr {min($distance, (abs($x - $place_x) + abs($y - $place_y)) / double($::dbu))}]
     }
     set cost [expr {[arrival $net] + $distance}]
     if {$cost < $best_cost} {
@@ -275,8 +276,8 @@ proc ungated_leaf {net} {
 }
 
 # WRITE REGISTER VALID FLAG
-# The spare scan flop nearest to the write register, where the compare stands, on an ungated leaf and in a scan chain
-# since revision A. Its output already drives the next flop's scan input, and only its data input
+# The spare scan flop nearest to the write register, where the key's compare stands, on an ungated leaf and in a
+# scan chain since revision A. Its output already drives the next flop's scan input, and only its data input
 # changes.
 set compare_x 0
 set compare_y 0
@@ -291,6 +292,17 @@ dict for {name inst} $registers {
 set compare_x [expr {$compare_x / $compare_count}]
 set compare_y [expr {$compare_y / $compare_count}]
 set compare_place [list $compare_x $compare_y]
+set type_x 0
+set type_y 0
+set type_count 0
+dict for {name inst} $registers {
+  if {![string match u_mv_bank.count* $name] && ![string match u_mv_bank.pointer* $name]} continue
+  lassign [place_of $inst] x y
+  set type_x [expr {$type_x + $x}]
+  set type_y [expr {$type_y + $y}]
+  incr type_count
+}
+set type_place [list [expr {$type_x / $type_count}] [expr {$type_y / $type_count}]]
 set flops [lsort -real -index 0 [lmap inst [dict get $spares SDFHx1_ASAP7_75t_R] {
   lassign [place_of $inst] x y
   list [expr {abs($x - $compare_x) + abs($y - $compare_y)}] $inst
@@ -311,21 +323,23 @@ puts "eco: valid flag on [$valid getName], clocked by [[[$valid findITerm CLK] g
 
 # COMPARE
 # A term is 1 where the held record differs from the update. The write register drives QN only. The update's type
-# is the answer's with types 28 to 31 mapped to 0, and it is rebuilt here, because synthesis kept no net of it. The
-# compare takes the spares nearest to the write register's centre. The
-# type's terms arrive last, so they take their spares first and lead the OR tree, and the key's bits follow from the
-# latest to the earliest.
+# is the answer's with types 28 to 31 mapped to 0, and it is rebuilt here, because synthesis kept no net of it.
+# The type's terms arrive last. They are compared beside the count and pointer registers, which the result loads,
+# and the write register's five type bits run there instead, since the write register can stand 150 um from those
+# registers. The key's terms are compared and joined beside the write register, from the latest bit to the earliest,
+# and their one result runs to the type's side from a strong buffer, as does the flag.
 set type_low {}
 for {set bit 56} {$bit < 61} {incr bit} {
-  dict set type_low $bit [lindex [tap u_motion_update.answer\[$bit\] 1] 0]
+  dict set type_low $bit [lindex [tap u_motion_update.answer\[$bit\] 1 $type_place] 0]
 }
 set reserved [add_cell NOR3x1_ASAP7_75t_R reserved_type \
-  [list A [dict get $type_low 58] B [dict get $type_low 59] C [dict get $type_low 60]] $compare_place]
-set differ {}
+  [list A [dict get $type_low 58] B [dict get $type_low 59] C [dict get $type_low 60]] $type_place]
+set type_differ {}
 for {set bit 56} {$bit < 61} {incr bit} {
-  set mapped [add_cell NOR2x1_ASAP7_75t_R mapped_$bit [list A [dict get $type_low $bit] B $reserved] $compare_place]
-  lappend differ [add_cell XNOR2x2_ASAP7_75t_R differ_$bit [list A $mapped B [pin_net u_mv_bank.write_register\[$bit\] QN]] $compare_place]
+  set mapped [add_cell NOR2x1_ASAP7_75t_R mapped_$bit [list A [dict get $type_low $bit] B $reserved] $type_place]
+  lappend type_differ [add_cell XNOR2x2_ASAP7_75t_R differ_$bit [list A $mapped B [pin_net u_mv_bank.write_register\[$bit\] QN]] $type_place]
 }
+set differ {}
 set key_taps {}
 for {set bit 0} {$bit < 56} {incr bit} {
   lassign [tap u_motion_update.answer\[$bit\]] update inverted
@@ -336,10 +350,9 @@ foreach entry [lsort -real -decreasing -index 0 $key_taps] {
   set master [expr {$inverted ? "XOR2x2_ASAP7_75t_R" : "XNOR2x2_ASAP7_75t_R"}]
   lappend differ [add_cell $master differ_$bit [list A $update B [pin_net u_mv_bank.write_register\[$bit\] QN]] $compare_place]
 }
-lappend differ $valid_low
 
 # Each level joins up to five terms
-proc any_of {terms name} {
+proc any_of {terms name place} {
   set joined {}
   set group 0
   for {set first 0} {$first < [llength $terms]} {incr first 5} {
@@ -351,21 +364,30 @@ proc any_of {terms name} {
     if {$count == 1} {
       lappend joined [lindex $inputs 1]
     } else {
-      lappend joined [add_cell [dict get {2 OR2x2 3 OR3x1 4 OR4x1 5 OR5x1} $count]_ASAP7_75t_R ${name}_$group $inputs $::compare_place]
+      lappend joined [add_cell [dict get {2 OR2x2 3 OR3x1 4 OR4x1 5 OR5x1} $count]_ASAP7_75t_R ${name}_$group $inputs $place]
     }
     incr group
   }
   return $joined
 }
-set terms [any_of [any_of $differ differ_any_a] differ_any_b]
-if {[llength $terms] != 3} { error "eco: the compare tree ends in [llength $terms] terms" }
-set repeat [add_cell NOR3x1_ASAP7_75t_R repeat [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]] $compare_place]
-set no_repeat [add_cell OR3x1_ASAP7_75t_R no_repeat [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]] $compare_place]
+set type_any [any_of $type_differ type_any $type_place]
+set key_any [any_of [any_of [any_of $differ differ_any_a $compare_place] differ_any_b $compare_place] differ_any_c $compare_place]
+if {[llength $type_any] != 1 || [llength $key_any] != 1} { error "eco: the compare trees end in [llength $type_any] and [llength $key_any] terms" }
+set key_local [lindex $key_any 0]
+set key_any [add_cell BUFx6f_ASAP7_75t_R key_drive [list A $key_local] $compare_place]
+set type_any [lindex $type_any 0]
+set type_far [add_cell BUFx6f_ASAP7_75t_R type_drive [list A $type_any] $type_place]
 
-# Both results run east to the gates beside the count and pointer registers, each from a strong buffer beside the
-# compare
-set repeat [add_cell BUFx6f_ASAP7_75t_R repeat_drive [list A $repeat] $compare_place]
-set no_repeat [add_cell BUFx6f_ASAP7_75t_R no_repeat_drive [list A $no_repeat] $compare_place]
+# The results are made on both sides, each from a strong buffer, and a gate on the bank's side takes those of the
+# side nearer to it: the count and pointer registers on one, the write register, index and enable on the other
+set repeat [add_cell NOR3x1_ASAP7_75t_R repeat [list A $type_any B $key_any C $valid_low] $type_place]
+set no_repeat [add_cell OR3x1_ASAP7_75t_R no_repeat [list A $type_any B $key_any C $valid_low] $type_place]
+set repeat [add_cell BUFx6f_ASAP7_75t_R repeat_drive [list A $repeat] $type_place]
+set no_repeat [add_cell BUFx6f_ASAP7_75t_R no_repeat_drive [list A $no_repeat] $type_place]
+set repeat_write [add_cell NOR3x1_ASAP7_75t_R repeat_write [list A $type_far B $key_local C $valid_low] $compare_place]
+set no_repeat_write [add_cell OR3x1_ASAP7_75t_R no_repeat_write [list A $type_far B $key_local C $valid_low] $compare_place]
+set repeat_write [add_cell BUFx6f_ASAP7_75t_R repeat_write_drive [list A $repeat_write] $compare_place]
+set no_repeat_write [add_cell BUFx6f_ASAP7_75t_R no_repeat_write_drive [list A $no_repeat_write] $compare_place]
 
 # REPAIR ON SPARES
 # Repair may only buffer, with the buffer types of the pool; every cell is kept from sizing and moving. Each buffer
@@ -391,7 +413,7 @@ proc pool_buffer {master} {
 
 # Buffer types of the pool left that are stronger than a type, of its family
 proc stronger_buffers {master} {
-  regexp {^([A-Z]+)x([0-9]+)} $master -> family size
+  if {![regexp {^([A-Z]+)x([0-9]+)} $master -> family size]} { return {} }
   lmap type $::pool_buffers {
     if {![llength [dict get $::spares $type]] || ![regexp {^([A-Z]+)x([0-9]+)} $type -> other_family other_size]} continue
     if {$other_family ne $family || $other_size <= $size} continue
@@ -557,7 +579,7 @@ puts "eco: $slew_buffers slew buffers taken from the spares"
 # before the repeat does, and are moved to a gated copy of the last one, so that the compare adds to the bank loop
 # only where it arrives last. The other loads keep the original nets. Each gate takes the spare nearest to the
 # driver of the net that it gates.
-set repeat_arrival [arrival $repeat]
+set repeat_arrival [expr {max([arrival $repeat], [arrival $repeat_write])}]
 puts [format "eco: repeat arrives at %.1f ps" $repeat_arrival]
 set cuts {}
 set seen {}
@@ -589,10 +611,15 @@ set moved_pins 0
 dict for {name terms} $cuts {
   set net [$block findNet $name]
   set place [net_place $net]
+  lassign $place x y
+  set to_type [expr {abs($x - [lindex $type_place 0]) + abs($y - [lindex $type_place 1])}]
+  set to_write [expr {abs($x - $compare_x) + abs($y - $compare_y)}]
   if {[dict get $cone $name held] == 1} {
-    set gated [add_cell OR2x2_ASAP7_75t_R gate_$gates [list A $net B $repeat] $place]
+    set result [expr {$to_type <= $to_write ? $repeat : $repeat_write}]
+    set gated [add_cell OR2x2_ASAP7_75t_R gate_$gates [list A $net B $result] $place]
   } else {
-    set gated [add_cell AND2x2_ASAP7_75t_R gate_$gates [list A $net B $no_repeat] $place]
+    set result [expr {$to_type <= $to_write ? $no_repeat : $no_repeat_write}]
+    set gated [add_cell AND2x2_ASAP7_75t_R gate_$gates [list A $net B $result] $place]
   }
   incr gates
   foreach term $terms {

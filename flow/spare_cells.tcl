@@ -7,18 +7,20 @@ set dbu $::dbu
 
 # POOLS
 # The bank pool holds at least twice each type of the bank rule's mapped change. Beside the bank's write register
-# stand a whole compare of either key polarity, its OR tree, the flag's logic and flop, and strong buffers for the
-# compare's two results, which run east to the count and pointer registers that an insert loads. The gates on the
-# bank's side and their buffers stand beside those registers, and the rest of the compare pool fills the room west
-# of the MV bank. A regional group of 18 cells stands in every 40 um tile that holds logic.
+# stand a whole compare of either key polarity, its OR tree, the flag's logic and flop, strong buffers, and gates
+# for the bank's loads that stand beside the write register (the write enable and index among them). Beside
+# the count and pointer registers, which an insert loads and which can stand 150 um from the write register, stand
+# the type's compare, the two results with their strong buffers, and the gates on the bank's side with their
+# buffers. The rest of the compare pool fills the room west of the MV bank. A regional group of 18 cells stands in every 40 um tile that holds logic.
 set bank_write {
-  XOR2x2 32 XNOR2x2 48 OR5x1 20 OR3x1 3 NOR2x1 8 NOR3x1 3 NAND2x1 3 OA21x2 1 BUFx2 8 HB1xp67 1 SDFHx1 1 BUFx6f 4
+  XOR2x2 32 XNOR2x2 48 OR5x1 20 OR4x1 2 OR3x1 5 OR2x2 8 AND2x2 10 NOR2x1 8 NOR3x1 5 NAND2x1 3 OA21x2 1 BUFx2 8
+  BUFx4f 8 HB1xp67 1 SDFHx1 1 BUFx6f 12
 }
-set bank_count {AND2x2 22 OR2x2 6 BUFx2 10 BUFx3 6 BUFx5 2}
+set bank_count {AND2x2 22 OR2x2 6 BUFx2 10 BUFx3 6 BUFx4f 8 BUFx5 2 NOR3x1 4 NOR2x1 10 XNOR2x2 10 OR5x1 2 OR3x1 2 BUFx6f 12}
 set bank_room {XOR2x2 24 XNOR2x2 18 OR5x1 8 OR3x1 1 NOR2x1 4 NOR3x1 1 NAND2x1 1 OA21x2 1 BUFx2 4 HB1xp67 1 SDFHx1 1}
 set regional_group {
-  SDFHx1 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 XOR2x2 1 XNOR2x2 1 OA21x2 1 AOI22x1 1 INVx2 2 BUFx2 2 BUFx4f 1
-  HB1xp67 1
+  SDFHx1 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 XOR2x2 1 XNOR2x2 1 OA21x2 1 AOI22x1 1 INVx2 2 BUFx2 2 BUFx4f 2
+  BUFx6f 1 HB1xp67 1
 }
 set tile_um 40
 set tile_min_cells 150
