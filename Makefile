@@ -233,6 +233,7 @@ signoff: layout
 	$(MAKE) eco-equiv eco-equiv-fails check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
 	$(MAKE) views views-fails
 	$(MAKE) check-powerup
+	$(MAKE) gds-layers spare-report gate-tree
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
 # sign-offs draw seed 1. Release 1.3 drew seeds 2 to 5 of revision A, and no further seed of revision B.
