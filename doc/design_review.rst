@@ -362,3 +362,21 @@ Findings after closure
        sign-offs and the ECO are run again on it.
      - ``make check-powerup`` (start 18 fails); gate simulation of revision
        B's resynthesised netlist in FB1
+   * - DR-25
+     - The clock tree's insertion depended on the draw of global
+       placement: release 1.3's flow read 352.7, 363.8 and 339.5 ps on
+       seeds 1 to 3 against 350. The gate report shows the latest registers
+       behind the left context's 48 gates (boxes up to 47 x 201 um, up to
+       349.7 ps) and the warp result's gate (up to 129 x 211 um, 348.3 ps),
+       whose registers are read in two places and in four quarters, and
+       SRAMs hung 5 to 14 ps after them.
+     - major
+     - Each left record and corner entry has two gates (bits 27:0 and
+       63:56, bits 55:28) and the warp result one for each model, on the
+       same enables; the SRAM leaves are tuned after the tree. This is an
+       RTL change of both revisions after the freeze, so both layouts, both
+       sign-offs and the ECO are run again. L5 reads 343.6, 335.9 and 313.0
+       ps on the three draws, and revision B's bank rule is split so that
+       it closes on the new placement.
+     - own clock check on each draw (runs/clock_split.rst); sign-off of
+       both revisions in REL5

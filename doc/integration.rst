@@ -256,14 +256,14 @@ The revisions differ only in the MV bank insert of the interface
 specification. Revision B adds a valid flag to the bank's write register and
 does not insert a record whose vector key and type equal those of the write
 register while the flag is set. Since release 1.3 it is a metal-only change:
-revision A carries spare cells, and revision B's ECO wires 112 of them into
-the compare, the flag and the gates beside the MV bank's count and pointer
-registers. No cell is added, moved or resized, and fill is unchanged, so the
+revision A carries spare cells, and revision B's ECO wires 124 of them into
+the compare, the flag and the gates beside the MV bank's write register and
+beside its count and pointer registers (release 1.4, RB8 on L5). No cell is added, moved or resized, and fill is unchanged, so the
 two revisions share every base mask. The outline, pins, macros, power grid
 and clock tree stay as they are. Both revisions have the same ports, budgets
 and insertion delay to within the figures above.
 
-A layer-by-layer XOR of the two GDS files (``make gds-layers``, REL4) finds
+A layer-by-layer XOR of the two GDS files (``make gds-layers``, REL5) finds
 them different in these layers only, which is the mask list of a revision B
 spin:
 
@@ -286,7 +286,7 @@ free while its inputs other than a flop's clock and scan pins are on a tie
 net (``spare_<group>_tie<n>_lo``). The spare flops are SDFHx1 on free
 ``clk`` leaves and in the scan chains, with their data inputs tied, so that a
 change that takes one needs no new clock net or chain. The groups, from
-``make spare-report`` on L4 (centres in um from the die's lower left):
+``make spare-report`` on L5 (centres in um from the die's lower left):
 
 .. list-table::
    :header-rows: 1
@@ -296,25 +296,25 @@ change that takes one needs no new clock net or chain. The groups, from
      - Cells
      - Types
    * - ``bank_count``
-     - 79.3, 198.8
-     - 52 (ties included)
-     - AND2x2 22, BUFx2 10, BUFx3 6, BUFx5 2, OR2x2 6
+     - 136.8, 116.4
+     - 106 (ties included)
+     - AND2x2 22, BUFx2 10, BUFx3 6, BUFx4f 8, BUFx5 2, BUFx6f 12, NOR2x1 10, NOR3x1 4, OR2x2 6, OR3x1 2, OR5x1 2, XNOR2x2 10
    * - ``bank_room``
      - 22.6, 127.8
      - 72 (ties included)
      - BUFx2 4, HB1xp67 1, NAND2x1 1, NOR2x1 4, NOR3x1 1, OA21x2 1, OR3x1 1, OR5x1 8, SDFHx1 1, XNOR2x2 18, XOR2x2 24
    * - ``bank_write``
-     - 31.7, 165.0
-     - 149 (ties included)
-     - BUFx2 8, BUFx6f 4, HB1xp67 1, NAND2x1 3, NOR2x1 8, NOR3x1 3, OA21x2 1, OR3x1 3, OR5x1 20, SDFHx1 1, XNOR2x2 48, XOR2x2 32
+     - 31.6, 166.7
+     - 194 (ties included)
+     - AND2x2 10, BUFx2 8, BUFx4f 8, BUFx6f 12, HB1xp67 1, NAND2x1 3, NOR2x1 8, NOR3x1 5, OA21x2 1, OR2x2 8, OR3x1 5, OR4x1 2, OR5x1 20, SDFHx1 1, XNOR2x2 48, XOR2x2 32
    * - 28 regional groups
-     - ``r0_0`` (30.3, 23.1), ``r0_1`` (23.6, 58.1), ``r0_2`` (18.9, 99.0), ``r0_3`` (21.6, 143.5), ``r0_4`` (22.9, 186.4), ``r0_5`` (21.8, 220.4), ``r0_6`` (24.2, 253.1), ``r1_0`` (58.8, 20.4), ``r1_1`` (57.4, 48.8), ``r1_2`` (71.5, 95.8), ``r1_3`` (75.0, 143.0), ``r1_4`` (75.2, 178.0), ``r1_5`` (58.4, 225.9), ``r1_6`` (55.9, 246.4), ``r2_0`` (99.7, 22.3), ``r2_1`` (91.0, 54.0), ``r2_2`` (86.1, 97.6), ``r2_3`` (85.8, 139.7), ``r2_4`` (84.5, 179.2), ``r2_5`` (86.8, 222.6), ``r2_6`` (87.0, 244.9), ``r2_7`` (97.5, 287.1), ``r3_0`` (131.6, 21.7), ``r3_1`` (133.9, 53.6), ``r3_2`` (133.6, 103.8), ``r3_3`` (140.5, 140.8), ``r3_4`` (141.7, 177.9), ``r3_5`` (142.8, 213.9)
-     - 21 each (3 ties included)
+     - ``r0_0`` (25.8, 22.2), ``r0_1`` (23.1, 60.5), ``r0_2`` (20.2, 97.7), ``r0_3`` (16.7, 143.2), ``r0_4`` (24.0, 182.4), ``r0_5`` (24.1, 221.3), ``r0_6`` (21.5, 247.6), ``r1_0`` (59.3, 21.1), ``r1_1`` (60.2, 48.5), ``r1_2`` (71.5, 96.1), ``r1_3`` (75.6, 138.6), ``r1_4`` (71.5, 177.3), ``r1_5`` (57.3, 226.2), ``r1_6`` (55.2, 246.1), ``r2_0`` (99.5, 22.4), ``r2_1`` (91.0, 53.9), ``r2_2`` (85.5, 98.2), ``r2_3`` (85.4, 138.7), ``r2_4`` (85.0, 176.2), ``r2_5`` (93.8, 226.9), ``r2_6`` (89.3, 243.1), ``r2_7`` (97.9, 287.2), ``r3_0`` (127.1, 18.1), ``r3_1`` (125.2, 45.1), ``r3_2`` (137.2, 113.2), ``r3_3`` (140.2, 138.8), ``r3_4`` (139.0, 179.6), ``r3_5`` (138.8, 207.7)
+     - 23 each (3 ties included)
      - the regional set below
 
 Each regional group holds 2 SDFHx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2,
-XOR2x2, XNOR2x2, OA21x2, AOI22x1, 2 INVx2, 2 BUFx2, BUFx4f and HB1xp67, all
-RVT, and three TIELO cells. The spares that revision B took are listed by the
+XOR2x2, XNOR2x2, OA21x2, AOI22x1, 2 INVx2, 2 BUFx2, 2 BUFx4f, BUFx6f and
+HB1xp67, all RVT, and three TIELO cells. The spares that revision B took are listed by the
 ECO in ``build/eco/layout/eco_spares.txt``.
 
 Rules the core must keep

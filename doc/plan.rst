@@ -387,9 +387,12 @@ clock net and no chain, only its data input.
 The bank pool is sized from the mapped change of release 1.2 (RB6: 61 XOR
 and XNOR, 14 OR5, 11 AND2, 3 OR2, 2 OR3, 2 NOR3, 6 NOR2, 2 NAND2, one OA21,
 one scan flop, 15 buffers and one delay cell) with at least twice each type.
-The compare's late inputs come from the answer register at the west edge
-and its results gate nets beside the count and pointer registers, about
-70 um east, so the pool stands in three places:
+The compare's inputs are the answer register and the write register, and its
+results gate nets beside the count and pointer registers and beside the
+write register. The draw of global placement can put the count and pointer
+registers 150 um from the write register (L5), so since release 1.4 the
+type is compared beside the counts, the key beside the write register, and
+the results are made on both sides. The pool stands in three places:
 
 .. list-table::
    :header-rows: 1
@@ -399,31 +402,33 @@ and its results gate nets beside the count and pointer registers, about
      - Cells
    * - ``bank_write``
      - centre of the write register, found by name
-     - 32 XOR2x2, 48 XNOR2x2 (a whole compare of either key polarity), 20
-       OR5x1, 3 OR3x1, 3 NOR3x1, 8 NOR2x1, 3 NAND2x1, OA21x2, 8 BUFx2,
-       HB1xp67, SDFHx1, and 4 BUFx6f to drive the compare's two results
-       east
+     - 32 XOR2x2, 48 XNOR2x2 (a whole key compare of either polarity), 20
+       OR5x1, 2 OR4x1, 5 OR3x1, 8 OR2x2, 10 AND2x2, 5 NOR3x1, 8 NOR2x1, 3
+       NAND2x1, OA21x2, 8 BUFx2, 8 BUFx4f, 12 BUFx6f, HB1xp67, SDFHx1
    * - ``bank_count``
      - centre of the count and pointer registers
-     - 22 AND2x2 and 6 OR2x2 for the gates on the bank's side, 10 BUFx2, 6
-       BUFx3, 2 BUFx5
+     - the type compare (4 NOR3x1, 10 NOR2x1, 10 XNOR2x2, 2 OR5x1, 2 OR3x1),
+       22 AND2x2 and 6 OR2x2 for the gates on the bank's side, 10 BUFx2, 6
+       BUFx3, 8 BUFx4f, 2 BUFx5, 12 BUFx6f
    * - ``bank_room``
      - the bottom four rows of the room west of the MV bank, below its
        half-density blockage
      - the rest of the compare pool: 24 XOR2x2, 18 XNOR2x2, 8 OR5x1, OR3x1,
        NOR3x1, 4 NOR2x1, NAND2x1, OA21x2, 4 BUFx2, HB1xp67, SDFHx1
 
-Changes not yet known get a regional group of 18 cells (2 SDFHx1, 2 NAND2x1,
+Changes not yet known get a regional group of 20 cells (2 SDFHx1, 2 NAND2x1,
 2 NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2, OA21x2, AOI22x1, 2 INVx2, 2 BUFx2,
-BUFx4f, HB1xp67) at the centre of the logic placed in each 40 um tile of the
-die that holds at least 150 cells. The tile matches the tree's leaf cluster
-of 40 um, so a group's flops share leaves with the registers around them,
-and any placed cell lies within about 28 um of a group (half the tile's
-diagonal). That is about 10 ps of wire at SS, so a spare gate costs a change
-one gate and a short wire, and a group of 18 cells per 1,600 um2 of logic
-(about 0.4% of the cells there) can take a fix of a few gates and a flop in
-any region. On the release outline 28 tiles qualify, which gives 504
-regional cells and 56 spare flops.
+2 BUFx4f, BUFx6f, HB1xp67) at the centre of the logic placed in each 40 um
+tile of the die that holds at least 150 cells. The tile matches the tree's
+leaf cluster of 40 um, so a group's flops share leaves with the registers
+around them, and any placed cell lies within about 28 um of a group (half
+the tile's diagonal). That is about 10 ps of wire at SS, so a spare gate
+costs a change one gate and a short wire, and a group of 20 cells per 1,600
+um2 of logic (about 0.4% of the cells there) can take a fix of a few gates
+and a flop in any region. The strong buffers were added in release 1.4,
+after revision B's long nets on L5 had drawn weak buffers from groups 100 um
+away. On L5 28 tiles qualify, which gives 560 regional cells, and the whole
+pool holds 890 cells and 126 ties (118 um2).
 
 Sign-off's equivalence, rtl, structure and crossing checks take the spares
 as they are, since a tied spare drives nothing and a spare flop only feeds
@@ -580,6 +585,29 @@ arrive at 284.5 ps on average, the gated ones at 287.4 ps and the SRAMs at
 302.1 ps, at most 315.9 ps; the own check reads 47.8 ps of skew. The draw of
 global placement moves this latency by up to 60 ps on the same netlist, so
 the flow keeps the draw that meets the bound with room (runs/power.rst).
+
+
+Release 1.4 splits the clock gates whose registers spread. On release 1.3's
+three draws of global placement the own check read 352.7, 363.8 and 339.5 ps
+(runs/clock_gates_1.3.txt). The latest registers sat behind the left
+context's 48 gates (62 registers each, boxes up to 47 x 201 um, up to 349.7
+ps) and the warp result's gate (512 registers, up to 129 x 211 um, 348.3
+ps), and the latest sinks were SRAMs hung 5 to 14 ps after them. The gate
+report shows why: the candidate logic reads a record's two motion vectors in
+two places, so one gate a record spans both, and the list output reads each
+ranked model into its own quarter. The RTL therefore gives each left record
+and corner entry a gate for bits 27:0 and 63:56 and another for bits 55:28,
+and the warp result a gate for each model, all on the enables they had (163
+gates on ``clk``). After the tree, each SRAM's leaf buffer is tried on the
+nets near it and in weaker sizes, and kept where the SRAM comes nearest its
+neighbours' latest register and 10 ps ahead of the latest of all. The list
+output's quarters, the MV bank's gates and the candidate rank's slots stay
+whole: no field of theirs lay together on every draw, and the MV bank keeps
+its structure for revision B.
+
+On L5 the three draws read 343.6, 335.9 and 313.0 ps of insertion and 57.5,
+62.5 and 41.9 ps of skew, and the third is kept. Trials and figures are in
+runs/clock_split.rst.
 
 Size
 ----
