@@ -194,3 +194,162 @@ within its budget in five job variants, and logic and clock power rose by
 skew bound (329.0 ps, 83.9 ps). Both were taken out again, so release 1.3
 builds its tree as release 1.2 did. A split in the RTL, which the
 equivalence checker would see on both sides, was not tried.
+
+RTL split (release 1.4)
+-----------------------
+
+Release 1.3's flow missed the bound on two of its three draws. On the routed
+layouts of seeds 1 to 3 (13a3b39 with ``make gate-tree``, excerpt in
+``clock_gates_1.3.txt``) the own check read 352.7, 363.8 and 339.5 ps, and
+the latest sink was an above-row SRAM each time, 5 to 14 ps after the latest
+register. The latest registers sat behind gates whose registers spread over
+more than the 80 um box of trial b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Box (um), latest register (ps), seeds 1 / 2 / 3
+     - Read by
+   * - left context records and corner entries (48 gates)
+     - 62 each
+     - up to 47 x 201, 340.1 / 47 x 186, 349.7 / 16 x 129, 309.9
+     - the candidate logic, bits 27:0 and 63:56 in one clump and bits 55:28
+       in another (seed 1: y 62 to 104 um and 153 to 243 um)
+   * - warp result
+     - 512
+     - 129 x 211, 327.9 / 122 x 160, 348.3 / 69 x 163, 311.2
+     - the list output, model m into its quarter m
+   * - list output quarters (4 gates)
+     - 128 each
+     - 121 x 176, 347.1 / 86 x 172, 339.5 / 137 x 126, 314.6
+     - the output pins; no field of a quarter lay together on all draws
+       (halves 59 x 117 to 121 x 172 um), so these were not split
+
+The MV bank's two gates (57 x 136 um on seed 1) keep their structure for
+revision B, and the candidate rank's stage 9 slots spread alike (70 x 83 to
+81 x 106 um for each 56-bit slot), so neither was split.
+
+The RTL now gives each left record and corner entry two gates on its enable
+(bits 27:0 with 63:56, and bits 55:28) and the warp result one gate for each
+ranked model, 51 gates more (c66b6e5). The SRAM leaf tune of trial f came
+back with it (880df74). Each trial below is the flow at that point on seeds
+1 to 3, routed, read by the own clock check (insertion, skew in ps). Placed
+instances are counted without the spare pool. Revision B is the ECO on seed
+3, with its worst setup slack at SS from the flow, which is the bank loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Placed without spares
+     - Revision B (ps)
+   * - g
+     - RTL split and trial f's SRAM tune
+     - 337.7, 55.8
+     - 345.1, 72.4
+     - 314.3, 53.1
+     - 86,650 / 87,242 / 86,846
+     - -250.4
+   * - h
+     - g without the corner entries' split
+     - 320.0, 43.0
+     - 339.5, 50.7
+     - 358.5, 91.0
+     - 86,761 / 86,979 / 87,019
+     -
+   * - i
+     - g, the compare pool beside the count registers
+     - 321.4, 65.8
+     - 344.0, 60.3
+     - 326.5, 67.8
+     - 86,408 / 87,557 / 85,543
+     - stopped, 80 slew buffers
+   * - j
+     - g, the type compared beside the counts and the key beside the write
+       register; weaker SRAM leaf buffers tried
+     - 332.9, 41.9
+     - 345.1, 57.8
+     - 318.5, 35.8
+     - 86,450 / 87,241 / 86,592
+     - -201.6
+   * - k
+     - j with gates for the write register's side in its pool
+     - 343.8, 61.4
+     - 329.7, 44.2
+     - 329.5, 46.1
+     - 87,195 / 86,790 / 86,280
+     - -277.4 (seed 2: -516.9)
+   * - l
+     - k, the bank's control registers in a region beside the MV bank
+     - 365.0, 61.4
+     - 345.9, 40.0
+     - 334.3, 47.4
+     - 87,435 / 89,700 / 90,394
+     - +21.0
+   * - m
+     - k, the write register moved beside the counts after global placement
+     - 346.0, 49.2
+     - 328.5, 43.8
+     - 322.9, 38.1
+     - 88,021 / 87,408 / 86,476
+     - -846.2
+   * - n
+     - m, the results made on both sides, more strong buffer spares
+     -
+     -
+     - 338.2, 41.4
+     - 86,531
+     - -376.8
+   * - o
+     - k, the results made on both sides, more strong buffer spares (L5)
+     - 343.6, 57.5
+     - 335.9, 62.5
+     - 313.0, 41.9
+     - 87,024 / 87,253 / 86,749
+     - +17.2
+
+Release 1.3 on the same seeds: 352.7, 50.1 / 363.8, 60.9 / 339.5, 64.3, and
+87,078 / 88,538 / 86,809 placed without spares.
+
+Trial o is kept. Every draw meets 350 and 80 ps, and seed 3, the kept one,
+reads 313.0 and 41.9 ps against 330 and 65. After the split the left
+context's gates hold 28 or 34 registers within about 20 x 107 um, and their
+latest registers read 312 to 321 ps on seed 1 against 340 before. The
+latest sinks are now free registers (``u_motion_update.forward_record`` on
+seed 1) or an SRAM (seed 2), not the split gates.
+
+The draw moves the bank's registers too. On release 1.3's seed 3 the write
+register, the answer's type bits and the count and pointer registers lay
+within about 80 um, and on the new placements the counts stood 150 um east
+of the write register, so release 1.3's bank rule gave -250.4 ps. Trials i
+to o changed revision B's rule and the spare pools, since revision A's
+netlist is the same in all of them. Holding the registers in a region
+(trial l) closed the loop but added 3,600 repair buffers and broke the
+tree on seed 1, and moving the write register (trial m) left the answer's
+key taps far from the compare. Trial o compares the type beside the counts,
+the key beside the write register, and makes the results on both sides.
+The bank loop then has 17.2 ps at SS (flow), against 45.0 ps in RB7.
+
+The trials of this section ran at four threads each, up to three at a
+time. Revision B was built on seed 3 of every trial but h, and on seed 2 of
+trial k. Trial n was laid out on seed 3 alone. Trial o's seed 3 is L5,
+which REL5 rebuilt to the same DEF.
+
+Power of the split
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check on L5 (run REL5A, the same layout as REL5) gave 72.609 mW on the workload, 5.631 mW of it
+logic and clock, against 5.550 mW in release 1.3 and the goal of 6.17 mW.
+The clock took 2.190 mW against release 1.3's 2.118 mW, so the split cost
+0.072 mW of clock power and 0.081 mW in all, a sixth of what trial f's copies
+cost (0.45 mW). ``scripts/power_breakdown.py`` on L5
+(``power_breakdown_L5.txt``): the free-running tree has 191 buffers (1.648
+mW), the 163 gates take 0.059 mW, and the 1,164 buffers behind the gates
+0.467 mW. The 51 new gates hang on the free tree with the others, and the
+clock pins of all 163 gates load it with 357 fF.
