@@ -451,9 +451,49 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      -
      - `eco.rst`
+   * - g to o
+     - c66b6e5 to 272b489 and uncommitted variants between them
+     - RTL clock gate split with the SRAM leaf tune, seeds 1 to 3 routed, and revision B's bank rule on seed 3 (trial o: 343.6, 335.9 and 313.0 ps of insertion, 86,749 placed without spares on seed 3, bank loop +17.2)
+     - 16.9 (trial o seed 3, flow)
+     - 0
+     - 10.9 (FF, flow, revision B)
+     -
+     -
+     -
+     - `clock_split.rst`
+   * - REL5A
+     - 272b489
+     - first release run of 1.4, stopped in revision A's faults group when the disk filled (27 checks passed before); its final DEF equals REL5's, and DA14 seed 8 drew its GDS (geometry equal to REL5's)
+     - 32.4
+     - 0
+     - 10.8 (FF)
+     -
+     - 0
+     - 13,322
+     - `release.rst`
+   * - REL5
+     - 9b2dd46
+     - release run of 1.4 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, 68 minutes, no stop): SIGNOFF OPEN for both revisions (placed-instance goals pending), own checks, equivalence proofs, views, power-up check, layer, spare and gate reports; L5 87,765 placed, 5.631 mW, own clock check 313.0 ps
+     - 32.4
+     - 0
+     - 10.8 (FF)
+     -
+     - 0
+     - 13,322
+     - `release.rst`
+   * - RB8
+     - 9b2dd46
+     - revision B as a metal-only ECO on L5, built in REL5: no cell added, moved or resized, 124 spares taken, 487 nets rerouted (sign-off), bank loop +17.2 (flow)
+     - 32.5 (sign-off); 17.2 (flow)
+     - 0
+     - 10.8 (FF)
+     -
+     -
+     -
+     - `eco.rst`
 
-``signoff.csv`` holds the main figures of REL4 for both revisions (release
-1.3), written by the sign-off command (``--record``); later whole runs are
+``signoff.csv`` holds the main figures of REL5 for both revisions (release
+1.4), written by the sign-off command (``--record``); later whole runs are
 compared with it.
 
 Hand-off views

@@ -8,8 +8,8 @@ metal-only ECO on revision A's routed database (``6_final.odb`` as ``make
 layout`` rebuilds it): ``flow/eco_bank_rule.tcl``, run by ``make
 eco-layout``, takes spare cells that revision A already holds and changes
 only wires and vias, so both revisions share their base masks. The RTL change
-is ``eco/rtl.patch``. The current base is L4, the layout of revision A in
-release 1.3, and the current ECO layout is RB7. Releases 1.0 to 1.2 added
+is ``eco/rtl.patch``. The current base is L5, the layout of revision A in
+release 1.4, and the current ECO layout is RB8 (RB7 on L4 in release 1.3). Releases 1.0 to 1.2 added
 cells instead (RB4 to RB6, below).
 
 The metal-only ECO
@@ -27,21 +27,26 @@ script finds every object by query, takes spares and adds no cell.
   on an ungated leaf and sits in a scan chain. Only its data input changes.
   Revision A already clocks it and shifts through it, so sign-off's frozen
   check needs no exception for it.
-- The compare takes the spares beside the write register. The type's terms
-  arrive last, so they take their spares first and lead the OR tree, and the
-  key's bits follow from the latest to the earliest. Each answer bit is taken
-  from the copy in its buffer tree that is cheapest in arrival plus distance
-  to the compare.
-- ``repeat`` and ``no_repeat`` run about 70 um east to the gates on the
-  bank's side, each from a spare BUFx6f beside the compare. Driven from the
-  OR3 alone, with a buffer at the far end, the bank loop ended 10.4 ps short
-  on trial SP3B.
+- Since release 1.4 the compare is split. The type's terms arrive last. They
+  are compared beside the count and pointer registers, and the write
+  register's five type bits are brought there. The key's 56 terms are
+  compared beside the write register and joined there from the latest bit
+  to the earliest into one term, which a spare BUFx6f sends to the type's
+  side. Each answer bit is taken from the copy in its buffer tree that is
+  cheapest in arrival plus distance to its compare.
+- ``repeat`` and ``no_repeat`` (a NOR3 and an OR3 of the type's term, the
+  key's term and the flag) are made on both sides, each with a BUFx6f. A
+  gate on the bank's side takes the pair of the nearer side, so the write
+  index and enable beside the write register get their own. In release 1.3
+  both results were made beside the write register and ran about 70 um east.
 - The gates on the bank's side are found as in release 1.2 and take the
-  spares beside the count and pointer registers.
+  spares nearest to the driver of the net that they gate, from the bank
+  pool.
 - Repair may only buffer, with the buffer types of the pool, and every cell
-  is kept from sizing and moving. Each buffer that it adds is replaced by the
-  free spare of its type nearest to it (or of the next stronger type left),
-  and the repair's own cell is deleted.
+  is kept from sizing and moving. Each buffer that it adds is replaced by a
+  free spare chosen by a trial on estimated wires among the three nearest of
+  its type and of each stronger type left (section below), and the repair's
+  own cell is deleted.
 - Only the nets that gained or lost a pin lose their wires and are routed
   again, by incremental global routing and detailed routing. Fill stays as
   it was. The spares that the ECO took are listed in
@@ -88,6 +93,96 @@ Beside the count and pointer registers the compare took the answer's type
 bits from the west edge over 70 um of wire through regional buffers, and the
 NOR3 of the reserved types alone took 245 ps.
 
+Release 1.4: RB8 on L5
+----------------------
+
+RB8 was built by the release run REL5 (``make signoff`` from a clean clone
+of 9b2dd46) on L5. On L5 the count and pointer registers stand about 150 um
+east of the write register (136.8, 116.4 um against 31.6, 166.7 um), where
+release 1.3's rule, with the whole compare beside the write register, ended
+at -250.4 ps (trial g of ``clock_split.rst``). The rule is split as above,
+and the pools carry the type compare, gates and strong buffers on both sides.
+
+- 124 spares taken: XNOR2x2 59, OR5x1 14, AND2x2 13, BUFx6f 10, NOR2x1 6,
+  OR2x2 5, BUFx2 4, NOR3x1 3, OR3x1 3, XOR2x2 2, NAND2x1 2, BUFx4f 1,
+  OA21x2 1 and the flag's SDFHx1 (``spare_bank_write_159`` on
+  ``clknet_leaf_61_clk``); 169 pins moved to 17 gates on the bank's side.
+- Sign-off's frozen check against L5 with ``base_layers``, ``ports``,
+  ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and M8 and M9, and no
+  exception: 0 cells added, removed, resized and moved, 487 nets rerouted
+  (301 by the script's count of nets that gained or lost a pin).
+- Worst setup at SS (flow) 16.9 ps before the ECO and 17.2 ps after it; the
+  worst path after it is the bank loop, ``u_motion_update.answer[44]`` to
+  ``u_mv_bank.count[124]``. Hold at FF 10.9 ps (flow). Sign-off: setup
+  +32.5 ps, hold +10.8 ps.
+- ``make gds-layers``: M2 to M7 and V1 to V6 differ, and no other layer.
+- The final and the carried-back netlists are equivalent to the patched RTL
+  (28 s and 35 s), and the bad copy is not (178 s). The own flag check finds
+  the flag a spare of L5 on its ungated leaf, at place 1443 of chain 2, its
+  data input tied in L5.
+
+Repair buffers of RB8 (``build/eco/layout/repair_spares.txt``, distances in
+um, slack at SS through the spare and slews in ps on the extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair buffer
+     - Spare
+     - Distance
+     - Slack
+     - Slew in, out, load
+   * - ``load_slew47691``
+     - ``spare_r1_4_15`` BUFx2
+     - 18.2
+     - 183.3
+     - 189.8, 143.2, 150.0
+   * - ``load_slew47692`` (BUFx3)
+     - ``spare_bank_write_152`` BUFx4f
+     - 12.3
+     - 250.6
+     - 79.4, 135.7, 161.6
+   * - ``load_slew47693`` (BUFx3)
+     - ``spare_bank_write_160`` BUFx6f
+     - 5.9
+     - 290.8
+     - 63.3, 86.2, 114.6
+   * - ``load_slew47694``
+     - ``spare_r1_4_14`` BUFx2
+     - 17.9
+     - 186.5
+     - 163.7, 146.3, 153.0
+   * - ``load_slew47695``
+     - ``spare_bank_write_145`` BUFx2
+     - 0.9
+     - 315.9
+     - 113.0, 198.5, 207.6
+   * - ``load_slew47696`` (BUFx2)
+     - ``spare_r3_4_18`` BUFx6f
+     - 18.2
+     - 315.9
+     - 207.6, 47.9, 57.7
+   * - ``load_slew47697``
+     - ``spare_r1_6_14`` BUFx2
+     - 9.7
+     - 786.3
+     - 49.4, 142.4, 152.6
+   * - ``load_slew47698`` (BUFx2)
+     - ``spare_r1_6_18`` BUFx6f
+     - 12.5
+     - 315.8
+     - 63.8, 63.8, 75.5
+   * - ``load_slew47699`` (BUFx5)
+     - ``spare_r2_4_18`` BUFx6f
+     - 22.2
+     - 216.5
+     - 100.4, 68.1, 85.3
+
+The nine spares stand 117.7 um from repair's places in all, against 209.8
+um for RB7's seven, and the worst slack through any of them is 183.3 ps, so
+none of them is on the bank loop. The regional groups' new BUFx6f took four
+of them.
+
 Release 1.3: RB7 on L4
 ----------------------
 
@@ -111,6 +206,174 @@ of b69b44e) on L4.
   (REL4T, 22 s each with the flag under the RTL register's name), and the
   bad copy is not. The own flag check finds the flag a spare of L4 on the
   same leaf and at the same place in chain 1, its data input tied in L4.
+
+Repair buffers on spares (release 1.3 base)
+-------------------------------------------
+
+Revision B lets repair add buffers only, from the pool's buffer types, and
+each buffer that repair adds is then taken over by a free spare and deleted.
+Up to 71d0043 the spare was the free one of the buffer's type nearest to
+where repair had put it. Repair runs twice in the ECO: once for the slew of
+the compare's taps, before the gates on the bank's side are wired, and once
+at the end. On the rebuilt base below the two runs added seven buffers, all
+for slew, and their spares stood 14.7 to 54.8 um from repair's places. One
+of them carries the bank loop's worst path.
+
+``make eco-layout`` now writes ``build/eco/layout/repair_spares.txt``
+(``scripts/repair_spares.tcl`` on the ECO's final database and SPEF). It
+has one row for each repair buffer with repair's place and the spare's, the
+Manhattan distance, the worst setup slack at SS through the spare's output,
+and the slew at its input, its output and the worst of its load pins. The
+ECO writes repair's places to ``eco_repair_places.txt`` beside
+``eco_spares.txt`` in the flow's results.
+
+The choice by timing
+~~~~~~~~~~~~~~~~~~~~
+
+The spare is chosen by trial, much as the bank rule picks its taps by
+arrival and distance:
+
+- The candidates are the three free spares nearest to repair's place of the
+  pool type, and of each stronger buffer type of its family that is left.
+- Each candidate is wired in place of repair's buffer, its nets are
+  estimated from the placement, and it is wired back to its tie net.
+- A candidate that breaks hold at FF or a slew limit on either net is
+  dropped, unless all do. Of the rest we keep the one with the best setup
+  slack at SS through the buffer's driver, which covers the net's other
+  loads. Ties go to the best slack through the buffer itself, then the
+  earliest arrival at its loads (each to 1 ps), then the lowest slew and
+  the shortest distance.
+- No cell is added, moved or resized. The ECO log has one ``eco:`` line for
+  each buffer with the spare kept and the figures of the nearest.
+
+Results
+~~~~~~~
+
+Both builds ran ``make eco-layout THREADS=4 ROUTE_THREADS=4`` on revision A
+rebuilt from synthesis at 748390d. The nearest-spare build (71d0043)
+reproduces RB7's flow figures: 112 spares, ``repeat`` at 1,095.3 ps, bank
+loop +162.7 ps before the ECO and +45.0 ps after it. The timed build is
+32aaa44. Rows from ``repair_spares.txt``, nearest and then timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair buffer
+     - Spare
+     - Distance (um)
+     - Slack (ps)
+     - Slew in, out, load (ps)
+   * - ``load_slew64181``
+     - ``spare_r0_5_15`` BUFx2, the same
+     - 24.30, 24.30
+     - 67.2, 65.4
+     - 95.9, 96.3, 98.2 / 96.0, 99.2, 101.2
+   * - ``load_slew64182``
+     - ``spare_r0_5_14`` BUFx2, the same
+     - 25.39, 25.39
+     - 45.0, 46.2
+     - 93.3, 122.9, 124.6 / 93.6, 121.9, 123.6
+   * - ``load_slew64183``
+     - ``spare_r0_4_15`` BUFx2, ``spare_r0_5_16`` BUFx4f
+     - 31.92, 24.23
+     - 77.7, 89.9
+     - 115.5, 63.8, 64.4 / 107.1, 55.4, 59.9
+   * - ``load_slew64184``
+     - ``spare_r2_6_15`` BUFx2, the same
+     - 14.73, 14.73
+     - 754.6, 751.5
+     - 67.8, 146.1, 153.9 / 67.8, 146.4, 154.1
+   * - ``load_slew64185``
+     - ``spare_r1_6_14`` BUFx2, ``spare_r2_6_14`` BUFx2
+     - 21.60, 22.48
+     - 733.9, 717.9
+     - 114.1, 117.5, 125.1 / 100.6, 155.9, 165.5
+   * - ``load_slew64186``
+     - ``spare_bank_write_131`` BUFx6f, the same
+     - 54.78, 54.78
+     - 203.2, 204.5
+     - 97.0, 81.4, 82.7 / 96.7, 82.7, 84.0
+   * - ``load_slew64187``
+     - ``spare_bank_write_130`` BUFx6f, the same
+     - 37.05, 37.05
+     - 160.8, 160.8
+     - 102.9, 107.3, 108.4 / 102.5, 108.6, 109.6
+
+The ECO's figures (``timing_after.txt`` and the ECO log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nearest (71d0043)
+     - Timed (32aaa44)
+   * - bank loop, worst setup into ``u_mv_bank`` at SS (flow)
+     - +45.0 ps
+     - +46.2 ps
+   * - setup WNS at SS and FF (flow)
+     - +23.6, +361.3 ps
+     - +23.7, +361.3 ps
+   * - hold WNS at SS and FF (flow)
+     - +27.9, +12.0 ps
+     - +27.9, +12.0 ps
+   * - ``repeat`` arrival in the ECO's estimate
+     - 1,095.3 ps
+     - 1,095.3 ps
+   * - repair buffers' distance from repair's places, in all
+     - 209.8 um
+     - 203.0 um
+   * - spares taken, of them buffers for repair
+     - 112, BUFx2 5 and BUFx6f 2
+     - 112, BUFx2 4, BUFx4f 1 and BUFx6f 2
+   * - nets rerouted by the script
+     - 275
+     - 274
+
+The gain is small. The nearest spare was also the best trial for five of
+the seven buffers, and the bank loop's worst path still runs through the
+same spare (``spare_r0_5_14``), so its 1.2 ps come from the wiring around
+it. A first form of the rule without the arrival key took the same tap
+spares and only swapped the two BUFx6f spares, and it gave +47.1 ps.
+Differences of about 1 ps are therefore within what rerouting other nets
+moves.
+
+Notes
+~~~~~
+
+- The taps' buffers are chosen before the gates on the bank's side are
+  wired, so no timed path passes through two of them (``-`` in the log)
+  and the trial ranks them by the arrival at their loads. The compare's
+  slack through them is seen only after routing.
+- The trial's slacks come from estimated wires and do not match the
+  extracted ones. ``load_slew64187`` had -36 ps in the trial and 160.8 ps
+  after routing, and repair_timing in the ECO saw a WNS of -123.4 ps where
+  the routed layout meets. We use the trial for ranking only.
+- Repair asked for BUFx6f for the last two buffers, and only two BUFx6f
+  spares were left, so the trials could only choose between those two.
+- Adding the three spares nearest to the driver and to the loads' centre
+  as candidates (16 to 21 trials for each BUFx2) picked the same spares, so
+  we left it out.
+- Both builds end detailed routing with the same 13 markers among cells
+  (DRT-9916), and these were not looked at.
+
+The first build, from synthesis through revision A's layout, the ECO and
+both timing reports, took 5 min 58 s at four threads. Rebuilding the ECO alone took 52 s with
+the nearest spare and 45 to 53 s with the trials, so the cost of the trials
+cannot be told from the run-to-run spread.
+
+Own checks on the timed build (its DEF is byte for byte the one that
+32aaa44 rebuilds):
+
+- ``make gds-layers``: only M2 to M7 and V1 to V6 differ from revision A,
+  PASS, as on RB7.
+- ``make check-eco-flop``: the flag is ``spare_bank_write_127`` on
+  ``clknet_leaf_79_clk``, at place 577 of chain 2, PASS.
+- ``make eco-equiv``: the final netlist and the carried-back netlist (112
+  cells added, 168 pins moved) are both equivalent to the patched RTL.
+
+We did not run sign-off on either build, so its frozen check, DRC, gate
+simulation and goals are still open. The scan and clock checks of revision
+B were not run either.
 
 The ECO of releases 1.0 to 1.2
 ------------------------------

@@ -1,34 +1,34 @@
 name,figure,value
 napoli,bench_list_interval_16x16_cycles,16.85
 napoli,bench_list_interval_cycles,16
-napoli,cell_area_um2,13314.1
+napoli,cell_area_um2,13321.8
 napoli,core_area_um2,51802.4
-napoli,die_area_um2,53869.8
+napoli,die_area_um2,53888.6
 napoli,excepted_endpoints,260
 napoli,exceptions,14
-napoli,hold_slack_ns,0.012172
-napoli,logic_and_clock_power_mw,5.55002
+napoli,hold_slack_ns,0.010782
+napoli,logic_and_clock_power_mw,5.63093
 napoli,max_delays_ns,1.176
 napoli,period_ns,1.176
-napoli,power_mw,72.5218
-napoli,setup_slack_ns,0.03245
-napoli,synth_cells,74579
-napoli,timed_endpoints,58030
-napoli,wire_length_um,1.09739e+06
+napoli,power_mw,72.6086
+napoli,setup_slack_ns,0.032375
+napoli,synth_cells,74705
+napoli,timed_endpoints,58132
+napoli,wire_length_um,1.06447e+06
 napoli_eco,bench_list_interval_16x16_cycles,16.85
 napoli_eco,bench_list_interval_cycles,16
-napoli_eco,cell_area_um2,13314.1
+napoli_eco,cell_area_um2,13321.8
 napoli_eco,core_area_um2,51802.4
-napoli_eco,die_area_um2,53869.8
+napoli_eco,die_area_um2,53888.6
 napoli_eco,eco_instances,0
 napoli_eco,excepted_endpoints,260
 napoli_eco,exceptions,14
-napoli_eco,hold_slack_ns,0.012172
-napoli_eco,logic_and_clock_power_mw,5.55327
+napoli_eco,hold_slack_ns,0.010783
+napoli_eco,logic_and_clock_power_mw,5.63656
 napoli_eco,max_delays_ns,1.176
 napoli_eco,period_ns,1.176
-napoli_eco,power_mw,72.5278
-napoli_eco,setup_slack_ns,0.032441
-napoli_eco,synth_cells,74691
-napoli_eco,timed_endpoints,58032
-napoli_eco,wire_length_um,1.10129e+06
+napoli_eco,power_mw,72.6157
+napoli_eco,setup_slack_ns,0.032453
+napoli_eco,synth_cells,74829
+napoli_eco,timed_endpoints,58134
+napoli_eco,wire_length_um,1.06903e+06
