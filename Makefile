@@ -236,9 +236,9 @@ signoff: layout
 	$(MAKE) gds-layers spare-report gate-tree
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
-# sign-offs draw seed 1. Release 1.3 drew seeds 2 to 5 of revision A, and no further seed of revision B.
-DRC_SEEDS_A = 2 3 4 5
-DRC_SEEDS_B =
+# sign-offs draw seed 1. Release 1.4 drew these seeds, chosen from earlier window lists for the tiles they add.
+DRC_SEEDS_A = 2 3 4 5 6 7 8 26
+DRC_SEEDS_B = 2 6 8 23
 DRC_THREADS ?= 4
 .PHONY: drc-draws drc-windows drc-coverage
 drc-draws:

@@ -35,6 +35,114 @@ Each release is named by its commit; the repository holds no tags.
        REL4T
      - revision B as a metal-only ECO on a spare-cell pool of revision A
        (746 spare cells, 115 ties); 87,670 placed instances, 5.550 mW
+   * - 1.4
+     - 9b2dd46
+     - REL5, 68 minutes from a clean clone with no stop, both sign-offs
+       SIGNOFF OPEN on the placed-instance goals alone
+     - clock gates split in the RTL by the unit or field that reads their
+       registers and SRAM leaves tuned, so the tree meets its bounds on all
+       three draws; revision B's bank rule split between the write register
+       and the count and pointer registers; 87,765 placed instances (86,749
+       without spares), 5.631 mW
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 9b2dd46. The clock gates of the left context and the
+warp result are split in the RTL (c66b6e5), the SRAM leaves are tuned after
+the tree (880df74, 83674fa), and revision B's bank rule and the spare pools
+follow the new placement (1a8456b); the reasons and trials are in
+``clock_split.rst`` and the plan (Clock and power, Spare cells). Later
+commits add these records, documents and DRC draws, and change no design,
+flow, constraint or sign-off file.
+
+The release run REL5 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of 9b2dd46 with the build folder empty. It ran from 03:11 to 04:19
+(68 minutes) with no stop and no step done by hand, and ended with exit 0.
+
+- Revision A (L5): SIGNOFF OPEN, 28 checks passed, faults 10 of 10. Setup
+  +32.4 ps at func SS, hold +10.8 ps at FF, skew 39.1 ps, port registers
+  19.9 ps from the mean arrival, IR 2.54%, logic and clock power 5.631 mW
+  (72.609 mW in all), die 53,889 um2. Own checks passed: equivalence of the
+  final netlist with the RTL (27 s), floorplan, clock (313.0 ps, 41.9 ps),
+  reset, scan shift, SLVT share (8.8%) and utilisation (55.0%), and each
+  ``-fails`` target failed.
+- Revision B (RB8): SIGNOFF OPEN, 29 checks passed, faults 13 of 13. The
+  frozen check keeps ``base_layers``, ``ports``, ``clock_tree``, ``pins``,
+  ``pin_order``, ``outline``, M8 and M9 with no exception and counts 0 cells
+  added, removed, resized and moved, and 487 nets rerouted. Setup +32.5 ps,
+  hold +10.8 ps, logic and clock power 5.637 mW. The final and the
+  carried-back netlists are equivalent to the patched RTL (28 s and 35 s),
+  the bad copy is not (178 s), and the own flag, scan and clock checks pass.
+- Views of both revisions within 1.06 ps of the layout's port slack, the
+  power-up check 30 of 30, and the layer report: M2 to M7 and V1 to V6
+  differ, nothing else.
+- A first run REL5A at 272b489 (the same design) passed 27 checks of
+  revision A and stopped in its faults group, whose copies of the project
+  found no room on the disk ("No space left on device"). Old trial builds
+  were removed and the run was started again from a clean clone; 9b2dd46
+  adds only a tools note to 272b489. REL5A's final DEF equals REL5's byte
+  for byte.
+
+Draws of the release flow, own clock check on the routed layouts (trial o
+of ``clock_split.rst`` for seeds 1 and 2, at four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Insertion, skew (ps)
+     - Placed, without spares
+   * - 1
+     - 343.6, 57.5
+     - 87,024
+   * - 2
+     - 335.9, 62.5
+     - 87,253
+   * - 3 (kept, L5)
+     - 313.0, 41.9
+     - 86,749
+
+Release-only faults, each planted by its own commands:
+
+- ``list_valid_reset_removed``: the patch applied to a clone of 9b2dd46,
+  ``make synth THREADS=1``, and ``signoff run ... --only gatesim`` with
+  REL5's final DEF, GDS and netlist (560 s; a first planting on a clone of
+  880df74 with trial g's layout gave the same). 12 of 24 items failed, every run
+  of the synthesised netlist (``workload``, ``zorder``, ``gaps``,
+  ``consumer_stall``, ``config``, ``stalls``, ``bank``, ``large``,
+  ``resets``, ``apb``, ``eco``, ``warp_bank``, each mismatching in clk
+  reset with ``lst_inter_valid`` at 1), and the 12 runs of the final netlist
+  passed. The entry now names ``gatesim:synth/test=resets,seed=1,verilator+quiet``
+  in full. The bench is locked and unchanged since release 1.3 and this run
+  lists a ``resets`` item, so the earlier pattern ``synth/test=resets*``
+  may well have matched it too; whether sign-off's faults check takes a
+  pattern there was not tried.
+- ``no_repeat_nor``: ``make eco-equiv-fails`` in REL5 made the carried-back
+  netlist's ``no_repeat`` a NOR3, and the checker found a counterexample
+  (NOT-EQUIVALENT, exit 1) in 178 s.
+
+Neither was judged by sign-off's own faults check, which refuses ``--only
+faults --release``.
+
+DRC draws of release 1.4, each ``signoff run signoff/NAME.toml --only drc
+--seed N -j 3`` (22 to 28 minutes each), no marker in any draw
+(``drc/REL5_*``, ``drc/DA14_*``, ``drc/DB14_*``, ``drc/coverage_*_1.4.txt``):
+
+- Revision A: sign-off's seed 1 (REL5) and seeds 2 to 8 and 26, chosen
+  greedily from the window lists of earlier releases for the tiles they
+  add; 325 of 570 tiles (57.0%) against 90%. Seed 8 drew REL5A's GDS,
+  seeds 2, 4, 6 and 7 trial o's, and seeds 3, 5 and 26 REL5's. The three
+  files have the same cells and geometry (klayout's LayoutDiff), and the
+  two DEFs equal REL5's byte for byte.
+- Revision B: sign-off's seed 1 (REL5) and seeds 2, 6, 8 and 23 on trial
+  o's ECO GDS, which has the same cells and geometry as REL5's; all 16
+  tiles that hold a spare taken by RB8 were drawn.
+
+The 90% of revision A's tiles is not reached. Sign-off draws a fifth of
+the windows and favours those with logic, and the 54 draws of releases 1.1
+to 1.4 together reached 410 of the 570 tiles (71.9%). The tiles never drawn
+in release 1.4 are listed in ``drc/coverage_a_1.4.txt``.
 
 Release 1.3
 -----------

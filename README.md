@@ -1,6 +1,6 @@
 # napoli
 
-<img src="doc/napoli_floorplan.png" alt="floorplan of napoli, layout L4 of release 1.3, with the spare cells">
+<img src="doc/napoli_floorplan.png" alt="floorplan of napoli, layout L5 of release 1.4, with the spare cells">
 
 napoli is the motion vector and warp candidate list builder of an AV2 decoder
 core. For each block header from the entropy parser it scans the above and
@@ -11,99 +11,107 @@ squares. Each list leaves as two 512-bit beats to the parser and to inter
 prediction, and the parser's answer updates the line buffers and banks. It is
 a flat ASAP7 block at 850 MHz with 19 SRAM macros.
 
-The picture is the floorplan of layout L4 (release 1.3), drawn from its final
-DEF without the wiring by `make doc-floorplan`. The die is 184.302 x 292.291
+The picture is the floorplan of layout L5 (release 1.4), drawn from its final
+DEF without the wiring by `make doc-floorplan`. The die is 184.334 x 292.342
 um. The five macro columns stand between the south and north bands, with the
 scan channel between the two above-row motion columns and the warp channel
 between the two above-row warp columns. The grey shade is the standard-cell
 density in bins of 2.16 um, without fill, decap and tap cells, and the
 hatched boxes are placement blockages; the one west of the MV bank is the
 half-density room. The spare cells are marked: the bank pool (filled) beside
-the MV bank's write register, beside its count and pointer registers and in
-the room's bottom rows, and 28 regional groups (framed), one in each 40 um
-tile that holds logic. The parser's ports take 777 pins on the west edge,
-and `clk` enters at the southeast corner. The [routed
-layout](doc/napoli_layout.png) of the same layout is made by `make
-doc-picture`.
+the MV bank's write register, beside its count and pointer registers (in
+the warp channel on this draw) and in the room's bottom rows, and 28
+regional groups (framed), one in each 40 um tile that holds logic. The
+parser's ports take 777 pins on the west edge, and `clk` enters at the
+southeast corner. The [routed layout](doc/napoli_layout.png) of the same
+layout is made by `make doc-picture`.
 
 ## Releases
 
-**Release 1.3 is commit b69b44e.** Revision A carries a pool of 746 spare
-cells and 115 tie cells in its base layers, and revision B is built from
-them as a metal-only ECO: it adds, moves and resizes no cell, keeps fill,
-and differs from revision A in M2 to M7 and V1 to V6 alone, so the two
-revisions share their base masks and the next codec draft costs a metal
-spin. The pool and its density are derived in the plan (Spare cells) and the
-ECO is recorded in [runs/eco.rst](runs/eco.rst). Release 1.2 is commit
-0b8f4fb, release 1.1 is 5185a44 and release 1.0 is 32e21ac; each release,
-its run and what changed are listed in [runs/release.rst](runs/release.rst),
-and the repository holds no tags.
+**Release 1.4 is commit 9b2dd46.** The clock gates whose registers spread
+are split in the RTL by the unit or field that reads them (each left context
+record and corner entry in two, the warp result by model), and the SRAM
+leaves are tuned after the tree, so that the clock tree meets its bounds on
+every draw of global placement. Revision B stays a metal-only ECO on the
+spare cells of the new base, with its bank rule split between the write
+register and the count and pointer registers, which the new placement put
+150 um apart. Releases 1.3 (b69b44e), 1.2 (0b8f4fb), 1.1 (5185a44) and 1.0
+(32e21ac) are listed with their runs in [runs/release.rst](runs/release.rst);
+the repository holds no tags.
 
-The release run REL4 is `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of b69b44e with the build folder empty (`--release` is barred by the
-pending rows). It rebuilt revision A to GDS (L4, its final DEF equal byte for byte to REL4A's), ran revision A's whole sign-off and own checks, the ECO to revision B's GDS (RB7) and revision B's whole sign-off. Both sign-offs ended **SIGNOFF OPEN**, every check passing but the placed-instance goal in the pending list (28 checks passed for `napoli`, 29 for `napoli_eco`, faults 10 of 10 and 13 of 13), revision B judged metal-only by the frozen check. The run then stopped in revision B's equivalence proof, which was ended by hand at 2,040 s while it searched for the flag's partner. The flag keeps its spare's name, and with the RTL register's name given to it in the checker's copy (ccafe8b, tools/) the same proofs took 22 s. The rest of the run (revision B's equivalence, its bad copy, the own checks of revision B, the views, the power-up check and the layer report) ran from there on the same build with ccafe8b's tools files (REL4T). Records: [runs/release.rst](runs/release.rst),
-excerpts [runs/signoff/REL4_napoli.txt](runs/signoff/REL4_napoli.txt) and
-[runs/signoff/REL4_napoli_eco.txt](runs/signoff/REL4_napoli_eco.txt).
+The release run REL5 is `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of 9b2dd46 with the build folder empty (`--release` is barred by the
+pending rows), 68 minutes from start to end with no stop and no step done by hand. It rebuilt revision A to GDS (L5), ran its whole sign-off and own checks, the ECO to revision B's GDS (RB8), revision B's whole sign-off and own checks, the equivalence proofs of both (27 to 35 s each, 600 s budget), the views, the power-up check, the layer report, the spare report and the gate report. Both sign-offs ended **SIGNOFF OPEN**, every check passing but the placed-instance goal in the pending list (28 checks passed for `napoli`, 29 for `napoli_eco`, faults 10 of 10 and 13 of 13), revision B judged metal-only by the frozen check. A first run at 272b489 (REL5A) stopped in
+revision A's faults when the disk filled. Records:
+[runs/release.rst](runs/release.rst), excerpts
+[runs/signoff/REL5_napoli.txt](runs/signoff/REL5_napoli.txt) and
+[runs/signoff/REL5_napoli_eco.txt](runs/signoff/REL5_napoli_eco.txt).
 
 ## Targets and measured results
 
 Revision A is the design; revision B adds the codec draft's MV bank rule by
 a metal-only ECO on revision A's routed database (`make eco-layout`).
-Every figure is from REL4 at b69b44e unless a row names another run; release
-1.2 is REL3 at 0b8f4fb (L3, RB6).
+Every figure is from REL5 at 9b2dd46 unless a row names another run; release
+1.3 is REL4 at b69b44e (L4, RB7).
 
-| Target | Limit | Revision A (L4) | Revision B (RB7) | Release 1.2 (A) | State |
+| Target | Limit | Revision A (L5) | Revision B (RB8) | Release 1.3 (A; B) | State |
 |---|---|---|---|---|---|
-| revision B metal-only: cells added, moved, resized, removed (sign-off's frozen check with `base_layers`, no exception) | 0 each | | 0, 0, 0, 0; 289 nets rerouted | 120 added (not metal-only) | met |
-| revision B: instances added plus moved (`eco_instances`) | at most 300 | | 0 | 120 | met |
-| revision B: spares taken | none | | 112: XNOR2x2 41, XOR2x2 20, OR5x1 14, AND2x2 11, NOR2x1 6, BUFx2 5, BUFx6f 4, OR2x2 3, NOR3x1 2, OR3x1 2, NAND2x1 2, OA21x2 1, SDFHx1 1 | | measured |
-| GDS layers in which the revisions differ (`make gds-layers`, a report) | metal and vias only | | M2 to M7 and V1 to V6 only | | met (REL4T) |
-| spare cells: count, area | none | 746 cells and 115 ties, 99.98 um2: bank pool 234 cells and 31 ties (33.0 um2), 28 regional groups of 18 cells and 3 ties (67.0 um2) | the same, less those taken | | measured |
-| spare cells: types (RVT) | none | XOR2x2 84, XNOR2x2 94, OR5x1 28, OR3x1 4, NOR3x1 4, NOR2x1 68, NAND2x1 60, AND2x2 50, OR2x2 34, OA21x2 30, AOI22x1 28, INVx2 56, BUFx2 78, BUFx3 6, BUFx4f 28, BUFx5 2, BUFx6f 4, HB1xp67 30, SDFHx1 58 | | | measured |
-| placed instances (sign-off's `placed_cells`) | at most 85,000 (A), 85,300 (B); without spares no more than release 1.2 | 87,670, of which 861 spares and ties; 86,809 without them | 87,670 | 85,562 | open, pending; 86,809 exceeds release 1.2's 85,562 |
-| own clock check on the three draws of the release flow (seeds 1, 2, 3; insertion and skew at SS) | 350 ps, 80 ps on each draw; the kept one at most 330 ps | seed 3 (kept): 339.5, 64.3 ps; seed 1: 352.7, 50.1 ps; seed 2: 363.8, 60.9 ps (R13S1, R13S2) | the same tree (frozen) | 376 / 353 / 315.9 ps (W) | open: seeds 1 and 2 miss, and the kept draw has 10.5 ps of room; three attempts in [runs/clock_split.rst](runs/clock_split.rst) |
-| logic and clock power on the workload (total less the macros' estimate) | at most 6.17 mW | 5.550 mW | 5.553 mW | 5.420 mW | met |
-| power on the workload, total (estimate); macros | none | 72.522 mW; 66.972 mW | 72.528 mW | 72.390 mW | measured |
-| clock tree and gates, registers, combinational logic | none | 2.118, 1.961, 1.471 mW | | 2.043, 1.903, 1.474 mW | measured |
-| die area, from 52% of the netlist as placed at 1.6:1 | at most 54,140 um2 | 53,870 um2 (184.302 x 292.291 um) | the same | 53,870 um2 | met |
+| own clock check on the three draws of the release flow (seeds 1, 2, 3; insertion and skew at SS, routed) | 350 ps and 80 ps on each draw; the kept draw at most 330 ps and 65 ps | seed 1: 343.6, 57.5 ps; seed 2: 335.9, 62.5 ps (trial o); seed 3 (kept): 313.0, 41.9 ps | the same tree (frozen) | 352.7, 50.1 / 363.8, 60.9 / 339.5, 64.3 ps | met; [runs/clock_split.rst](runs/clock_split.rst) |
+| revision B metal-only: cells added, moved, resized, removed (sign-off's frozen check with `base_layers`, no exception) | 0 each | | 0, 0, 0, 0; 487 nets rerouted | 0, 0, 0, 0; 289 nets | met |
+| revision B: instances added plus moved (`eco_instances`) | at most 300 | | 0 | 0 | met |
+| revision B: spares taken | none | | 124: XNOR2x2 59, OR5x1 14, AND2x2 13, BUFx6f 10, NOR2x1 6, OR2x2 5, BUFx2 4, NOR3x1 3, OR3x1 3, XOR2x2 2, NAND2x1 2, BUFx4f 1, OA21x2 1, SDFHx1 1 | 112 | measured |
+| GDS layers in which the revisions differ (`make gds-layers`, a report) | metal and vias only | | M2 to M7 and V1 to V6 only | M2 to M7, V1 to V6 | met |
+| spare cells: count, area | none | 890 cells and 126 ties, 118.4 um2: bank pool 372 cells and ties (44.1 um2), 28 regional groups of 20 cells and 3 ties (74.3 um2) | the same, less those taken | 746 and 115, 100.0 um2 | measured |
+| placed instances (sign-off's `placed_cells`) | at most 85,000 (A), 85,300 (B); without spares no more than release 1.3 | 87,765, of which 1,016 spares and ties; 86,749 without them | 87,765 | 87,670; 86,809 without spares | open, pending ([signoff/pending](signoff/pending)); 86,749 is within release 1.3's 86,809 |
+| logic and clock power on the workload (total less the macros' estimate) | at most 6.17 mW | 5.631 mW | 5.637 mW | 5.550 mW; 5.553 mW | met |
+| power on the workload, total (estimate); macros | none | 72.609 mW; 66.978 mW | 72.616 mW | 72.522 mW | measured |
+| clock tree and gates, registers, combinational logic | none | 2.190, 1.969, 1.472 mW | | 2.118, 1.961, 1.471 mW | measured; the split cost 0.072 mW of clock |
+| die area, from 52% of the netlist as placed at 1.6:1 | at most 54,140 um2 | 53,889 um2 (184.334 x 292.342 um) | the same | 53,870 um2 | met |
 | list interval, 8x8 blocks with warp | at most 16 cycles | 16.00 | 16.00 | 16.00 | met |
 | list interval, 16x16 blocks (eight fit samples) | none | 16.85 | | 16.85 | measured |
-| bench runs; gate simulation, synthesised and final netlist, four starts | all pass | 16 items; 24 of 24 | 16 items; 24 of 24 | pass | met |
+| bench runs; gate simulation, synthesised and final netlist, four starts | all pass | 16 items; 24 of 24 | 16 items; 24 of 24 | the same | met |
 | mutants; coverage, lines and branches | 26 of 30 and 14 of 20; 90% | 28 and 20 (93.3%, 100%); 100%, 99.1% | the same RTL checks | the same | met |
-| equivalence: final netlist to synthesis, netlist to RTL (sign-off) | proof | pass (882 of 42,381 RTL points by random cycles) | pass (against the carried-back netlist) | pass | met |
-| equivalence of the final netlist with the RTL (equivalence checker) | proof | equivalent | final and carried-back netlists equivalent to the patched RTL (REL4T); a bad copy not equivalent | equivalent | met (REL4T, after the run stopped) |
-| setup slack, func and shift, SS/TT/FF | not negative | +32.5 ps (func SS) | +32.4 ps | +28.4 ps | met |
-| hold slack, func and shift, SS/TT/FF | not negative | +12.2 ps (FF) | +12.2 ps (FF) | +11.5 ps | met |
-| revision B: bank loop, worst setup into the MV bank at SS (flow) | not negative | | +45.0 ps (+162.7 ps before the ECO) | +83.0 ps | met |
-| clock skew at SS, clock slew | 80 ps, 60 ps | 49.6 ps, 26.0 ps | 49.6 ps, 26.0 ps | 44.6 ps, 29.1 ps | met |
-| port registers from the mean clock arrival | 58.8 ps | 24.2 ps | 24.1 ps | 27.4 ps | met |
+| equivalence: final netlist to synthesis, netlist to RTL (sign-off) | proof | pass | pass (against the carried-back netlist) | pass | met |
+| equivalence of the final netlists with the RTL (equivalence checker, 600 s budget a job) | proof | equivalent, 27 s | final and carried-back netlists equivalent to the patched RTL, 28 s and 35 s; the bad copy not equivalent, 178 s | equivalent (REL4T) | met |
+| setup slack, func and shift, SS/TT/FF | not negative | +32.4 ps (func SS) | +32.5 ps | +32.5 ps; +32.4 ps | met |
+| hold slack, func and shift, SS/TT/FF | not negative | +10.8 ps (FF) | +10.8 ps (FF) | +12.2 ps | met |
+| revision B: bank loop, worst setup into the MV bank at SS (flow) | not negative | | +17.2 ps | +45.0 ps | met |
+| clock skew at SS, clock slew | 80 ps, 60 ps | 39.1 ps, 25.3 ps | 39.0 ps, 25.3 ps | 49.6 ps, 26.0 ps | met |
+| port registers from the mean clock arrival | 58.8 ps | 19.9 ps | 19.9 ps | 24.2 ps | met |
 | slew, capacitance, fanout; a buffer at each switching port | sign-off | pass | pass | pass | met |
-| static IR drop | 3% per rail | 2.55% (17.9 mV) | 2.56% | 2.55% | met |
+| static IR drop | 3% per rail | 2.54% (17.8 mV) | 2.54% | 2.55% | met |
 | LVS (pins and nets traced, no device extraction in the kit) | sign-off | pass | pass | pass | met |
 | routing, placement, grid, macros, structure, crossings | sign-off | pass | pass; frozen against revision A with base_layers passes | pass | met |
-| deliberate faults planted by the whole run | every one caught | 10 of 10 | 13 of 13 | 10 of 10, 13 of 13 | met; of the two release-only faults, the bad equivalence copy was caught (REL4T) and the reset fault failed 12 gate-level items on the synthesised netlist but not the item its entry names (runs/release.rst) |
-| DRC, drawn windows on the final GDS | no violation; 90% of A's tiles, every tile with a spare that B takes | 0 markers in 6 draws (REL4A/REL4 seed 1, DA13 seeds 2 to 5); 274 of 570 tiles (48.1%) | 0 markers (REL4 seed 1); 4 of the 13 tiles holding a spare that B takes | 62.8% of A's tiles | open: coverage short of both (runs/drc, runs/release.rst) |
-| SLVT share; utilisation at the floorplan and routed | at most 28%; starting 52% | 7.7% of 87,670; 52.4%, 55.0% | | 8.0%; 52.4%, 54.6% | met |
-| own reset check, own scan shift on 8 chains | pass | pass; 1,890 to 1,891 flops on chains 0 to 6 | pass; the flag a spare of revision A on its leaf and in its chain | pass | met |
-| hand-off views of both revisions, read back and checked | `make views` | built and checked for both revisions (REL4T); models within 1.03 ps of the layout's port slack (limit 3 ps) | | 0.96 ps | met |
-| own power-up check: the apb run from 30 random power-up states | all pass | 30 of 30 (REL4T) | | 30 of 30 | met |
+| deliberate faults planted by the whole run | every one caught | 10 of 10 | 13 of 13 | 10 of 10, 13 of 13 | met |
+| release-only faults, each planted by its own commands | caught | reset fault: the 12 synthesised-netlist runs fail, the named `synth/test=resets,seed=1,verilator+quiet` among them | bad equivalence copy: not equivalent (NOT-EQUIVALENT, exit 1) | reset entry named an item glob | met |
+| DRC, drawn windows on the final GDS | no violation; 90% of A's tiles, every tile with a spare that B takes | 0 markers in 9 draws (REL5 seed 1, DA14 seeds 2 to 8 and 26); 325 of 570 tiles (57.0%) | 0 markers in 5 draws (REL5 seed 1, DB14 seeds 2, 6, 8, 23); all 16 tiles holding a spare that B takes | 48.1%; 4 of 13 tiles | B met; A open, 57.0% against 90% ([runs/drc/](runs/drc/coverage_a_1.4.txt)) |
+| SLVT share; utilisation at the floorplan and routed | at most 28%; starting 52% | 8.8% of 87,765; 52.5%, 55.0% | | 7.7%; 52.4%, 55.0% | met |
+| own reset check, own scan shift on 8 chains | pass | pass; 1,890 to 1,891 flops on chains 0 to 6 | pass; the flag a spare of revision A on its leaf and at its place in chain 2 | pass | met |
+| hand-off views of both revisions, read back and checked | `make views` | built and checked for both revisions; models within 1.06 ps of the layout's port slack (limit 3 ps) | | 1.03 ps | met |
+| own power-up check: the apb run from 30 random power-up states | all pass | 30 of 30 | | 30 of 30 | met |
 
-**Closed:** revision B is metal-only by sign-off's frozen check (no cell
-added, moved, resized or removed, fill kept, M8 and M9 unchanged, no
-exception), and the layer report shows M2 to M7 and V1 to V6 alone; the spare
-pool is in the plan and in both layouts; the power goal and every target of
-release 1.0 hold in both revisions; the margins that moved in release 1.2 are
-traced. **Open:** the placed-instance goals (87,670 against 85,000 and
-85,300, 86,809 without the spares against release 1.2's 85,562) in
-[signoff/pending](signoff/pending); the clock tree on every draw (seeds 1
-and 2 miss 350 ps, and the kept draw has 10.5 ps of room, not 20); DRC
-coverage (48.1% of revision A's tiles, 4 of the 13 tiles with a spare that
-revision B takes); and the release run, which stopped in revision B's
-equivalence proof and was finished from there (REL4T), so it is not one
-clean `make signoff`.
+**Closed:** the clock tree meets 350 ps and 80 ps on all three draws of the
+release flow (343.6, 335.9 and 313.0 ps) and the kept draw is within 330 ps
+and 65 ps (313.0 and 41.9 ps), after an RTL split of the gates that the gate
+report named (plan, Clock and power; review DR-25); revision B is
+metal-only by sign-off's frozen check on the new base, with 0 cells added,
+moved, resized or removed and M2 to M7 and V1 to V6 alone different; one
+clean `make signoff` from a clean clone (REL5); the reset fault's entry
+names the gate-level item it fails, and both release-only faults were
+planted by their own commands; revision B's repair buffers are mapped by
+timing and reported (runs/eco.rst); the power goal and every target of
+release 1.0 hold in both revisions, and revision A places fewer instances
+without spares than release 1.3 (86,749 against 86,809). **Open:** the
+placed-instance goals (87,765 against 85,000 and 85,300) in
+[signoff/pending](signoff/pending); and DRC coverage of revision A, 57.0%
+of the tiles against 90%. Sign-off draws a fifth of the windows and favours
+those with logic: the 54 draws of releases 1.1 to 1.4 together reached 410
+of the 570 tiles (71.9%), and the nine draws of release 1.4 were chosen from
+the earlier window lists for the tiles they add. Every tile that holds a
+spare taken by revision B was drawn, with no marker in any draw.
 
 The runs are listed in [runs/](runs/README.rst): the metal-only ECO in
-[runs/eco.rst](runs/eco.rst), the clock tree attempts in
+[runs/eco.rst](runs/eco.rst), the clock gate split and its trials in
 [runs/clock_split.rst](runs/clock_split.rst), the margins between releases
 1.1 and 1.2 in [runs/margins_1.1_to_1.2.rst](runs/margins_1.1_to_1.2.rst),
 the power recovery in [runs/power.rst](runs/power.rst) and the area recovery
@@ -118,16 +126,17 @@ RTL.
 
 Known weaknesses, found by review, probes or reading:
 
-- The clock tree's latency moves with the draw of global placement. Of the
-  three draws of the release flow, only the kept one (seed 3) meets the own
-  clock check's 350 ps; seeds 1 and 2 read 352.7 and 363.8 ps. Copies of
-  the clock gates at their registers met the bound on all three draws, but
-  the equivalence checker could not pair the registers behind the copies,
-  and they were taken out (runs/clock_split.rst).
-- The placed-instance goal is missed, and without the spares revision A
-  places 1,247 instances more than release 1.2; the draws of the same flow
-  spread from 86,809 to 88,538 without spares.
-- Hold at FF has about 12 ps of margin.
+- The clock tree's latency still moves with the draw of global placement
+  (313.0 to 343.6 ps over the three draws), so a draw after a change of
+  input can come within a few ps of the 350 ps bound; each change is judged
+  on the three seeds.
+- Revision B's bank loop has 17.2 ps at SS in the flow, against 45.0 ps in
+  release 1.3, and it rests on where global placement puts the write, count
+  and pointer registers; on other draws the same rule missed by up to 517 ps
+  (runs/clock_split.rst, trials g to o).
+- The placed-instance goal is missed; the draws of the same flow spread from
+  86,749 to 87,253 without spares.
+- Hold at FF has about 11 ps of margin.
 - The macros have typical timing views only, so paths through them are
   estimates.
 - DRC runs on drawn windows (below 90% of revision A's tiles), and LVS
@@ -144,9 +153,9 @@ Known weaknesses, found by review, probes or reading:
 - The own checks' bad SLVT-heavy and crowded-core DEFs in tests/cases/ are
   small synthetic files; the floorplan check's mirrored macro and sign-off's
   fault entries are derived from the current build.
-- The ECO maps repair's buffers onto the nearest spare of their type, which
-  may stand tens of micrometres from where repair placed them; the slew
-  buffers of RB7 came from regional groups near the answer register.
+- The ECO's choice of a spare for a repair buffer ranks candidates on
+  estimated wires, which did not match the extracted slacks (runs/eco.rst);
+  on release 1.3's base it gained 1.2 ps over the nearest spare.
 - A spare flop's data input is tied low, so its output is constant in
   functional use; only the scan shift exercises it in revision A.
 
@@ -184,11 +193,12 @@ step.
 | `make layout` | clock tree, routing, ECO round, final DEF, GDS, netlist and picture |
 | `make doc-picture` | the routed picture in `doc/` |
 | `make doc-floorplan` | the floorplan picture in `doc/`, drawn from the final DEF |
-| `make signoff` | the release run: both revisions from a clean checkout, each to GDS, each whole sign-off (`SIGNOFF_FLAGS=--release` applies the release bars, which refuse pending rows; REL2 used `--record`), the own checks of both, the views and the power-up check |
+| `make signoff` | the release run: both revisions from a clean checkout, each to GDS, each whole sign-off (`SIGNOFF_FLAGS=--release` applies the release bars, which refuse pending rows; REL2 used `--record`), the own checks of both, the views, the power-up check, the layer report, the spare report and the gate report; every equivalence proof has a wall budget of 600 s |
 | `make ci-flow` | placement, equivalence of the placed netlist with the RTL, early sign-off, floorplan check |
 | `make eco-layout` | revision B as a metal-only ECO on spare cells of the routed layout, with the bank loop's timing before and after |
 | `make gds-layers`, `spare-report` | the GDS layers in which the revisions differ (metal and vias asserted), and the spare cells by group with their places |
 | `make drc-draws`, `drc-windows`, `drc-coverage` | DRC on the chosen seeds of each revision's final GDS, the tiles each draw took, and the tiles drawn against 90% (revision A) and the ECO's tiles (revision B) |
+| `make gate-tree` | each clock gate of `clk` on the routed layout with its registers' box and latest arrival, and the latest sinks (`CLOCK_GATE_SINKS` lists the registers of matching gates) |
 | `make size`, `hold-breakdown` | cells by unit and class, cells added after synthesis by step, and hold cells by path and by the corner and mode of least slack |
 | `make power-sources` | sign-off's power sources from the M9 straps of the final DEF (`make signoff` checks the committed file) |
 | `make eco-netlist` | revision B's synthesised netlist: revision A's with the ECO carried back from the final netlists |
