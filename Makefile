@@ -2,7 +2,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 export FLOW_HOME ?= /opt/orfs/flow
-BUILD ?= build
+
+# SPEED GRADES
+# GRADE = 850 builds the 850 MHz grade under build/, GRADE = 950 the 950 MHz grade under build/g950. Both take the
+# same RTL; the faster grade has its own constraints, design file and sign-off configurations (make grade-files) and
+# the 850 MHz grade's outline (flow/config.mk).
+GRADE ?= 850
+GRADES = 850 950
+GRADE_PERIOD_PS_950 = 1052
+GRADE_SUFFIX = $(if $(filter 850,$(GRADE)),,_$(GRADE))
+BUILD ?= build$(if $(GRADE_SUFFIX),/g$(GRADE))
+CONSTRAINTS = constraints$(if $(GRADE_SUFFIX),/g$(GRADE))
+DESIGN_FILE = design$(GRADE_SUFFIX).json
+CONFIG_A = signoff/napoli$(GRADE_SUFFIX).toml
+CONFIG_B = signoff/napoli$(GRADE_SUFFIX)_eco.toml
 WARP_LANES ?= 2
 THREADS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -34,11 +47,11 @@ include tools/eco.mk
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/napoli.v) \
-  DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOLS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  DONT_USE_CELLS='$(DONT_USE)' GRADE=$(GRADE) $(FLOW_TOOLS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/spare_cells.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl flow/resize_pre.tcl
-CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock_tune.tcl flow/scan_stitch.tcl flow/pdn.tcl constraints/flow.sdc constraints/func.sdc
+CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock_tune.tcl flow/scan_stitch.tcl flow/pdn.tcl $(CONSTRAINTS)/flow.sdc $(CONSTRAINTS)/func.sdc
 ROUTE_FILES = flow/config.mk flow/global_route.tcl
 FINAL_FILES = flow/config.mk flow/final_report.tcl flow/final_timing.tcl
 
@@ -64,7 +77,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/napoli.v
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/func.sdc
+$(RESULTS)/1_2_yosys.sdc: $(CONSTRAINTS)/func.sdc
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -197,10 +210,10 @@ check-floorplan-fails: $(PLACED_DEF)
 # CI: the flow through placement with its stage checks, equivalence, the early sign-off and the floorplan check
 ci-flow: $(PLACED_DEF)
 	$(MAKE) $(EQUIV_DIR)/pass
-	signoff run signoff/napoli.toml --early $(PLACED_DEF)
+	signoff run $(CONFIG_A) --early $(PLACED_DEF)
 	$(MAKE) check-floorplan check-floorplan-fails
 
-test:
+test: check-grade-files check-grade-files-fails
 	signoff run signoff/napoli.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 check-clock: $(LAYOUT_DIR)/clock_tree.txt
@@ -214,26 +227,71 @@ check-clock-fails: $(FINAL_DEF)
 	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log
 
 # SIGN-OFF
-# From a clean checkout: revision A's layout, its whole sign-off, equivalence of its final netlist and the own checks;
-# then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the views of both.
-# The release bars (SIGNOFF_FLAGS=--release) allow no pending row. Release 1.1 carries its placed-instance and power
-# goals as pending, so the sign-offs run without them.
+# Both speed grades side by side, each in a make of its own with half the threads and its own log, and then the
+# drop-in compare of the faster grade's abstract with the 850 MHz grade's
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 12
-signoff: layout
+GRADE_SIGNOFF_THREADS = 6
+.PHONY: signoff signoff-grade $(GRADES:%=signoff-grade-%)
+signoff: check-grade-files
+	mkdir -p build
+	$(MAKE) -j 2 $(GRADES:%=signoff-grade-%)
+	$(MAKE) drop-in drop-in-fails
+
+signoff-grade-%:
+	$(MAKE) signoff-grade GRADE=$* SIGNOFF_THREADS=$(GRADE_SIGNOFF_THREADS) > build/signoff_grade_$*.log 2>&1 \
+	  || { tail -40 build/signoff_grade_$*.log; echo "grade $* failed: build/signoff_grade_$*.log"; exit 1; }
+	grep -E '^SIGNOFF' build/signoff_grade_$*.log
+
+# One grade from a clean checkout: revision A's layout, its whole sign-off, equivalence of its final netlist and the
+# own checks; then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the
+# views of both. The release bars (SIGNOFF_FLAGS=--release) allow no pending row.
+signoff-grade: layout
 	$(MAKE) check-power-sources
-	signoff run signoff/napoli.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) $(BUILD)/equiv-final/pass EQUIV_DIR=$(BUILD)/equiv-final PLACED_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan check-floorplan-fails check-clock check-clock-fails
 	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) eco-sources eco-synth eco-layout eco-netlist
-	signoff run signoff/napoli_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) eco-equiv eco-equiv-fails check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
 	$(MAKE) views views-fails
 	$(MAKE) check-powerup
 	$(MAKE) gds-layers spare-report gate-tree
+
+# DROP-IN
+# The 950 MHz grade's abstract against the 850 MHz grade's, both from this build: size and every pin's name,
+# direction, layer and shapes. A copy with one pin moved by 0.144 um must fail.
+DROP_IN_REFERENCE = build/views/napoli.lef
+DROP_IN_GRADE = build/g950/views/napoli.lef
+.PHONY: drop-in drop-in-fails
+drop-in:
+	python3 scripts/lef_dropin.py --reference $(DROP_IN_REFERENCE) --grade $(DROP_IN_GRADE) | tee build/drop_in.txt
+
+drop-in-fails:
+	python3 scripts/lef_dropin.py --grade $(DROP_IN_GRADE) --move-pin tmv_valid --out build/drop_in_moved.lef
+	! python3 scripts/lef_dropin.py --reference $(DROP_IN_REFERENCE) --grade build/drop_in_moved.lef > build/drop_in_moved.txt
+	grep -A1 '^FAIL  drop-in: 1 differences' build/drop_in_moved.txt
+
+# THE FASTER GRADE'S FILES
+# Its constraints, design file, sign-off configurations and faults are written from the 850 MHz grade's; the check
+# fails when a committed copy differs from what its source gives, and is seen to fail on a copy with a changed source
+.PHONY: grade-files check-grade-files check-grade-files-fails
+GRADE_FILES_ARGS = --grade 950 --period-ps $(GRADE_PERIOD_PS_950)
+grade-files:
+	python3 scripts/grade_files.py $(GRADE_FILES_ARGS)
+
+check-grade-files:
+	python3 scripts/grade_files.py $(GRADE_FILES_ARGS) --check
+
+check-grade-files-fails:
+	rm -rf build/grade-files-fails && mkdir -p build/grade-files-fails
+	cp -r constraints signoff scripts design*.json build/grade-files-fails/
+	sed -i 's/-period 1176/-period 1175/' build/grade-files-fails/constraints/func.sdc
+	cd build/grade-files-fails && ! python3 scripts/grade_files.py $(GRADE_FILES_ARGS) --check > check.txt
+	grep '^FAIL  grade files differ from their sources: constraints/g950/func.sdc' build/grade-files-fails/check.txt
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
 # sign-offs draw seed 1. Release 1.4 drew these seeds, chosen from earlier window lists for the tiles they add.
@@ -296,7 +354,7 @@ $(HOLD_DIR)/pins.txt: $(FINAL_NETLIST) scripts/repair_breakdown.py
 	python3 scripts/repair_breakdown.py --netlist $(FINAL_NETLIST) --pins $@ > /dev/null
 
 $(HOLD_DIR)/%.txt: $(HOLD_DIR)/pins.txt scripts/hold_scenarios.tcl
-	HOLD_CORNER=$(word 1,$(subst _, ,$*)) HOLD_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc HOLD_NETLIST=$(FINAL_NETLIST) \
+	HOLD_CORNER=$(word 1,$(subst _, ,$*)) HOLD_SDC=$(CONSTRAINTS)/$(word 2,$(subst _, ,$*)).sdc HOLD_NETLIST=$(FINAL_NETLIST) \
 	  HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_PINS=$< HOLD_OUT=$@.new sta -no_init -exit scripts/hold_scenarios.tcl \
 	  > $(HOLD_DIR)/$*.log 2>&1 || { tail -5 $(HOLD_DIR)/$*.log; exit 1; }
 	mv $@.new $@

@@ -9,6 +9,6 @@ PICTURE_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach macro,$(PICTURE_MACROS),$(PICTURE_LEF_DIR)/$(macro).lef)
 
 .PHONY: doc-floorplan
-doc-floorplan: $(FINAL_DEF) scripts/floorplan_picture.py constraints/func.sdc
+doc-floorplan: $(FINAL_DEF) scripts/floorplan_picture.py $(CONSTRAINTS)/func.sdc
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --sdc constraints/func.sdc --out doc/napoli_floorplan.png
+	  --sdc $(CONSTRAINTS)/func.sdc --out doc/napoli_floorplan.png

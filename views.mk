@@ -62,21 +62,21 @@ $(VIEWS_DIR)/napoli$(1).lef: $$($(2)_LAYOUT) flow/view_abstract.tcl
 
 # MEAN CLOCK ARRIVAL
 # One session for each mode and corner, with the mode's own constraints, which set drivers and derates
-$$($(2)_WORK)/arrival_%.txt: $$($(2)_LAYOUT) flow/view_timing.tcl $(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES)))
+$$($(2)_WORK)/arrival_%.txt: $$($(2)_LAYOUT) flow/view_timing.tcl $(addprefix $(CONSTRAINTS)/,$(addsuffix .sdc,$(VIEW_MODES)))
 	mkdir -p $$(@D)
 	$$(FLOW) run RUN_SCRIPT=$$(CURDIR)/flow/view_timing.tcl RUN_LOG_NAME_STEM=views$(1)_arrival_$$* \
 	  CORNERS=$$(lastword $$(subst _, ,$$*)) VIEW_ODB=$$(abspath $$($(2)_ODB)) VIEW_SPEF=$$(abspath $$($(2)_SPEF)) \
-	  VIEW_SDC=$$(CURDIR)/constraints/$$(firstword $$(subst _, ,$$*)).sdc VIEW_ARRIVAL=$$(abspath $$@) \
+	  VIEW_SDC=$$(CURDIR)/$(CONSTRAINTS)/$$(firstword $$(subst _, ,$$*)).sdc VIEW_ARRIVAL=$$(abspath $$@) \
 	  > $$(@D)/arrival_$$*.log 2>&1 || { tail -20 $$(@D)/arrival_$$*.log; exit 1; }
 	cat $$@
 
 # STANDALONE CONSTRAINTS
 $(VIEWS_DIR)/napoli$(1)_%.sdc: $$($(2)_WORK)/arrival_%.txt scripts/standalone_sdc.py
-	python3 scripts/standalone_sdc.py --sdc constraints/$$(firstword $$(subst _, ,$$*)).sdc --arrival $$< \
+	python3 scripts/standalone_sdc.py --sdc $(CONSTRAINTS)/$$(firstword $$(subst _, ,$$*)).sdc --arrival $$< \
 	  --layout "$($(2)_NAME)" --out $$@
 
 $$($(2)_WORK)/model_%.sdc: $$($(2)_WORK)/arrival_func_%.txt scripts/standalone_sdc.py
-	python3 scripts/standalone_sdc.py --sdc constraints/func.sdc --arrival $$< --layout "$($(2)_NAME)" \
+	python3 scripts/standalone_sdc.py --sdc $(CONSTRAINTS)/func.sdc --arrival $$< --layout "$($(2)_NAME)" \
 	  --no-driving-cell --out $$@
 
 # TIMING MODELS

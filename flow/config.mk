@@ -6,7 +6,10 @@ export PLATFORM = asap7
 export DESIGN_NAME = napoli
 export DESIGN_NICKNAME = napoli
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The speed grade (GRADE, 850 or 950) picks the constraints: the 950 MHz grade's stand in constraints/g950
+GRADE ?= 850
+CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints$(if $(filter 850,$(GRADE)),,/g$(GRADE))
+export SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/napoli.v
 # Placement and repair give the same result only on the same thread count
 export NUM_CORES = 4
@@ -28,9 +31,17 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 # the macros, at 52% utilization, 1.6 times as tall as wide and 2.16 um inside the die. Macro columns, channels,
 # blockages, the ECO room, the grid and the pins follow from the outline that this gives.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+ifeq ($(GRADE),850)
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
+else
+# A faster grade is a drop-in for the 850 MHz grade of release 1.4: it takes that release's die and core as they
+# came from the lines above, so that rows, macro columns, grid and pins are the same, and its utilization at the
+# floorplan is measured instead of set
+export DIE_AREA = 0 0 184.334 292.342
+export CORE_AREA = 2.16 2.16 182.142 289.98
+endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -62,7 +73,7 @@ export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL 
 # Timing repair runs in POST_CTS_TCL, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-export TIMING_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export TIMING_SDC = $(CONSTRAINTS_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
