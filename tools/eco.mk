@@ -4,9 +4,9 @@
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 
-$(ECO_SYNTH_DIR)/napoli.v: $(ECO_SOURCES) constraints/func.sdc tools/synth.tcl
+$(ECO_SYNTH_DIR)/napoli.v: $(ECO_SOURCES) $(CONSTRAINTS)/func.sdc tools/synth.tcl
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(WARP_LANES) $(ECO_SYNTH_DIR) constraints/func.sdc $(ECO_RTL_FILES) \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(WARP_LANES) $(ECO_SYNTH_DIR) $(CONSTRAINTS)/func.sdc $(ECO_RTL_FILES) \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 

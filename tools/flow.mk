@@ -1,9 +1,9 @@
 # SYNTHESIS
 SYNTH_EXE = gatesyn
 
-$(SYNTH_DIR)/napoli.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_DIR)/napoli.v: $(RTL_FILES) $(CONSTRAINTS)/func.sdc tools/synth.tcl
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(WARP_LANES) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(WARP_LANES) $(SYNTH_DIR) $(CONSTRAINTS)/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
