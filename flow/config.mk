@@ -41,6 +41,15 @@ else
 # floorplan is measured instead of set
 export DIE_AREA = 0 0 184.334 292.342
 export CORE_AREA = 2.16 2.16 182.142 289.98
+# The MV bank's insert registers are held in a region this far around the bank's top edge (flow/bank_region.tcl)
+export BANK_REGION_MARGIN = 20
+# Room left in the bank loop for revision B's compare, in ps (constraints/flow.sdc), and the buffer types that
+# revision B may put on its taps (flow/eco_bank_rule.tcl)
+export BANK_LOOP_ROOM = 200
+export ECO_TAP_BUFFERS = BUF*
+# Revision B of the grade is the functional ECO: where the bank loop still has less than this slack in ps, the
+# cells on its paths take the SLVT flavour in place (flow/eco_bank_rule.tcl)
+export ECO_SWAP_SLACK = 10
 endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -61,9 +70,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and left 11,900 buffers and inverters in R7, where repair after the tree needs fewer.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
-# The placed count and the clock tree's latency move with the draw of global placement, and the third draw is kept.
-# The figures of each draw are in the run records.
+# The placed count and the clock tree's latency move with the draw of global placement. The 850 MHz grade keeps the
+# third draw and the 950 MHz grade the second. The figures of each draw are in the run records.
+ifeq ($(GRADE),850)
 export GLOBAL_PLACEMENT_ARGS = -random_seed 3
+else
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
+endif
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_pre.tcl
 
 # CLOCK TREE

@@ -7,12 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 # after global placement. Taps and endcaps are fixed and may not lie under a blockage, so the room is cut into
 # pieces between them.
 set left 1e12
+set right 0
 set bottom 1e12
 set top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
   set box [$inst getBBox]
   set left [expr {min($left, [$box xMin])}]
+  set right [expr {max($right, [$box xMax])}]
   set bottom [expr {min($bottom, [$box yMin])}]
   set top [expr {max($top, [$box yMax])}]
 }
@@ -40,4 +42,9 @@ foreach span [concat [lsort -integer -index 0 $taken] [list [list $room_right $r
       [expr {$start / double($dbu)}] [expr {$room_top / double($dbu)}]] -max_density 50
   }
   set from [expr {max($from, $end)}]
+}
+
+# The faster grade holds the bank's registers together, at the top of the bank found above
+if {[info exists ::env(BANK_REGION_MARGIN)]} {
+  source [file join [file dirname [info script]] bank_region.tcl]
 }
