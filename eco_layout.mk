@@ -11,9 +11,10 @@ ECO_NETLIST = $(ECO_LAYOUT_DIR)/napoli_eco_final.v
 ECO_SPEF = $(ECO_LAYOUT_DIR)/napoli_eco_final.spef
 ECO_SPARES = $(ECO_LAYOUT_DIR)/eco_spares.txt
 
-$(ECO_LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.done flow/eco_bank_rule.tcl
+$(ECO_LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.done flow/eco_bank_rule.tcl scripts/sdc_without.py
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
-	for ext in odb sdc spef; do ln -s $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_start.$$ext; done
+	for ext in odb spef; do ln -s $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_start.$$ext; done
+	python3 scripts/sdc_without.py --comment "bank loop room" $(RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_start.sdc
 	ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_bank_rule.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
 	grep '^eco:' $(ECO_LAYOUT_DIR)/eco.log
@@ -114,11 +115,15 @@ $(ECO_CHECKS_DIR)/clock_tree.txt: $(ECO_DEF) scripts/clock_tree.tcl
 check-eco-clock: $(ECO_CHECKS_DIR)/clock_tree.txt
 
 # LAYERS IN WHICH THE REVISIONS DIFFER
-# A layer-by-layer XOR of the two GDS files, for the mask list. Revision B must differ in metal and via layers alone.
+# A layer-by-layer XOR of the two GDS files, for the mask list. Revision B of the 850 MHz grade must differ in metal
+# and via layers alone; that of the 950 MHz grade, the functional ECO, also in the threshold implants of the cells
+# that it swaps.
 METAL_LAYERS = M1,M2,M3,M4,M5,M6,M7,M8,M9,V0,V1,V2,V3,V4,V5,V6,V7,V8,V9
+ECO_LAYERS = $(METAL_LAYERS)$(if $(GRADE_SUFFIX),$(,)SLVT$(,)LVT)
+, = ,
 .PHONY: gds-layers
 $(ECO_LAYOUT_DIR)/gds_layers.txt: $(FINAL_GDS) $(ECO_GDS) scripts/gds_layer_diff.py
-	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_GDS) napoli --expect-only $(METAL_LAYERS) > $@.new \
+	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_GDS) napoli --expect-only $(ECO_LAYERS) > $@.new \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@

@@ -46,9 +46,31 @@ def design():
 
 def config(name):
     text = open(f"signoff/{name}.toml").read()
+    area = text.index("# AREA AND POWER\n")
+    power = round(6.17 * BASE_PERIOD_PS / args.period_ps, 2)
+    text = text[:area] + (
+        "# POWER\n"
+        f"# The logic and clock power on the workload at most {power:.2f} mW: the 850 MHz grade's 6.17 mW at the same energy\n"
+        f"# per cycle (6.17 x {BASE_PERIOD_PS} / {args.period_ps}). Placed instances have no goal in this grade.\n"
+        "[[goal]]\n"
+        'figure = "logic_and_clock_power_mw"\n'
+        'value = "power_mw - macro_power_mw"\n'
+        f"max = {power:.2f}\n")
     text = re.sub(r"signoff/napoli(_eco)?\.(limits|faults)\.toml", rf"signoff/napoli{suffix}\1.\2.toml", text)
     text = text.replace('design = "design.json"', f'design = "design{suffix}.json"')
     text = text.replace('"build/', f'"{build}').replace('"constraints/', f'"{constraints}')
+    if name == "napoli_eco":
+        start = text.index("# FREEZE AGAINST REVISION A\n")
+        end = text.index("# ECO SIZE\n")
+        text = text[:start] + (
+            "# FREEZE AGAINST REVISION A\n"
+            "# Revision B of this grade is the functional ECO. It starts from revision A's routed layout, adds and moves no\n"
+            "# cell, and may give cells on the bank loop the SLVT flavour of their own footprint; the clock tree, the pins, the\n"
+            "# outline and the grid's top layers stay as they are, and no start cell moves or goes.\n"
+            "[frozen]\n"
+            f'start = "{build}layout/napoli_final.def"\n'
+            'keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]\n'
+            'layers = ["M8", "M9"]\n\n') + text[end:]
     return f"# {header.format('signoff/' + name + '.toml')}\n" + text
 
 
