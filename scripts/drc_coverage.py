@@ -15,14 +15,14 @@ def read_tiles(path):
 
 
 def eco_tiles(start_def, eco_def, columns, rows, taken=None):
-    """Tiles that hold a cell the ECO added, moved or took from the spares, or a part of a partial blockage (the ECO
-    room)."""
+    """Tiles that hold a cell the ECO added, moved, swapped to another master or took from the spares, or a part of a
+    partial blockage (the ECO room)."""
     def read(path):
         text = open(path).read()
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-        cells = {name: (int(x) / units, int(y) / units) for name, master, x, y in re.findall(
+        cells = {name: (master, int(x) / units, int(y) / units) for name, master, x, y in re.findall(
             r"^\s+- (\S+) (\S+) .*?PLACED \( (-?\d+) (-?\d+) \)", body, re.M) if not master.startswith(("FILLER", "DECAP"))}
         rooms = [[int(value) / units for value in box] for box in re.findall(
             r"PLACEMENT \+ PARTIAL [\d.]+ RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)]
@@ -32,8 +32,8 @@ def eco_tiles(start_def, eco_def, columns, rows, taken=None):
     width = (die[2] - die[0]) / columns
     height = (die[3] - die[1]) / rows
     tiles = set()
-    for name, (x, y) in eco.items():
-        if start.get(name) != (x, y):
+    for name, (master, x, y) in eco.items():
+        if start.get(name) != (master, x, y):
             tiles.add((int((x - die[0]) // width), int((y - die[1]) // height)))
     if taken:
         for line in open(taken):

@@ -168,7 +168,7 @@ def is_buffer(master):
 
 
 def is_inverter(master):
-    return master.startswith("INV")
+    return master.startswith(("INV", "CKINV"))
 
 
 def scan_loads(design, net):
