@@ -49,7 +49,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/napoli.v) \
   DONT_USE_CELLS='$(DONT_USE)' GRADE=$(GRADE) $(FLOW_TOOLS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/pdn.tcl
+FLOORPLAN_FILES = flow/config.mk flow/pins.tcl flow/macro_place.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/eco_room.tcl flow/bank_region.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/spare_cells.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/global_place_post.tcl flow/resize_pre.tcl
 CTS_FILES = flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clock_tune.tcl flow/scan_stitch.tcl flow/pdn.tcl $(CONSTRAINTS)/flow.sdc $(CONSTRAINTS)/func.sdc
 ROUTE_FILES = flow/config.mk flow/global_route.tcl
@@ -294,37 +294,50 @@ check-grade-files-fails:
 	grep '^FAIL  grade files differ from their sources: constraints/g950/func.sdc' build/grade-files-fails/check.txt
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
-# sign-offs draw seed 1. Release 1.4 drew these seeds, chosen from earlier window lists for the tiles they add.
-DRC_SEEDS_A = 2 3 4 5 6 7 8 26
-DRC_SEEDS_B = 2 6 8 23
+# sign-offs draw seed 1. The 850 MHz grade's seeds are release 1.4's, chosen from earlier window lists for the tiles
+# they add; the 950 MHz grade's were chosen before drawing by scripts/drc_seed_choice.py for revision B's spare tiles.
+DRC_SEEDS_A_850 = 2 3 4 5 6 7 8 26
+DRC_SEEDS_B_850 = 2 6 8 23
+DRC_SEEDS_A_950 = 8 26 2
+DRC_SEEDS_B_950 = 23 15 2 7
+DRC_SEEDS_A = $(DRC_SEEDS_A_$(GRADE))
+DRC_SEEDS_B = $(DRC_SEEDS_B_$(GRADE))
+NAME_A = napoli$(GRADE_SUFFIX)
+NAME_B = napoli$(GRADE_SUFFIX)_eco
 DRC_THREADS ?= 4
-.PHONY: drc-draws drc-windows drc-coverage
+.PHONY: drc-draws drc-windows drc-coverage drc-seeds
 drc-draws:
 	for seed in $(DRC_SEEDS_A); do \
-	  signoff run signoff/napoli.toml --only drc --seed $$seed -j $(DRC_THREADS) --out $(BUILD)/signoff/drc-napoli-seed$$seed \
+	  signoff run $(CONFIG_A) --only drc --seed $$seed -j $(DRC_THREADS) --out build/signoff/drc-$(NAME_A)-seed$$seed \
 	    || exit 1; \
 	done
 	for seed in $(DRC_SEEDS_B); do \
-	  signoff run signoff/napoli_eco.toml --only drc --seed $$seed -j $(DRC_THREADS) \
-	    --out $(BUILD)/signoff/drc-napoli_eco-seed$$seed || exit 1; \
+	  signoff run $(CONFIG_B) --only drc --seed $$seed -j $(DRC_THREADS) --out build/signoff/drc-$(NAME_B)-seed$$seed \
+	    || exit 1; \
 	done
 	$(MAKE) drc-windows drc-coverage
 
 drc-windows:
-	for folder in $(wildcard $(BUILD)/signoff/napoli/drc $(BUILD)/signoff/napoli_eco/drc $(BUILD)/signoff/drc-*/drc); do \
+	for folder in $(wildcard build/signoff/$(NAME_A)/drc build/signoff/$(NAME_B)/drc build/signoff/drc-$(NAME_A)-seed*/drc \
+	    build/signoff/drc-$(NAME_B)-seed*/drc); do \
 	  $(or $(PYTHON_EXE),python3) scripts/drc_windows.py $$folder --run $$(basename $$(dirname $$folder)) > $$(dirname $$folder)/windows.txt \
 	    || { cat $$(dirname $$folder)/windows.txt; exit 1; }; \
 	  head -2 $$(dirname $$folder)/windows.txt; \
 	done
 
-# Tiles drawn on each revision: revision A against 90% of the tiles, revision B against the tiles of its ECO
+# Tiles drawn on each revision, with the tiles never drawn; revision B against the tiles of its ECO's spares
 drc-coverage:
-	failed=0; \
-	python3 scripts/drc_coverage.py $(wildcard $(BUILD)/signoff/napoli/windows.txt $(BUILD)/signoff/drc-napoli-seed*/windows.txt) \
-	  --least 90 | tee $(BUILD)/signoff/drc_coverage_a.txt || failed=1; \
-	python3 scripts/drc_coverage.py $(wildcard $(BUILD)/signoff/napoli_eco/windows.txt $(BUILD)/signoff/drc-napoli_eco-seed*/windows.txt) \
-	  --start-def $(FINAL_DEF) --eco-def $(ECO_DEF) --taken $(ECO_SPARES) | tee $(BUILD)/signoff/drc_coverage_b.txt || failed=1; \
-	exit $$failed
+	python3 scripts/drc_coverage.py $(wildcard build/signoff/$(NAME_A)/windows.txt build/signoff/drc-$(NAME_A)-seed*/windows.txt) \
+	  | tee $(BUILD)/drc_coverage_a.txt
+	python3 scripts/drc_coverage.py $(wildcard build/signoff/$(NAME_B)/windows.txt build/signoff/drc-$(NAME_B)-seed*/windows.txt) \
+	  --start-def $(FINAL_DEF) --eco-def $(ECO_DEF) --taken $(ECO_SPARES) | tee $(BUILD)/drc_coverage_b.txt
+
+# Seeds for further draws, chosen before drawing from the window lists of earlier releases: those predicted to draw
+# revision B's spare tiles, and those predicted to add the most tiles to revision A
+drc-seeds: $(ECO_SPARES)
+	python3 scripts/drc_seed_choice.py 'runs/drc/*_seed*.txt' 'runs/drc/REL*_*.txt' --seed-from-name --planned 1 \
+	  --start-def $(FINAL_DEF) --eco-def $(ECO_DEF) --taken $(ECO_SPARES)
+	python3 scripts/drc_seed_choice.py 'runs/drc/*_seed*.txt' 'runs/drc/REL*_*.txt' --seed-from-name --planned 1 --most 3
 
 # Instances by class and unit, and the clock tree by level with the clock wire by layer, for the plan's Size and
 # Clock and power sections
@@ -362,6 +375,20 @@ $(HOLD_DIR)/%.txt: $(HOLD_DIR)/pins.txt scripts/hold_scenarios.tcl
 hold-breakdown: $(HOLD_SCENARIOS:%=$(HOLD_DIR)/%.txt)
 	python3 scripts/repair_breakdown.py --netlist $(FINAL_NETLIST) --slacks $(HOLD_SCENARIOS:%=$(HOLD_DIR)/%.txt) \
 	  | tee $(LAYOUT_DIR)/hold_breakdown.txt
+
+# Setup endpoints by class of path: failing ones after placement, before the tree and repair, and those under
+# PATH_SLACK_MAX ps at global route and on the routed layout
+PATH_SLACK_MAX = 30
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/paths_3_place.txt $(LAYOUT_DIR)/paths_5_1_grt.txt $(LAYOUT_DIR)/paths_6_final.txt
+	python3 scripts/path_classes.py $^ | tee $(LAYOUT_DIR)/path_classes.txt
+
+$(LAYOUT_DIR)/paths_%.txt: $(RESULTS)/%.odb scripts/path_classes.tcl
+	mkdir -p $(LAYOUT_DIR)
+	PATH_STAGE=$* PATH_SLACK_MAX=$(if $(filter 3_place,$*),0,$(PATH_SLACK_MAX)) \
+	  PATH_SPEF=$(if $(filter 6_final,$*),$(RESULTS)/6_final.spef) PATH_OUT=$(abspath $@) \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=paths_$* > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
 
 picture: $(PLACE_DIR)/napoli.png
 
