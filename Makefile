@@ -227,19 +227,18 @@ check-clock-fails: $(FINAL_DEF)
 	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log
 
 # SIGN-OFF
-# Both speed grades side by side, each in a make of its own with half the threads and its own log, and then the
-# drop-in compare of the faster grade's abstract with the 850 MHz grade's
+# Both speed grades, one after the other, each in a make of its own with its own log, and then the drop-in compare
+# of the faster grade's abstract with the 850 MHz grade's. Two sign-offs side by side ran out of memory.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 12
-GRADE_SIGNOFF_THREADS = 6
 .PHONY: signoff signoff-grade $(GRADES:%=signoff-grade-%)
 signoff: check-grade-files
 	mkdir -p build
-	$(MAKE) -j 2 $(GRADES:%=signoff-grade-%)
+	for grade in $(GRADES); do $(MAKE) signoff-grade-$$grade || exit 1; done
 	$(MAKE) drop-in drop-in-fails
 
 signoff-grade-%:
-	$(MAKE) signoff-grade GRADE=$* SIGNOFF_THREADS=$(GRADE_SIGNOFF_THREADS) > build/signoff_grade_$*.log 2>&1 \
+	$(MAKE) signoff-grade GRADE=$* > build/signoff_grade_$*.log 2>&1 \
 	  || { tail -40 build/signoff_grade_$*.log; echo "grade $* failed: build/signoff_grade_$*.log"; exit 1; }
 	grep -E '^SIGNOFF' build/signoff_grade_$*.log
 
@@ -299,7 +298,7 @@ check-grade-files-fails:
 DRC_SEEDS_A_850 = 2 3 4 5 6 7 8 26
 DRC_SEEDS_B_850 = 2 6 8 23
 DRC_SEEDS_A_950 = 8 26 2
-DRC_SEEDS_B_950 = 23 15 2 7
+DRC_SEEDS_B_950 = 15 2 5
 DRC_SEEDS_A = $(DRC_SEEDS_A_$(GRADE))
 DRC_SEEDS_B = $(DRC_SEEDS_B_$(GRADE))
 NAME_A = napoli$(GRADE_SUFFIX)

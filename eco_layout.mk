@@ -115,15 +115,11 @@ $(ECO_CHECKS_DIR)/clock_tree.txt: $(ECO_DEF) scripts/clock_tree.tcl
 check-eco-clock: $(ECO_CHECKS_DIR)/clock_tree.txt
 
 # LAYERS IN WHICH THE REVISIONS DIFFER
-# A layer-by-layer XOR of the two GDS files, for the mask list. Revision B of the 850 MHz grade must differ in metal
-# and via layers alone; that of the 950 MHz grade, the functional ECO, also in the threshold implants of the cells
-# that it swaps.
+# A layer-by-layer XOR of the two GDS files, for the mask list. Revision B must differ in metal and via layers alone.
 METAL_LAYERS = M1,M2,M3,M4,M5,M6,M7,M8,M9,V0,V1,V2,V3,V4,V5,V6,V7,V8,V9
-ECO_LAYERS = $(METAL_LAYERS)$(if $(GRADE_SUFFIX),$(,)SLVT$(,)LVT)
-, = ,
 .PHONY: gds-layers
 $(ECO_LAYOUT_DIR)/gds_layers.txt: $(FINAL_GDS) $(ECO_GDS) scripts/gds_layer_diff.py
-	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_GDS) napoli --expect-only $(ECO_LAYERS) > $@.new \
+	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_GDS) napoli --expect-only $(METAL_LAYERS) > $@.new \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@

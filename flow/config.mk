@@ -47,9 +47,8 @@ export BANK_REGION_MARGIN = 20
 # revision B may put on its taps (flow/eco_bank_rule.tcl)
 export BANK_LOOP_ROOM = 200
 export ECO_TAP_BUFFERS = BUF*
-# Revision B of the grade is the functional ECO: where the bank loop still has less than this slack in ps, the
-# cells on its paths take the SLVT flavour in place (flow/eco_bank_rule.tcl)
-export ECO_SWAP_SLACK = 10
+# Spare gates and buffers in SLVT, so that the compare's cells are as fast as revision A's (flow/spare_cells.tcl)
+export SPARE_FLAVOUR = SL
 endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -71,11 +70,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 # The placed count and the clock tree's latency move with the draw of global placement. The 850 MHz grade keeps the
-# third draw and the 950 MHz grade the second. The figures of each draw are in the run records.
+# third draw and the 950 MHz grade the first. The figures of each draw are in the run records.
 ifeq ($(GRADE),850)
 export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 else
-export GLOBAL_PLACEMENT_ARGS = -random_seed 2
+export GLOBAL_PLACEMENT_ARGS = -random_seed 1
 endif
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_pre.tcl
 

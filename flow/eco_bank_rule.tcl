@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getName] in {CLK SE SI}} continue
     if {![is_tie_net [$term getNet]]} { set free 0 }
   }
-  if {$free} { dict lappend spares [[$inst getMaster] getName] $inst }
+  # Spares of another threshold flavour stand in for the RVT type that the rule names
+  if {$free} { dict lappend spares [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] _ASAP7_75t_R] $inst }
 }
 if {![dict size $spares]} { error "eco: no free spare cell" }
 puts "eco: [tcl::mathop::+ {*}[lmap list [dict values $spares] { llength $list }]] free spares"
@@ -660,40 +661,6 @@ set repair_buffers [repair_on_spares {
   {repair_timing -hold -hold_margin -0.01 -verbose}
 }]
 puts "eco: $repair_buffers buffers taken from the spares by repair, [llength $taken] spares taken in all"
-
-# THRESHOLD SWAP
-# In a functional ECO (ECO_SWAP_SLACK given, in ps) the cells on the bank loop's failing paths, spares and revision
-# A's cells alike, take the SLVT flavour of their own footprint, worst path first. Nothing moves, no wire changes, and
-# registers and the clock tree keep their masters.
-set swapped {}
-if {[info exists ::env(ECO_SWAP_SLACK)]} {
-  set bank_pins [get_pins {u_mv_bank.count*/D u_mv_bank.pointer*/D u_mv_bank.write_*/D}]
-  for {set round 0} {$round < 40} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -to $bank_pins -sort_by_slack -group_path_count 1 -scene slow] 0]
-    if {$path eq "" || [get_property $path slack] >= $::env(ECO_SWAP_SLACK)} break
-    set changed 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} continue
-      if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate] || [regexp {^(clkbuf|clkload)} [get_full_name $cell]]} continue
-      set inst [$block findInst [get_full_name $cell]]
-      $inst setDoNotTouch 0
-      replace_cell $cell ${base}_ASAP7_75t_SL
-      $inst setDoNotTouch 1
-      lappend swapped [list [get_full_name $cell] $master]
-      incr changed
-    }
-    if {!$changed} break
-  }
-  set path [lindex [find_timing_paths -path_delay max -to $bank_pins -sort_by_slack -group_path_count 1 -scene slow] 0]
-  puts [format "eco: %d cells swapped to SLVT, bank loop %.1f ps" [llength $swapped] [get_property $path slack]]
-  set record [open $::env(RESULTS_DIR)/eco_swapped.txt w]
-  foreach entry $swapped { puts $record [join $entry] }
-  close $record
-}
 
 # RECORD
 set record [open $::env(RESULTS_DIR)/eco_spares.txt w]

@@ -137,12 +137,17 @@ set ::spare_count 0
 set ::tie_count 0
 set ::tie_nets {}
 
+# A faster grade may take its spare gates and buffers in another threshold flavour (SPARE_FLAVOUR, such as SL); the
+# spare flops stay RVT, as they hang on the clock tree
+set ::spare_flavour [expr {[info exists ::env(SPARE_FLAVOUR)] ? $::env(SPARE_FLAVOUR) : "R"}]
+
 proc ::add_group {name types cx cy {region ""}} {
   set index 0
   set tie_net ""
   foreach {type count} $types {
-    set master [$::db findMaster ${type}_ASAP7_75t_R]
-    if {$master eq "NULL"} { error "spare cells: no cell ${type}_ASAP7_75t_R" }
+    set flavour [expr {[string match SDF* $type] ? "R" : $::spare_flavour}]
+    set master [$::db findMaster ${type}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} { error "spare cells: no cell ${type}_ASAP7_75t_$flavour" }
     for {set copy 0} {$copy < $count} {incr copy} {
       if {$index % $::cells_per_tie == 0} {
         set tie_name spare_${name}_tie[expr {$index / $::cells_per_tie}]

@@ -59,18 +59,6 @@ def config(name):
     text = re.sub(r"signoff/napoli(_eco)?\.(limits|faults)\.toml", rf"signoff/napoli{suffix}\1.\2.toml", text)
     text = text.replace('design = "design.json"', f'design = "design{suffix}.json"')
     text = text.replace('"build/', f'"{build}').replace('"constraints/', f'"{constraints}')
-    if name == "napoli_eco":
-        start = text.index("# FREEZE AGAINST REVISION A\n")
-        end = text.index("# ECO SIZE\n")
-        text = text[:start] + (
-            "# FREEZE AGAINST REVISION A\n"
-            "# Revision B of this grade is the functional ECO. It starts from revision A's routed layout, adds and moves no\n"
-            "# cell, and may give cells on the bank loop the SLVT flavour of their own footprint; the clock tree, the pins, the\n"
-            "# outline and the grid's top layers stay as they are, and no start cell moves or goes.\n"
-            "[frozen]\n"
-            f'start = "{build}layout/napoli_final.def"\n'
-            'keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]\n'
-            'layers = ["M8", "M9"]\n\n') + text[end:]
     return f"# {header.format('signoff/' + name + '.toml')}\n" + text
 
 
