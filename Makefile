@@ -237,10 +237,14 @@ signoff: check-grade-files
 	for grade in $(GRADES); do $(MAKE) signoff-grade-$$grade || exit 1; done
 	$(MAKE) drop-in drop-in-fails
 
-signoff-grade-%:
-	$(MAKE) signoff-grade GRADE=$* > build/signoff_grade_$*.log 2>&1 \
-	  || { tail -40 build/signoff_grade_$*.log; echo "grade $* failed: build/signoff_grade_$*.log"; exit 1; }
-	grep -E '^SIGNOFF' build/signoff_grade_$*.log
+# Phony targets take no pattern rule, so each grade gets its own
+define GRADE_SIGNOFF
+signoff-grade-$(1):
+	$$(MAKE) signoff-grade GRADE=$(1) > build/signoff_grade_$(1).log 2>&1 \
+	  || { tail -40 build/signoff_grade_$(1).log; echo "grade $(1) failed: build/signoff_grade_$(1).log"; exit 1; }
+	grep -E '^SIGNOFF' build/signoff_grade_$(1).log
+endef
+$(foreach grade,$(GRADES),$(eval $(call GRADE_SIGNOFF,$(grade))))
 
 # One grade from a clean checkout: revision A's layout, its whole sign-off, equivalence of its final netlist and the
 # own checks; then revision B by the ECO on revision A's routed result, its whole sign-off and own checks, and the

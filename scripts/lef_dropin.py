@@ -11,7 +11,10 @@ import sys
 
 
 def read_lef(path):
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"FAIL  drop-in: {error}")
     macro = re.search(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M)
     if not macro:
         sys.exit(f"FAIL  drop-in: no MACRO in {path}")
