@@ -227,20 +227,22 @@ check-clock-fails: $(FINAL_DEF)
 	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log
 
 # SIGN-OFF
-# Both speed grades, one after the other, each in a make of its own with its own log, and then the drop-in compare
-# of the faster grade's abstract with the 850 MHz grade's. Two sign-offs side by side ran out of memory.
+# Both speed grades side by side, each in a make of its own with its own log, and then the drop-in compare of the
+# faster grade's abstract with the 850 MHz grade's. Two sign-off runs side by side ran out of memory, so each run
+# waits for a lock while the other grade lays out, runs the ECO or its own checks.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 12
+SIGNOFF_LOCK = flock $(abspath build)/signoff.lock
 .PHONY: signoff signoff-grade $(GRADES:%=signoff-grade-%)
 signoff: check-grade-files
 	mkdir -p build
-	for grade in $(GRADES); do $(MAKE) signoff-grade-$$grade || exit 1; done
+	$(MAKE) -j 2 $(GRADES:%=signoff-grade-%)
 	$(MAKE) drop-in drop-in-fails
 
 # Phony targets take no pattern rule, so each grade gets its own
 define GRADE_SIGNOFF
 signoff-grade-$(1):
-	$$(MAKE) signoff-grade GRADE=$(1) > build/signoff_grade_$(1).log 2>&1 \
+	$$(MAKE) -j 1 signoff-grade GRADE=$(1) > build/signoff_grade_$(1).log 2>&1 \
 	  || { tail -40 build/signoff_grade_$(1).log; echo "grade $(1) failed: build/signoff_grade_$(1).log"; exit 1; }
 	grep -E '^SIGNOFF' build/signoff_grade_$(1).log
 endef
@@ -251,14 +253,14 @@ $(foreach grade,$(GRADES),$(eval $(call GRADE_SIGNOFF,$(grade))))
 # views of both. The release bars (SIGNOFF_FLAGS=--release) allow no pending row.
 signoff-grade: layout
 	$(MAKE) check-power-sources
-	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF_LOCK) signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) $(BUILD)/equiv-final/pass EQUIV_DIR=$(BUILD)/equiv-final PLACED_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan check-floorplan-fails check-clock check-clock-fails
 	$(MAKE) check-reset check-scan check-vt check-util RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	  LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-fails check-scan-fails check-vt-fails check-util-fails SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) eco-sources eco-synth eco-layout eco-netlist
-	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF_LOCK) signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 	$(MAKE) eco-equiv eco-equiv-fails check-eco-flop check-eco-flop-fails check-eco-scan check-eco-scan-fails check-eco-clock
 	$(MAKE) views views-fails
 	$(MAKE) check-powerup
