@@ -397,9 +397,9 @@ $(LAYOUT_DIR)/paths_%.txt: $(RESULTS)/%.odb scripts/path_classes.tcl
 
 picture: $(PLACE_DIR)/napoli.png
 
-# The routed picture in doc/, at 0.45 um a pixel
+# The routed picture in doc/, at 0.45 um a pixel, one for each grade
 doc-picture: $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=doc/napoli_layout.png PICTURE_RESOLUTION=0.45 \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=doc/napoli$(GRADE_SUFFIX)_layout.png PICTURE_RESOLUTION=0.45 \
 	  openroad -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/doc_picture.log 2>&1
 
 $(PLACE_DIR)/napoli.png: $(PLACED_DEF) flow/picture.tcl

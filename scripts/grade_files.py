@@ -68,6 +68,7 @@ def faults(name):
     for line in text.splitlines(keepends=True):
         if not line.startswith("#"):
             line = re.sub(r"(?<![\w.-])build/", build, line)
+            line = re.sub(r"(?<![\w./-])constraints/", constraints, line)
             line = re.sub(r"\bmake (?=\S)", f"make GRADE={args.grade} ", line)
         lines.append(line)
     text = "".join(lines)
