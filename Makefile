@@ -293,7 +293,7 @@ check-grade-files:
 
 check-grade-files-fails:
 	rm -rf build/grade-files-fails && mkdir -p build/grade-files-fails
-	cp -r constraints signoff scripts design*.json build/grade-files-fails/
+	cp -r constraints signoff scripts tests design*.json build/grade-files-fails/
 	sed -i 's/-period 1176/-period 1175/' build/grade-files-fails/constraints/func.sdc
 	cd build/grade-files-fails && ! python3 scripts/grade_files.py $(GRADE_FILES_ARGS) --check > check.txt
 	grep '^FAIL  grade files differ from their sources: constraints/g950/func.sdc' build/grade-files-fails/check.txt

@@ -2,8 +2,8 @@
 """The DRC windows that one sign-off run drew: the tile of the die that each window GDS of its drc folder covers.
 
 Sign-off cuts the die into tiles and runs the deck on a draw of them, each as a GDS of its own, which holds the whole
-shapes and cells that reach into its tile. A window's tile is the one that its shapes cover most, leaving out layers
-whose shapes span more than half the die (the supply straps). The script fails if a window holds no such shape or two
+shapes and cells that reach into its tile. A window's tile is the one that the most of its shapes touch, by area inside
+where two tie, leaving out shapes that span more than half the die (the supply straps). The script fails if a window holds no such shape or two
 windows give one tile.
 """
 import argparse
@@ -38,30 +38,34 @@ def main():
         die = top.dbbox()
         width = die.width() / args.columns
         height = die.height() / args.rows
-        local = db.Region()
+        # Every shape of a window reaches into its tile, so the tile is the one that the most shapes touch; the
+        # area of the shapes inside breaks a tie. Shapes that span more than half the die (the straps) are left out.
+        counts = {}
+        areas = {}
+        found = False
         for index in layout.layer_indexes():
-            region = db.Region(top.begin_shapes_rec(index))
-            if region.is_empty():
-                continue
-            bbox = region.bbox().to_dtype(layout.dbu)
-            if bbox.width() > die.width() / 2 or bbox.height() > die.height() / 2:
-                continue
-            local += region
-        if local.is_empty():
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+                shapes.next()
+                if box.width() > die.width() / 2 or box.height() > die.height() / 2:
+                    continue
+                found = True
+                for column in range(max(0, math.floor((box.left - die.left) / width)),
+                                    min(args.columns, math.floor((box.right - die.left) / width) + 1)):
+                    for row in range(max(0, math.floor((box.bottom - die.bottom) / height)),
+                                     min(args.rows, math.floor((box.top - die.bottom) / height) + 1)):
+                        tile = db.DBox(die.left + column * width, die.bottom + row * height,
+                                       die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+                        if not tile.overlaps(box) and not tile.contains(box.center()):
+                            continue
+                        counts[(column, row)] = counts.get((column, row), 0) + 1
+                        areas[(column, row)] = areas.get((column, row), 0.0) + (tile & box).area()
+        if not found:
             print(f"FAIL  {os.path.basename(path)} holds no shape inside one tile")
             return 1
-        local.merge()
-        span = local.bbox().to_dtype(layout.dbu)
-        best = None
-        for column in range(max(0, math.floor((span.left - die.left) / width)),
-                            min(args.columns, math.floor((span.right - die.left) / width) + 1)):
-            for row in range(max(0, math.floor((span.bottom - die.bottom) / height)),
-                             min(args.rows, math.floor((span.top - die.bottom) / height) + 1)):
-                tile = db.DBox(die.left + column * width, die.bottom + row * height,
-                               die.left + (column + 1) * width, die.bottom + (row + 1) * height)
-                covered = (local & db.Region(tile.to_itype(layout.dbu))).area()
-                if best is None or covered > best[0]:
-                    best = (covered, column, row)
+        best = max((counts[key], areas[key], key[0], key[1]) for key in counts)
+        best = (best[0], best[2], best[3])
         _, column, row = best
         name = os.path.basename(path)[:-4]
         if (column, row) in tiles:

@@ -62,11 +62,22 @@ def config(name):
     return f"# {header.format('signoff/' + name + '.toml')}\n" + text
 
 
+patches = {}
+
+
 def faults(name):
     text = open(f"signoff/{name}.faults.toml").read()
     lines = []
     for line in text.splitlines(keepends=True):
-        if not line.startswith("#"):
+        found = re.match(r'patch = "tests/cases/(\S+\.patch)"', line)
+        if found and "build/" in open(f"tests/cases/{found.group(1)}").read():
+            patch = open(f"tests/cases/{found.group(1)}").read()
+            copy = f"tests/cases/g{args.grade}/{found.group(1)}"
+            first, rest = patch.split("\n", 1)
+            patches[copy] = (f"{first}\n{header.format('tests/cases/' + found.group(1))}.\n"
+                             + re.sub(r"(?<=[ /])build/", build, rest))
+            line = line.replace(f"tests/cases/{found.group(1)}", copy)
+        elif not line.startswith("#"):
             line = re.sub(r"(?<![\w.-])build/", build, line)
             line = re.sub(r"(?<![\w./-])constraints/", constraints, line)
             line = re.sub(r"\bmake (?=\S)", f"make GRADE={args.grade} ", line)
@@ -85,6 +96,7 @@ files = {
     f"signoff/napoli{suffix}.faults.toml": faults("napoli"),
     f"signoff/napoli{suffix}_eco.faults.toml": faults("napoli_eco"),
 }
+files.update(patches)
 
 stale = []
 for path, text in files.items():
