@@ -380,3 +380,55 @@ Findings after closure
        it closes on the new placement.
      - own clock check on each draw (runs/clock_split.rst); sign-off of
        both revisions in REL5
+   * - DR-26
+     - Revision B's bank loop depended on where global placement put the
+       count and pointer registers: 17.2 ps on release 1.4's kept draw,
+       -277 to -846 ps for the same rule on other draws, and at 1.052 ns
+       -323 and -114 ps on the first two draws of the new grade.
+     - major
+     - The faster grade holds the write, count and pointer registers in one
+       region at the MV bank's top, keeps 200 ps of room in the flow's own
+       bound on the count and pointer paths, and takes SLVT spare gates and
+       buffers. Revision B is metal-only and not negative on all three
+       draws (+17.0, +13.6 and +20.3 ps, flow). The 850 MHz grade is left
+       as released.
+     - bank loop in revision B's timing report on each draw (speed grade
+       record); sign-off of both grades in the release run
+   * - DR-27
+     - The 90% DRC coverage asked of revision A cannot be reached by seed
+       choice: sign-off draws a fifth of the windows and favours those with
+       logic, and 54 draws over four releases reached 71.9% of the tiles;
+       the tiles never drawn lie over the macro columns.
+     - minor
+     - The ask is withdrawn. Draws are chosen before drawing by predicted
+       cover (``scripts/drc_seed_choice.py``) until every tile that holds a
+       spare taken by revision B is drawn, and each grade lists its
+       coverage and the tiles never drawn.
+     - ``make drc-seeds``, ``make drc-coverage``; the DRC records
+   * - DR-28
+     - The integration notes gave the views, IR drop, clock and power
+       figures of release 1.2's runs.
+     - minor
+     - Every figure now names the released layouts of both grades, with
+       run and commit.
+     - integration notes
+   * - DR-29
+     - ``duplicates`` flags the two gate instances of each left context
+       record and corner entry, and the SRAM leaf tune's loop, which
+       resembles the tree repair's.
+     - minor
+     - Left as they are. The two gates drive different clocks to bit fields
+       that are not contiguous (27:0 with 63:56, and 55:28), so a loop over
+       them needs index arrays and reads worse; renaming them would also
+       change the released 850 MHz netlist. The two SRAM loops share only
+       their first four lines, the lookup of each SRAM's clock pin, and do
+       different work after it (hanging a new leaf, and moving it).
+     - reading
+   * - DR-30
+     - The own scan trace took a clock inverter (CKINVDCx20) that repair had
+       put on a scan path for a broken chain, on two draws of the faster
+       grade.
+     - minor
+     - The trace takes CKINV cells for inverters; every chain of every draw
+       traces whole.
+     - own scan check on each draw

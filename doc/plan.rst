@@ -436,6 +436,46 @@ the next scan input. They pass with no allow entry and no RTL wrapper, so the
 RTL holds no spare. The spares are counted apart from the placed
 instances by ``scripts/spare_report.py``.
 
+Speed grade
+-----------
+
+The 950 MHz grade runs ``clk`` at 1.052 ns from the same RTL, with every
+other bound of the 850 MHz grade. It drops into the 850 MHz grade's place:
+the floorplan takes release 1.4's die (184.334 x 292.342 um) and core as
+given (``DIE_AREA``, ``CORE_AREA``) instead of sizing them from the netlist,
+so that rows, macro columns, channels, grid, pins, pin layers and pin order
+follow from the same outline. The netlist synthesised at 1.052 ns has 1,125
+more cells than at 1.176 ns and fills 52.2% of that core at the floorplan,
+within the floorplan check's 1.5 points around 52%. ``make drop-in``
+compares the grade's abstract with the 850 MHz grade's.
+
+Revision A needed nothing but the period: repair after the tree closes the
+deep warp-solver paths, which failed by up to 386 ps after placement
+(speed grade record). The clock tree is built as in the 850 MHz grade, with
+the clock entering at the southeast corner.
+
+Revision B's bank loop has 124 ps less at 1.052 ns, and release 1.4's rule
+missed by up to 323 ps where placement put the count and pointer registers
+150 um from the write register. The grade therefore places the loop by
+design:
+
+- The MV bank's write register, write index and enable and its 252 count
+  and pointer registers are held in one inclusive region from 20 um below
+  to 20 um above the top edge of the bank's macro column, 20 um to each
+  side (``flow/bank_region.tcl``). The bank pools are placed at the
+  registers' centres after global placement, so they fall inside it.
+- The flow's own constraints hold every path into the count and pointer
+  registers 200 ps inside the period, so that repair leaves the compare that
+  room in revision A's count logic. Sign-off never reads that bound, and
+  revision B's layout drops it from its start.
+- The grade's spare gates and buffers are SLVT, the spare flops RVT. The
+  compare then costs what revision A's own logic costs, and the repeat
+  arrives 817 to 884 ps after the clock edge on the three draws.
+- Revision B's taps take no hold buffer as a slew buffer.
+
+Revision B stays metal-only on all three draws of global placement, and
+revision A keeps the first draw.
+
 Clock and power
 ---------------
 

@@ -491,9 +491,27 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      -
      -
      - `eco.rst`
-
-``signoff.csv`` holds the main figures of REL5 for both revisions (release
-1.4), written by the sign-off command (``--record``); later whole runs are
+   * - G0 to G5, F
+     - 2560c9e to ec6acca
+     - 950 MHz grade trials on seeds 1 to 3 (A0 none, A1 region, A2 room and taps, A3 pool, A4 inter-bit room, F threshold swap, A5 SLVT spares), each to GDS with revision B
+     - 1.8 to 23.7 (flow)
+     - 0
+     - 5.3 to 12.3 (FF, flow)
+     -
+     -
+     -
+     - `speed_grade.rst`
+   * - REL6
+     - badac5e
+     - release run of the 1.5 candidate, both grades side by side: 850 MHz L5 and RB8 SIGNOFF OPEN as in REL5; 950 MHz L6 and RB9 SIGNOFF FAIL on their faults groups alone (generator bugs, mended in bf7b588 and 4f7a491 and re-run: 10 of 10, 13 of 13); the 950 MHz grade's last steps run by hand in its clone
+     - 24.5 (950, sign-off)
+     - 0
+     - 10.4 (FF)
+     -
+     - 0
+     - 13,582 (L6)
+     - `release.rst`
+``signoff.csv`` holds the main figures of REL6 for the four configurations, written by the sign-off command (``--record``); later whole runs are
 compared with it.
 
 Hand-off views

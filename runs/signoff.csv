@@ -15,6 +15,39 @@ napoli,setup_slack_ns,0.032375
 napoli,synth_cells,74705
 napoli,timed_endpoints,58132
 napoli,wire_length_um,1.06447e+06
+napoli_950,bench_list_interval_16x16_cycles,16.85
+napoli_950,bench_list_interval_cycles,16
+napoli_950,cell_area_um2,13581.8
+napoli_950,core_area_um2,51802.4
+napoli_950,die_area_um2,53888.6
+napoli_950,excepted_endpoints,260
+napoli_950,exceptions,14
+napoli_950,hold_slack_ns,0.010447
+napoli_950,logic_and_clock_power_mw,6.64805
+napoli_950,max_delays_ns,1.052
+napoli_950,period_ns,1.052
+napoli_950,power_mw,79.2351
+napoli_950,setup_slack_ns,0.024458
+napoli_950,synth_cells,75830
+napoli_950,timed_endpoints,58136
+napoli_950,wire_length_um,1.21395e+06
+napoli_950_eco,bench_list_interval_16x16_cycles,16.85
+napoli_950_eco,bench_list_interval_cycles,16
+napoli_950_eco,cell_area_um2,13581.8
+napoli_950_eco,core_area_um2,51802.4
+napoli_950_eco,die_area_um2,53888.6
+napoli_950_eco,eco_instances,0
+napoli_950_eco,excepted_endpoints,260
+napoli_950_eco,exceptions,14
+napoli_950_eco,hold_slack_ns,0.010447
+napoli_950_eco,logic_and_clock_power_mw,6.65805
+napoli_950_eco,max_delays_ns,1.052
+napoli_950_eco,period_ns,1.052
+napoli_950_eco,power_mw,79.2492
+napoli_950_eco,setup_slack_ns,0.024458
+napoli_950_eco,synth_cells,75959
+napoli_950_eco,timed_endpoints,58138
+napoli_950_eco,wire_length_um,1.21948e+06
 napoli_eco,bench_list_interval_16x16_cycles,16.85
 napoli_eco,bench_list_interval_cycles,16
 napoli_eco,cell_area_um2,13321.8
