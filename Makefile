@@ -154,9 +154,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_FILES)
 # ECO
 # A round of repair on the extracted, routed layout. It is written back as the fill stage's result, and the final
 # report and the GDS are made again from it.
-$(LAYOUT_DIR)/eco.done: $(RESULTS)/6_final.gds flow/eco.tcl
+# The 950 MHz grade's late clock branches are judged first, in a session of their own, and the round moves them.
+CLOCK_BRANCH_LIST = $(if $(filter 850,$(GRADE)),,$(abspath $(LAYOUT_DIR)/clock_branches.txt))
+$(LAYOUT_DIR)/eco.done: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_branches.tcl
 	mkdir -p $(LAYOUT_DIR)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ROUTE_THREADS) > $(LAYOUT_DIR)/eco.log 2>&1 \
+	$(if $(CLOCK_BRANCH_LIST),$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_branches.tcl CLOCK_BRANCH_LIST=$(CLOCK_BRANCH_LIST) \
+	  > $(LAYOUT_DIR)/clock_branches.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_branches.log; exit 1; }; \
+	  grep '^clock branches' $(LAYOUT_DIR)/clock_branches.log)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ROUTE_THREADS) $(if $(CLOCK_BRANCH_LIST),CLOCK_BRANCH_LIST=$(CLOCK_BRANCH_LIST)) \
+	  > $(LAYOUT_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
 	$(FLOW) do-6_report do-gds
 	cat $(FLOW_DIR)/reports/asap7/napoli/base/6_timing.txt

@@ -14,6 +14,34 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/7
 # hold and setup are mended after it, but only where they miss: the margins were met on these wires before.
 remove_fillers
 global_route -start_incremental
+
+# LATE CLOCK BRANCHES
+# Each listed buffer is hung on its new net, and both nets are routed again (flow/clock_branches.tcl)
+if {[info exists ::env(CLOCK_BRANCH_LIST)]} {
+  set list [open $::env(CLOCK_BRANCH_LIST)]
+  foreach line [split [string trim [read $list]] \n] {
+    if {$line eq ""} continue
+    lassign $line out_name target_name
+    set out [$block findNet $out_name]
+    set target [$block findNet $target_name]
+    if {$out eq "NULL" || $target eq "NULL"} { error "clock branches: no net $out_name or $target_name" }
+    set input ""
+    foreach term [$out getITerms] {
+      if {[$term isOutputSignal]} { set input [[$term getInst] findITerm A] }
+    }
+    if {$input eq ""} { error "clock branches: $out_name has no driver" }
+    set parent [$input getNet]
+    $input disconnect
+    $input connect $target
+    foreach changed [list $parent $target] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "clock branches: [[$input getInst] getName] from [$parent getName] to $target_name"
+  }
+  close $list
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*]
 set cells_before [llength [$block getInsts]]
