@@ -215,18 +215,116 @@ difference is the spares' flavour, read 337.2 ps. No trial of this record
 met both the tree on every draw and the bank loop on every draw: A2 met the
 tree on all three and the loop on two, A5 the loop on all three and the tree
 on two. A5 is kept, since a metal-only revision B on every draw is what
-lets revision B share revision A's base masks; the tree on seed 3 stays
-open.
+lets revision B share revision A's base masks. The tree on seed 3 was
+taken up in trials A6 to A9 below.
+
+Late clock branches
+-------------------
+
+On seed 3 of A5 the latest sinks hang below a chain of leaf buffers that
+doubles back before it reaches them. We read the path to the latest sink of
+each draw with ``make gate-tree`` (arrival at each buffer's output, SS, on
+the routed layout)::
+
+  seed 3, A5: u_mv_bank.write_register[41] 352.2 ps
+    clkbuf_2_0__f_clk    88.7 ps at  90.9, 147.0
+    clkbuf_leaf_1_clk   135.1 ps at  30.7, 128.1
+    clkbuf_leaf_4_clk   186.8 ps at  16.0,  91.4
+    clkbuf_leaf_14_clk  231.4 ps at  14.4, 165.4
+    clkbuf_6_5__f_clk   269.3 ps at  72.8, 161.9
+    clkbuf_leaf_76_clk  319.8 ps at  25.6, 158.1
+
+The branch below ``clkbuf_leaf_14_clk`` held more than the bank: the MV
+bank's SRAMs came at 346 to 350 ps, and two leaves east of the bank at 343
+to 344 ps. Seeds 1 and 2 have no such branch. Their
+latest sinks are ``spare_bank_room_63`` at 329.1 ps (seed 1, behind
+``clkbuf_8_6__f_clk`` and ``clkbuf_leaf_99_clk``) and the bank's SRAM
+``g_macro[1]`` at 328.5 ps (seed 2, on its own leaf below
+``clkbuf_7_1__f_clk``).
+
+- **A6, bank leaves at the tree stage.** After the SRAM leaves are built, a
+  leaf whose registers are mostly the bank region's moves to the nearby net
+  that clocks it latest while 3 ps ahead of the latest register elsewhere,
+  measured with placement parasitics. On seed 3 those parasitics put the
+  region's leaves at 360.4 ps against 369.8 ps elsewhere, so nothing moved
+  and the layout equalled A5's (352.2 ps). Seed 2 moved nothing either.
+  Seed 1 moved one leaf, and its revision B read +14.5 ps (flow); its
+  routed tree was not measured before the build was made again.
+- **A7, bank leaves on the routed layout, in the ECO round.** The same
+  rule, judged in revision A's ECO round with the extracted parasitics, a
+  leaf's new arrival taken as its candidate net's arrival plus 0.15 ps a
+  micron from the net's nearest pin. The MV bank's SRAM leaves count as
+  bank leaves too. A first version compared the leaf's own net by the
+  same estimate, which falls short of its routed arrival, so the late
+  leaves kept their net; it was stopped and the estimate now adds the
+  shortfall on the leaf's own net. Seed 3 then moved leaves 76 to 78 below
+  ``clkbuf_6_4_0_clk`` and read 349.6/62.2 ps. Seeds 1 and 2 moved nothing,
+  yet their layouts changed: the timing queries ahead of the round's
+  repairs changed what they built (3 cells on seed 2 against 7).
+- **A8, bank leaves in a session of their own.** The judgement runs before
+  the round and writes a list of moves, and the round makes them. Seed 1
+  is A5's byte for byte. Seed 2 moved the bank's three SRAM leaves that
+  came after its latest register (324.3/41.3 ps). Seed 3 moved five and
+  read 349.8/62.4 ps: its latest sinks were now on leaf 98, which holds one
+  region register in four, and the bank's SRAM ``g_macro[2]`` (349.3 ps),
+  still below the same branch.
+- **A9, late branches.** Any un-gated buffer whose sinks come after 340 ps
+  (``CLOCK_BRANCH_LIMIT``, 10 ps inside the bound) is hung on the nearby
+  net, up to three levels above it or above its six nearest leaves, that
+  brings its latest sink nearest 335 ps without bringing its earliest ahead
+  of the tree's earliest sink, the lowest such buffer on the late path
+  first (``flow/clock_branches.tcl``, in a session of its own before the
+  ECO round, which makes the moves). No sink of seeds 1 and 2 passes
+  340 ps, and both revisions of both draws are A5's byte for byte. Seed 3
+  moved eleven buffers: leaves 74 to 80 and 98, and the leaves of SRAMs 8
+  to 10.
+
+.. list-table:: Trials A6 to A9 on seeds 1, 2 and 3: tree at SS on the routed layout (insertion, skew), revision B's worst setup slack after the ECO (flow)
+   :header-rows: 1
+
+   * - Trial
+     - Tree (ps)
+     - B (ps)
+   * - A6
+     - not measured, 328.5/44.2, 352.2/64.8
+     - +14.5, +13.6, +20.3
+   * - A7
+     - 329.1/51.2, 324.3/41.3, 349.6/62.2
+     - +18.8, +13.6, +20.3
+   * - A8
+     - 329.1/51.2, 324.3/41.3, 349.8/62.4
+     - +17.0, +13.6, +20.3
+   * - A9
+     - 329.1/51.2, 328.5/44.2, 345.7/58.3
+     - +17.0, +13.6, +20.3
+
+After A9 the latest sink of seed 3 is the bank's SRAM ``g_macro[2]`` at
+345.7 ps, and its path no longer doubles back::
+
+  seed 3, A9: u_mv_bank.g_macro[2] 345.7 ps
+    clkbuf_2_0__f_clk    88.7 ps at  90.9, 147.0
+    clkbuf_leaf_1_clk   135.1 ps at  30.7, 128.1
+    clkbuf_4_0__f_clk   178.0 ps at  25.5, 199.1
+    clkbuf_leaf_17_clk  208.3 ps at  29.2, 199.1
+    clkbuf_6_8_0_clk    235.4 ps at  29.6, 198.9
+    clkbuf_7_3__f_clk   256.5 ps at  15.5, 182.7
+    clkbuf_sram_10      299.1 ps at  32.5, 156.2
+
+Revision A of seed 3 keeps 20.3 ps of setup and 5.5 ps of hold (flow), as
+in A5. Its revision B is metal-only by sign-off's frozen check (0 added,
+moved, resized or removed; base layers, tree, pins and outline unchanged;
+``signoff run --only frozen`` on the A9 build), and those of seeds 1 and 2
+are A5's. The 850 MHz grade sets no limit, and its flow is unchanged.
 
 Kept trial
 ----------
 
-A5 is kept, on seed 1 (``GLOBAL_PLACEMENT_ARGS = -random_seed 1`` for the
-grade): the tree reads 329.1 ps and 51.2 ps, within 330 ps and 65 ps, with
-328.5 and 352.2 ps on the other draws, a spread of 23.7 ps (release 1.4's
-three draws spread by 30.6 ps). Revision A has 18.8 ps of setup and 10.8 ps
-of hold (flow), and revision B, metal-only, keeps 17.0 ps with 129 spares
-taken and no repair buffer.
+A9 is kept, on seed 1 (``GLOBAL_PLACEMENT_ARGS = -random_seed 1`` for the
+grade). On that draw it is A5 byte for byte: the tree reads 329.1 ps and
+51.2 ps, within 330 ps and 65 ps, with 328.5 and 345.7 ps on the other
+draws, a spread of 17.2 ps (release 1.4's three draws spread by 30.6 ps).
+Revision A has 18.8 ps of setup and 10.8 ps of hold (flow), and revision B,
+metal-only, keeps 17.0 ps with 129 spares taken and no repair buffer.
 
 Scan chains
 -----------
