@@ -316,7 +316,7 @@ DRC_SEEDS_B = $(DRC_SEEDS_B_$(GRADE))
 NAME_A = napoli$(GRADE_SUFFIX)
 NAME_B = napoli$(GRADE_SUFFIX)_eco
 DRC_THREADS ?= 4
-.PHONY: drc-draws drc-windows drc-coverage drc-seeds
+.PHONY: drc-draws drc-windows drc-windows-fails drc-coverage drc-seeds
 drc-draws:
 	for seed in $(DRC_SEEDS_A); do \
 	  signoff run $(CONFIG_A) --only drc --seed $$seed -j $(DRC_THREADS) --out build/signoff/drc-$(NAME_A)-seed$$seed \
@@ -328,13 +328,17 @@ drc-draws:
 	done
 	$(MAKE) drc-windows drc-coverage
 
-drc-windows:
+drc-windows: drc-windows-fails
 	for folder in $(wildcard build/signoff/$(NAME_A)/drc build/signoff/$(NAME_B)/drc build/signoff/drc-$(NAME_A)-seed*/drc \
 	    build/signoff/drc-$(NAME_B)-seed*/drc); do \
 	  $(or $(PYTHON_EXE),python3) scripts/drc_windows.py $$folder --run $$(basename $$(dirname $$folder)) > $$(dirname $$folder)/windows.txt \
 	    || { cat $$(dirname $$folder)/windows.txt; exit 1; }; \
 	  head -2 $$(dirname $$folder)/windows.txt; \
 	done
+
+# The window lists fail on two windows of one tile and on shapes that fit two tiles or none
+drc-windows-fails:
+	$(or $(PYTHON_EXE),python3) tests/drc_windows_test.py
 
 # Tiles drawn on each revision, with the tiles never drawn; revision B against the tiles of its ECO's spares
 drc-coverage:
