@@ -306,11 +306,12 @@ check-grade-files-fails:
 
 # DRC on further draws of windows, on each revision's final GDS, with the list of windows each draw took. The whole
 # sign-offs draw seed 1. The 850 MHz grade's seeds are release 1.4's, chosen from earlier window lists for the tiles
-# they add; the 950 MHz grade's were chosen before drawing by scripts/drc_seed_choice.py for revision B's spare tiles.
+# they add. The 950 MHz grade's seeds 15, 2, 5 and 4 were chosen before drawing by scripts/drc_seed_choice.py for
+# revision B's spare tiles; 9 and 21 were found by reading the window lists of started draws (runs/drc).
 DRC_SEEDS_A_850 = 2 3 4 5 6 7 8 26
 DRC_SEEDS_B_850 = 2 6 8 23
 DRC_SEEDS_A_950 = 8 26 2
-DRC_SEEDS_B_950 = 15 2 5
+DRC_SEEDS_B_950 = 15 2 5 4 9 21
 DRC_SEEDS_A = $(DRC_SEEDS_A_$(GRADE))
 DRC_SEEDS_B = $(DRC_SEEDS_B_$(GRADE))
 NAME_A = napoli$(GRADE_SUFFIX)

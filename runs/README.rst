@@ -511,7 +511,38 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 0
      - 13,582 (L6)
      - `release.rst`
-``signoff.csv`` holds the main figures of REL6 for the four configurations, written by the sign-off command (``--record``); later whole runs are
+   * - A6 to A9
+     - 100c56a
+     - 950 MHz grade, the tree on seed 3: bank leaves moved at the tree stage (A6), in the ECO round (A7), in a session of their own (A8), and late branches hung on earlier nets (A9, kept: 329.1, 328.5 and 345.7 ps on seeds 1 to 3)
+     - 17.0, 13.6, 20.3 (revision B, flow)
+     - 0
+     - 5.5 to 10.8 (FF, flow)
+     -
+     -
+     -
+     - `speed_grade.rst`
+   * - REL7
+     - a4c4d00
+     - release run of 1.5 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, 123 minutes, no stop): 850 MHz L5 and RB8 SIGNOFF OPEN as in REL5 (L5's DEF equal to release 1.4's); 950 MHz L6 and RB9 SIGNOFF PASS (29 and 30 checks, faults 10 of 10 and 13 of 13); own checks, equivalence proofs, views, power-up check, drop-in, layer, spare and gate reports
+     - 24.5 (950, sign-off)
+     - 0
+     - 10.4 (FF)
+     -
+     - 0
+     - 13,582 (L6)
+     - `release.rst`
+   * - DA15, DB15
+     - 05588fe
+     - further DRC draws of the 950 MHz grade: revision A seeds 8, 26, 2; revision B seeds 15, 2, 5, 4, 9, 21; no marker in any
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `drc/README.rst`
+
+``signoff.csv`` holds the main figures of REL7 for the four configurations, written by the sign-off command (``--record``); REL7 wrote it equal to REL6's. Later whole runs are
 compared with it.
 
 Hand-off views

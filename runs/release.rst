@@ -44,92 +44,82 @@ Each release is named by its commit; the repository holds no tags.
        three draws; revision B's bank rule split between the write register
        and the count and pointer registers; 87,765 placed instances (86,749
        without spares), 5.631 mW
-   * - 1.5 (candidate)
-     - bf7b588
-     - REL6 at badac5e failed the 950 MHz grade's faults group (9 of 10,
-       a generator bug); the entry was mended in bf7b588 and the grade's
-       remaining steps were run by hand in REL6's clone; a clean release
-       run of bf7b588 is still to be made
+   * - 1.5
+     - a4c4d00
+     - REL7, 123 minutes from a clean clone with no stop; the 950 MHz
+       grade SIGNOFF PASS in both revisions, the 850 MHz grade SIGNOFF OPEN
+       on its placed-instance goals alone, as in 1.4
      - the 950 MHz speed grade of both revisions in release 1.4's outline:
        bank registers held in a region, room for the bank loop in the
-       flow's own bound, SLVT spare gates and buffers; 91,304 placed
-       instances (90,265 without spares), 6.648 mW
+       flow's own bound, SLVT spare gates and buffers, late clock branches
+       hung on earlier nets before the ECO round; 91,304 placed instances
+       (90,265 without spares), 6.648 mW
 
-Release 1.5 candidate
----------------------
+Release 1.5
+-----------
 
-Release 1.5 adds the 950 MHz grade (``GRADE=950``) beside the 850 MHz
-grade, which stays as release 1.4 released it: REL6 rebuilt L5 and RB8 with
-final DEFs equal to REL5's byte for byte. The reasons and trials are in
-``speed_grade.rst``. The lock now holds the grade's two limits files, so
-sign-off's lock check of any earlier commit fails on those two files alone;
-the figures of the earlier releases stand.
+Release 1.5 is commit a4c4d00. It adds the 950 MHz grade (``GRADE=950``)
+beside the 850 MHz grade, which stays as release 1.4 released it. The
+reasons and trials are in ``speed_grade.rst``. The lock holds the grade's
+two limits files, so sign-off's lock check of any earlier commit fails on
+those two files alone; the figures of the earlier releases stand.
 
-The release run REL6 is ``make signoff SIGNOFF_FLAGS=--record`` from a
-clean clone of badac5e with the build folder empty, started at 09:23. Two
-earlier starts did no work: at ec6acca each grade's phony target took no
-pattern rule, so the run went straight to the drop-in compare and failed
-there (REL6A), and the next start, at 28b46c5, was stopped after a minute
-to run the grades side by side (REL6B). REL6 ran both grades side by side,
-each sign-off run holding a lock, since two sign-off runs at once had run
-out of memory.
+The release run REL7 is ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of a4c4d00 with the build folder empty, started at 15:45 with
+84 GB of disk free and 44 GB of memory available, and ended at 17:48 with no stop
+and no step done by hand. Both grades ran side by side, each sign-off run
+holding a lock.
 
-- 850 MHz grade: revision A (L5) SIGNOFF OPEN, 28 checks passed, faults
-  10 of 10, only the placed-instance goal open (pending); revision B (RB8)
-  SIGNOFF OPEN, 29 passed, faults 13 of 13, frozen with ``base_layers``.
-- 950 MHz grade, revision A (L6): SIGNOFF FAIL on its faults group alone,
-  9 of 10 caught. The views' missing-port fault appended its bad line to the
-  850 MHz grade's ``constraints/func.sdc``, because the generator did not
-  rewrite that path, so the 950 MHz grade's check still passed. The other
-  28 checks passed, every goal of the grade held, and ``make signoff``
-  stopped the grade there.
-- The generator now rewrites ``constraints/`` to the grade's folder
-  (bf7b588). With the mended fault files copied into REL6's clone,
-  ``signoff run signoff/napoli_950.toml --only faults`` caught 10 of 10.
-- The 950 MHz grade's remaining steps were then run by hand in REL6's
-  clone, the commands of ``make signoff-grade GRADE=950`` after revision A's
-  sign-off: equivalence of the final netlist, the own checks and their bad
-  inputs, the ECO to RB9, revision B's whole sign-off, the equivalence
-  proofs, views, power-up check, and layer, spare and gate reports. The
-  drop-in compare ran after the 850 MHz grade's views.
+- 850 MHz grade: L5's final DEF is release 1.4's byte for byte (its SHA-256
+  equals the one REL5A's report gives). Revision A (L5) SIGNOFF OPEN, 28
+  checks passed, faults 10 of 10, only the placed-instance goal open
+  (pending); revision B (RB8) SIGNOFF OPEN, 29 passed, faults 13 of 13,
+  frozen with ``base_layers``.
+- 950 MHz grade, revision A (L6): SIGNOFF PASS, 29 checks passed, faults
+  10 of 10. L6's final DEF equals REL6's and trial A9's on seed 1; the late
+  branch step found no sink past 340 ps and moved nothing.
+- 950 MHz grade, revision B (RB9): SIGNOFF PASS, 30 checks passed,
+  faults 13 of 13, frozen with ``base_layers`` (0 cells added, moved,
+  resized or removed, 490 nets rerouted, 129 spares taken). RB9's final DEF
+  equals REL6's and trial A5's on seed 1, and its layer report equals
+  ``gds_layers_RB9.txt`` (M2 to M7 and V1 to V6 differ).
+- Own checks, equivalence of the final netlists, the ECO proofs and their
+  bad copy (NOT-EQUIVALENT), the views and their bad input, the power-up
+  check, and the layer, spare and gate reports ran for both grades inside
+  ``make signoff``. The drop-in compare passed, and the copy with
+  ``tmv_valid`` moved failed (``drop_in_REL7.txt``).
+- The own clock check on the kept draws: 313.0/41.9 ps (L5) and
+  329.1/51.2 ps (L6).
 
-So no clean release run of the candidate exists yet. REL6's figures are
-those of the layouts that a clean run of bf7b588 makes, since the layouts
-repeat exactly at a fixed thread count (L6's DEF equals trial A5's on seed
-1 byte for byte).
+REL6, at badac5e, failed the 950 MHz grade's faults groups on two bugs in
+the generated fault entries (9 of 10 and 7 of 13). The entries were mended
+in bf7b588 and 4f7a491, and run again in REL6's clone (10 of 10 and 13 of
+13), where the grade's remaining steps were also run by hand. REL7 does not
+rest on those runs.
 
-- 950 MHz grade, revision B (RB9): SIGNOFF FAIL on its faults group alone,
-  7 of 13. The six bench faults' patches name ``build/eco``, so in the
-  950 MHz grade's copy they changed nothing. The other 29 checks passed,
-  frozen with ``base_layers`` among them (0 cells added, moved, resized or
-  removed, 490 nets rerouted, 129 spares taken). The generator now writes
-  grade copies of such patches (4f7a491); with them ``--only faults``
-  caught 13 of 13.
-- Drop-in: L6's abstract has the size and the 1,011 pins of L5's, each with
-  its direction, layer and shapes; the copy with ``tmv_valid`` moved fails
-  (``drop_in_REL6.txt``).
+Release-only faults, not planted by ``--record``:
 
-Release-only faults of the 950 MHz grade, whose netlist is new:
-
-- ``list_valid_reset_removed``: the patch applied to a copy of ec6acca,
-  ``make GRADE=950 synth THREADS=1``, and ``signoff run
+- ``list_valid_reset_removed`` on the 950 MHz grade's netlist, which REL7
+  synthesised equal to REL6's: in REL6's clone, the patch applied to a copy
+  of ec6acca, ``make GRADE=950 synth THREADS=1``, and ``signoff run
   signoff/napoli_950.toml --only gatesim`` with trial A5's final DEF, GDS
   and netlist on seed 1, equal to L6 (515 s). 12 of 24 items failed, every
-  run of the synthesised netlist, ``synth/test=resets,seed=1,verilator+quiet``
-  among them (``lst_inter_valid`` at 1 in ``clk`` reset), and the 12 runs
-  of the final netlist passed.
-- ``no_repeat_nor``: ``make eco-equiv-fails`` on RB9 made the carried-back netlist's
-  ``no_repeat`` a NOR3, and the checker found a counterexample
-  (NOT-EQUIVALENT, exit 1).
+  run of the synthesised netlist, and the 12 runs of the final netlist
+  passed.
+- ``no_repeat_nor``: ``make eco-equiv-fails`` in REL7 made the carried-back
+  netlist's ``no_repeat`` a NOR3, and the checker found a counterexample.
 
-DRC of the 950 MHz grade, no marker in any draw: REL6's seed 1 on L6 and
-RB9, and seeds 15, 2 and 5 on RB9's geometry (trial A5 seed 1, whose ECO
-DEF equals RB9's), chosen before drawing by ``make drc-seeds``. The window
-lists (``drc/REL6_*``, ``drc/DB15_*``) come from the tile-by-shape rule of
-4f7a491; it could not list seed 5 (two windows gave one tile), so
-``drc/coverage_b_950_1.5.txt`` lists 10 of the 13 needed tiles, missing
-(1, 13), (1, 25) and (6, 25). Revision A's further draws (seeds 8, 26 and
-2) were not finished before this record.
+DRC of the 950 MHz grade, no marker in any draw. The window lists follow
+the rule in ``drc/README.rst``.
+
+- Revision A (L6): REL6's seed 1 and seeds 8, 26 and 2, drawn on trial A5's
+  GDS, whose geometry REL7's L6 GDS equals (a KLayout layout compare): 262
+  of 570 tiles (``drc/coverage_a_950_1.5.txt``). REL7 drew seed 1 again.
+- Revision B (RB9): seed 1 and seeds 15, 2, 5, 4, 9 and 21 on RB9's
+  geometry: all 13 tiles that hold a spare the ECO takes
+  (``drc/coverage_b_950_1.5.txt``). Seeds 9 and 21 were found by reading
+  the window lists of started draws, and the others by
+  ``make drc-seeds`` before drawing.
 
 Release 1.4
 -----------

@@ -310,6 +310,11 @@ After A9 the latest sink of seed 3 is the bank's SRAM ``g_macro[2]`` at
     clkbuf_7_3__f_clk   256.5 ps at  15.5, 182.7
     clkbuf_sram_10      299.1 ps at  32.5, 156.2
 
+The estimate is rough: after the round, the latest sinks of the eleven
+moved buffers came 7 ps earlier to 19 ps later than estimated (leaves 74
+and 75 at 337.7 and 338.5 ps against 318.7 and 323.1 ps), since the moves
+load their new nets and the round's repairs follow. The 10 ps between the
+limit and the bound, with 5 more for the target, absorbed it on this draw.
 Revision A of seed 3 keeps 20.3 ps of setup and 5.5 ps of hold (flow), as
 in A5. Its revision B is metal-only by sign-off's frozen check (0 added,
 moved, resized or removed; base layers, tree, pins and outline unchanged;

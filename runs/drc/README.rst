@@ -113,8 +113,7 @@ outside the widened tile (whole, or part of it).
 The committed ``DB15_seed15.txt`` and ``DB15_seed2.txt`` are unchanged by
 the new rule. ``DB15_seed5.txt`` is new. Seed 5 draws tile (1, 13), one of
 the three needed tiles that ``coverage_b_950_1.5.txt`` lists as missing.
-Tiles (1, 25) and (6, 25) are still not drawn, and the coverage file was
-not regenerated. The synthetic cases of ``tests/drc_windows_test.py`` pass.
+Tiles (1, 25) and (6, 25) were drawn later, by seeds 9 and 21 (below). The synthetic cases of ``tests/drc_windows_test.py`` pass.
 A copy of the script that does not count abutment, one with no tap
 allowance and the count rule each fail some of them.
 
@@ -122,3 +121,26 @@ The area rule and the count rule differed on 1 of 114 windows of REL5's
 GDS. That GDS is no longer on this machine, so we could not re-examine that
 window under the new rule, and we cannot say which of the two lists was
 right there.
+
+Seeds of the 950 MHz grade's revision B
+---------------------------------------
+
+Every whole sign-off draws seed 1. Seeds 15, 2 and 5 were chosen before
+drawing by ``scripts/drc_seed_choice.py`` from the window lists of earlier
+GDS, which predicted all 13 tiles that hold a spare taken by revision B.
+The real draws took 11 of them, and missed (1, 25) and (6, 25). Seed 4,
+chosen the same way for those two, took neither. Sign-off's draw depends on
+the GDS as well as on the seed, since it favours tiles with logic, so the
+lists of other layouts say little about a sparse tile.
+
+We then started draws of seeds 6, 7, 9, 10, 11, 12, 13, 16, 17, 19, 20 and
+21 on revision B's GDS, listed each one's windows once sign-off had written
+them (about two minutes into the draw), and stopped every draw that took
+neither tile. Seed 9 took (1, 25) and seed 21 took (6, 25), and both were
+drawn in full. These two seeds were chosen by looking at the draw before
+the deck ran, and the stopped draws were not checked for markers.
+
+With REL7's seed 1, revision B has seven draws with no marker, 315 of 570
+tiles and all 13 needed tiles (``coverage_b_950_1.5.txt``). Revision A has
+four, 262 tiles (``coverage_a_950_1.5.txt``). REL7's seed-1 lists equal
+REL6's window for window.

@@ -25,42 +25,38 @@ by `make doc-picture`, and the 950 MHz grade's routed layout is
 
 ## Releases
 
-**Release 1.5 is not yet released.** Its candidate, commit 4f7a491, adds
-the 950 MHz grade of both revisions, a drop-in for release 1.4's outline,
-and leaves the 850 MHz grade as release 1.4 released it (9b2dd46). The
-release run REL6 (`make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of badac5e, 09:23 to 11:05) rebuilt all four layouts and ran every sign-off,
-but failed the 950 MHz grade's faults groups: the generated fault files
-still named the 850 MHz grade's constraint file and build folder in two
-places. Those entries were mended (bf7b588, 4f7a491) and re-run in REL6's
-clone, where they caught 10 of 10 and 13 of 13, and the grade's remaining
-steps were run by hand there. A clean release run of the candidate is
-still to be made. Records: [runs/release.rst](runs/release.rst),
-[runs/speed_grade.rst](runs/speed_grade.rst), excerpts in
-[runs/signoff/](runs/signoff/). Releases 1.4 (9b2dd46) to 1.0 (32e21ac) are
-listed in runs/release.rst; the repository holds no tags.
+**Release 1.5 is commit a4c4d00.** It adds the 950 MHz grade of both
+revisions as a drop-in for release 1.4's outline, and leaves the 850 MHz
+grade as release 1.4 released it (9b2dd46). Its release run REL7 is
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of a4c4d00 with the
+build folder empty (15:45 to 17:48), with no stop and no step done by hand.
+It rebuilt all four layouts and ran every sign-off. L5's final DEF is
+release 1.4's byte for byte, and L6's is REL6's. Records:
+[runs/release.rst](runs/release.rst), [runs/speed_grade.rst](runs/speed_grade.rst),
+excerpts in [runs/signoff/](runs/signoff/), DRC window lists and coverage in
+[runs/drc/](runs/drc/README.rst). Releases 1.4 (9b2dd46) to 1.0 (32e21ac)
+are listed in runs/release.rst. The repository holds no tags.
 
 ## Targets and measured results
 
 Revision B adds the codec draft's MV bank rule to revision A by a
 metal-only ECO on revision A's routed database, in both grades. Every figure
-is from REL6 at badac5e (and 4f7a491 for the re-run faults) unless a row names another run. The 850 MHz
-grade's layouts L5 and RB8 are rebuilt by REL6 equal to release 1.4's (same
-final DEFs); the 950 MHz grade's are L6 and RB9.
+is from REL7 at a4c4d00 unless a row names another run. The 850 MHz
+grade's layouts are L5 and RB8, and the 950 MHz grade's are L6 and RB9.
 
 | Target | Limit | 850 A (L5) | 850 B (RB8) | 950 A (L6) | 950 B (RB9) | State |
 |---|---|---|---|---|---|---|
-| sign-off verdict in REL6 | SIGNOFF PASS | OPEN, 28 passed (placed-instance goal pending) | OPEN, 29 passed (same) | FAIL on faults alone (9 of 10), 28 passed; faults 10 of 10 when run again with the mended entries | FAIL on faults alone (7 of 13), 29 passed; faults 13 of 13 when run again | open: no clean release run of the candidate |
+| sign-off verdict in REL7 | SIGNOFF PASS | OPEN, 28 passed (placed-instance goal pending) | OPEN, 29 passed (same) | PASS, 29 passed, faults 10 of 10 | PASS, 30 passed, faults 13 of 13 | 950 closed; 850 open on its pending goal |
 | setup slack at SS, func and shift (5% derates, 35 ps) | not negative | +32.4 ps | +32.5 ps | +24.5 ps | +24.5 ps | met |
 | hold slack at SS/TT/FF (8 ps) | not negative | +10.8 ps (FF) | +10.8 ps | +10.4 ps (FF) | +10.4 ps | met |
-| own clock check, three draws (seeds 1, 2, 3) | 350 and 80 ps each; kept at most 330 and 65 ps | 343.6/57.5, 335.9/62.5, 313.0/41.9 (kept) ps (REL5) | frozen tree | 329.1/51.2 (kept), 328.5/44.2, 352.2/64.8 ps; spread 23.7 ps | frozen tree | 850 met; 950 kept draw met, seed 3 open by 2.2 ps |
+| own clock check, three draws (seeds 1, 2, 3) | 350 and 80 ps each; kept at most 330 and 65 ps | 343.6/57.5, 335.9/62.5, 313.0/41.9 (kept) ps (REL5) | frozen tree | 329.1/51.2 (kept, REL7), 328.5/44.2, 345.7/58.3 ps (trial A9) | frozen tree | met |
 | port registers from the mean clock arrival | 5% of the period | 19.9 ps (58.8) | 19.9 ps | 18.4 ps (52.6) | 18.2 ps | met |
 | logic and clock power on the workload | 6.17 mW (850), 6.90 mW (950) | 5.631 mW | 5.637 mW | 6.648 mW | 6.658 mW | met |
-| clock power; SLVT leakage | none | 2.190; 0.131 mW | 2.192 mW | 2.557; 0.175 mW | 2.561 mW | measured |
+| clock power; SLVT leakage | none | 2.190; 0.131 mW | 2.192 mW | 2.557; 0.175 mW (REL6) | 2.561 mW | measured |
 | static IR drop | 3% per rail | 2.54% | 2.54% | 2.75% | 2.75% | met |
-| revision B metal-only (frozen with `base_layers`, M8, M9): added, moved, resized, removed | 0 each; `eco_instances` at most 300 | | 0, 0, 0, 0; 487 nets | | 0, 0, 0, 0; 490 nets; 129 spares | met |
+| revision B metal-only (frozen with `base_layers`, M8, M9): added, moved, resized, removed | 0 each; `eco_instances` at most 300 | | 0, 0, 0, 0; 487 nets | | 0, 0, 0, 0; 490 nets; 129 spares; `eco_instances` 0 | met |
 | GDS layers in which B differs (`make gds-layers`) | metal and vias only | | M2 to M7, V1 to V6 | | M2 to M7, V1 to V6 | met |
-| bank loop at SS on each draw (flow) | not negative | | +17.2 ps (kept draw) | | +17.0, +13.6, +20.3 ps on seeds 1 to 3 | met for 950 |
+| bank loop at SS on each draw (flow) | not negative | | +17.2 ps (kept draw) | | +17.0, +13.6, +20.3 ps on seeds 1 to 3 (trial A9) | met |
 | drop-in: die, pins, layers, shapes against the 850 MHz grade's LEF (`make drop-in`) | equal; a moved pin must fail | | | equal, 1,011 pins; the moved copy fails | abstract equal to A's | met |
 | die area | at most 54,140 um2 | 53,889 um2 | the same | 53,889 um2 (release 1.4's outline) | the same | met |
 | utilisation at the floorplan | 52% within 1.5 points | 52.5% | | 52.2% | | met |
@@ -68,41 +64,38 @@ final DEFs); the 950 MHz grade's are L6 and RB9.
 | placed instances, without spares | 85,000/85,300 (850); none (950) | 87,765; 86,749 | 87,765 | 91,304; 90,265 | 91,304 | 850 open (pending); 950 measured |
 | list interval; bench, mutants, coverage, gate simulation | 16 cycles; pass | 16.00; pass | pass | 16.00; pass | pass | met |
 | equivalence proofs (600 s budget) | equivalent | equivalent | equivalent, bad copy not | equivalent | equivalent, bad copy not | met |
-| release-only faults | caught | planted in 1.4 (netlist unchanged) | | reset fault: 12 synthesised runs fail | bad copy not equivalent | met |
-| DRC on drawn windows | no marker; every tile of B's spares drawn | 0 markers (REL6 seed 1) | 0 markers | 0 markers (REL6 seed 1) | 0 markers in 4 draws; 10 of 13 needed tiles listed | 950 B coverage open |
+| release-only faults | caught | planted in 1.4 (netlist unchanged) | | reset fault: 12 synthesised runs fail (REL6, same netlist) | bad copy not equivalent | met |
+| DRC on drawn windows | no marker; every tile of B's spares drawn | 0 markers (seed 1) | 0 markers | 0 markers in 4 draws, 262 of 570 tiles | 0 markers in 7 draws (seed 1 and 15, 2, 5, 4, 9, 21); all 13 spare tiles, 315 of 570 tiles | met |
 | hand-off views, own checks, power-up | pass | pass | pass | pass | pass | met |
 
-**Closed:** the 950 MHz grade of both revisions meets every timing, power,
-IR, area and drop-in target in release 1.4's outline, with revision B
-metal-only by sign-off's frozen check and its bank loop not negative on all
-three draws (region, room in the flow's own bound, SLVT spares; plan, Speed
-grade; review DR-26). One RTL serves both grades, unchanged since release
-1.4. The 850 MHz grade's layouts are rebuilt equal to release 1.4's.
+**Closed:** the 950 MHz grade of both revisions is signed off (SIGNOFF
+PASS) in release 1.4's outline, with revision B metal-only by sign-off's
+frozen check and its bank loop not negative on all three draws. The tree
+meets its bounds on all three draws: late branches are hung on earlier
+nets before the ECO round (`flow/clock_branches.tcl`), which took seed 3
+from 352.2 to 345.7 ps and left seeds 1 and 2 byte for byte as they were
+(speed grade record, trials A6 to A9). All 13 tiles of revision B's spares
+are drawn with no marker. One RTL serves both grades, unchanged since
+release 1.4. The 850 MHz grade's layouts are release 1.4's.
 
 **Open:**
-- No clean release run of the candidate: REL6 failed the 950 MHz grade's
-  faults groups on two generator bugs, mended and re-run by hand.
-- The 950 MHz grade's tree on seed 3 reads 352.2 ps against 350 (the kept
-  draw 329.1 ps); no trial met the tree and the bank loop on all three
-  draws at once (speed grade record).
-- DRC coverage of the 950 MHz grade's revision B: 10 of 13 needed tiles
-  listed. The window list of one draw (seed 5) could not be made, since the
-  tile-by-shape rule gave two windows one tile, and that rule differs from
-  the earlier one on 1 of 114 windows of REL5's GDS. Sign-off draws a fifth
-  of the windows and favours those with logic, so the tiles never drawn lie
-  over the macro columns; the ask of 90% of the tiles is withdrawn.
-- The 850 MHz grade's placed-instance goals stay pending rows.
-- The integration notes still give release 1.2's view, clock and power
-  figures; REL6's are in the excerpts.
+- The 850 MHz grade's placed-instance goals stay pending rows, so its two
+  configurations end SIGNOFF OPEN as in release 1.4, and the release bars
+  (`--release`) were not applied.
+- DRC covers a draw of the die, not all of it: revision A of the 950 MHz
+  grade has 262 of 570 tiles in four draws. The ask of 90% of the tiles is
+  withdrawn. Two of revision B's seeds were found by reading the window
+  lists of started draws ([runs/drc/](runs/drc/README.rst)).
 
-Known weaknesses: the tree's latency moves about 24 to 30 ps between
+Known weaknesses: the tree's latency moves about 17 to 30 ps between
 draws; hold at FF has about 10 ps of margin; the macros have typical views
-only; LVS traces pins and nets only; 882 RTL compare points rest on random
-cycles; surviving mutants rest on written arguments.
+only; LVS traces pins and nets only; 885 RTL compare points rest on random
+cycles; surviving mutants rest on written arguments; the late-branch step
+estimates a moved branch's arrival from its new net's driver and distance,
+and on seed 3 the routed latest sinks of the eleven moved buffers came 7 ps
+earlier to 19 ps later than estimated.
 
 The runs are listed in [runs/](runs/README.rst). `WARP_LANES` is 2.
-
-
 
 ## Layout of the repository
 
