@@ -432,3 +432,23 @@ Findings after closure
      - The trace takes CKINV cells for inverters; every chain of every draw
        traces whole.
      - own scan check on each draw
+   * - DR-31
+     - On one draw of the faster grade the tree builder hung the MV bank's
+       leaves and SRAMs below a branch that doubled back, and the tree read
+       352.2 ps against 350 ps. Placement parasitics at the tree stage did
+       not show it.
+     - major
+     - Before revision A's ECO round, late branches are judged on the
+       routed layout with extracted parasitics, in a session of their own,
+       and hung on earlier nets (``flow/clock_branches.tcl``). That draw
+       reads 345.7 ps, and draws with no sink past 340 ps are unchanged.
+     - own clock check on three draws (speed grade record, A6 to A9)
+   * - DR-32
+     - The DRC window list gave two windows one tile on two draws of the
+       faster grade, both over SRAMs, so revision B's coverage could not be
+       listed.
+     - minor
+     - A window's tile is the one whose widened box every shape of the
+       window touches, but for one tap cell. The script fails on two
+       windows of one tile and on shapes that fit two tiles or none.
+     - ``make drc-windows-fails``; the six stored draws (DRC records)

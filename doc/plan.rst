@@ -476,6 +476,16 @@ design:
 Revision B stays metal-only on all three draws of global placement, and
 revision A keeps the first draw.
 
+The tree builder can hang a group of leaves below a branch that doubles
+back, and on one draw that put the MV bank's leaves and SRAMs 2.2 ps past
+the tree's 350 ps bound. Before revision A's ECO round, a session of its
+own reads the routed layout with its extracted parasitics, and every
+un-gated buffer whose sinks come after 340 ps is hung on a nearby net that
+brings them near 335 ps without moving them ahead of the tree's earliest
+sink (``flow/clock_branches.tcl``). The round makes the moves and repairs
+after them. A draw with no sink past 340 ps is left as it was, and the
+850 MHz grade sets no such limit.
+
 Clock and power
 ---------------
 
