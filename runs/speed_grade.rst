@@ -376,7 +376,11 @@ On REL6's layouts, against release 1.4's L5 (sign-off, TT, the workload):
 
 Per cycle the logic and clock take 6.62 pJ at 850 MHz and 7.00 pJ at
 950 MHz, within the 7.26 pJ that both goals allow. The grade places 3,539
-instances more than L5 (3,516 without spares), 1,125 of them from synthesis
-and the rest from repair; the cells were not broken down by cause. The cells bound of
+instances more than L5 (3,516 without spares). Synthesis at 1.052 ns gives
+1,125 more cells, but only 717 more of the synthesised cells stand in the
+final layout; timing buffering adds 2,449 more, electrical repair 180 and
+other repair 436, while hold cells (118), the tree (136) and port buffers
+(12) take fewer (``make size`` on both layouts; integration notes, Placed instances of the
+950 MHz grade). The cells bound of
 the limits (100,000) holds.
 
