@@ -487,14 +487,14 @@ the reciprocal of ``det``:
 
 The model is valid only if ``da``, ``db``, ``dc`` and ``dd`` all lie in
 -4096 .. 4095. Then ``a = 8192 + da``, ``b = db``, ``c = dc``,
-``d = 8192 + dd``. The translation is the mean motion of the samples, with
-``N(n)`` equal to 1365, 1024, 819, 683, 585 and 512 for ``n`` = 3 to 8
-(4096 / n rounded):
+``d = 8192 + dd``. The translation is the fitted motion at the anchor: the
+mean motion less each gain times the mean position, with ``N(n)`` equal to
+1365, 1024, 819, 683, 585 and 512 for ``n`` = 3 to 8 (4096 / n rounded):
 
 ::
 
-   tx = clamp16(rshift(Su N(n), 12))
-   ty = clamp16(rshift(Sv N(n), 12))
+   tx = clamp16(rshift((1024 Su - da Sx - db Sy) N(n), 22))
+   ty = clamp16(rshift((1024 Sv - dc Sx - dd Sy) N(n), 22))
 
 The anchor is ``(col, row)``, ``ref`` is the block's, ``valid`` is 1 and the
 reserved bits are 0.
@@ -642,9 +642,11 @@ Resets
 domain, so each takes effect two or three cycles after the port falls and ends
 two or three cycles after it rises.
 The ready outputs (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
-``apb_pready``) and both list valids are registered, so each is low from one
-cycle after its domain's reset takes effect until one cycle after the reset
-ends. An access phase in that last cycle completes one cycle later. Once a reset of
+``apb_pready``) are registered and gated by a copy of their domain's
+synchronized reset, so each is low from the cycle in which its domain's reset
+takes effect until one cycle after the reset ends. Both list valids are registered, so each is
+low from one cycle after the ``clk`` reset takes effect until one cycle after
+it ends. An access phase in that last cycle completes one cycle later. Once a reset of
 ``clk`` ends, ``hdr_ready`` and ``tmv_ready`` are high, and ``sel_ready``,
 both list valids and ``lst_last`` are low until a transfer changes them.
 

@@ -276,6 +276,20 @@ four cycles and with three lanes three; an 8x8 block has at most five samples
 (two above, two left, the corner). One lane would need eight cycles and an
 interval of about 20, so ``WARP_LANES`` is 2 or 3.
 
+The fitted model's translation is the fitted motion at the anchor
+(Interface, Fitted model). The solver computes ``Sx N(n)`` and ``Sy N(n)``
+with the position sums, keeps ``Su N(n) + 2^11`` from the mean's scaling, and
+takes ``da Sx N(n)`` off ``1024 (Su N(n) + 2^11)`` in the cycle after the
+first gains are registered and ``db Sy N(n)`` in the cycle after the second,
+each a 13 by 22 bit product and a 39-bit subtraction; bits 38:22 are the
+translation. The second gains come from the shared gain channels one cycle
+after the first, so the fit is done one cycle later than the gains alone
+would allow. The warp unit therefore offers its result straight from the rank
+in the cycle in which the fit is done and from its held registers after it,
+so beat 1 reaches the bus in the same cycle as it would from a registered
+result one cycle earlier, and the interval stays 16 cycles with two and with
+three lanes (bench run workload).
+
 Configuration crossing
 ----------------------
 
@@ -305,6 +319,16 @@ Clocks, resets and test
 - Every register has a synchronous reset or none, because the kit's scan
   flops have no asynchronous pins. ``rst_n`` and ``presetn`` each enter a
   two-flop synchronizer in their own domain, and nothing else reads them.
+- Each ready port (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
+  ``apb_pready``) is its registered ready gated by a copy of its domain's
+  synchronized reset, so that no port accepts a transfer in a cycle in which
+  its domain is in reset. Each copy is a flop of its own that takes the first
+  stage on the same edge as the second stage, so it sits beside its port.
+  Gated by the second stage itself, which sits among the registers it resets,
+  the three ``clk`` ports' paths crossed the die, and the tree builder made
+  the tree later to give them room: 332 to 355 ps at the tree stage of the
+  850 MHz grade's seed 3, against 307 to 326 ps with the copies and 294 to
+  315 ps before the gating.
 - Eight scan chains: 0 to 6 on ``clk``, balanced within two flops, and 7 on
   ``pclk``. No chain mixes clocks or ends on a synchronizer's first stage. The
   scan flop has only QN, so the chains invert.

@@ -2,6 +2,7 @@
 module apb_registers (
   input  logic            pclk,
   input  logic            preset,
+  input  logic            ready_reset, // a copy of preset, for the ready port alone
 
   // APB
   input  logic            apb_psel,
@@ -54,6 +55,7 @@ module apb_registers (
   logic        access_error;
   logic [31:0] read_value;
   logic        capture;
+  logic        ready_held;
   logic        write_done;
 
   // DECODE
@@ -87,16 +89,18 @@ module apb_registers (
   // Read data and error are registered before the access phase, and again in
   // a held access phase, so both come from flops when the master samples them.
   // The apply decision is made at the same edge as the error it reports.
+  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
+  assign apb_pready = ready_held & ~ready_reset;
   assign capture = apb_psel & ~(apb_penable & apb_pready);
   assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
 
   always_ff @(posedge pclk) begin
     if (preset) begin
-      apb_pready <= 1'b0;
+      ready_held <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= 1'b1;
+      ready_held <= 1'b1;
       if (capture) begin
         apb_pslverr <= access_error;
         apb_prdata <= read_value;

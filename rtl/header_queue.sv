@@ -2,6 +2,7 @@
 module header_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic        ready_reset, // a copy of reset, for the ready port alone
   input  logic        scan_en,
 
   // HEADER PORT
@@ -18,6 +19,8 @@ module header_queue (
   logic        skid_valid;
   logic [63:0] skid_data;
 
+  logic ready_held;
+
   logic push;
   logic head_load;
   logic skid_load;
@@ -26,6 +29,8 @@ module header_queue (
   logic skid_clk;
 
   // TRANSFERS
+  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
+  assign hdr_ready = ready_held & ~ready_reset;
   assign push = hdr_valid & hdr_ready;
   assign head_load = (~head_valid | head_taken) & (skid_valid | push);
   assign skid_load = push & head_valid & ~head_taken;
@@ -46,13 +51,13 @@ module header_queue (
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      hdr_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
       if (~head_valid | head_taken) begin
         head_valid <= skid_valid | push;
       end
       skid_valid <= skid_valid_next;
-      hdr_ready <= ~skid_valid_next;
+      ready_held <= ~skid_valid_next;
     end
   end
 

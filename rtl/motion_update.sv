@@ -2,6 +2,7 @@
 module motion_update (
   input  logic         clk,
   input  logic         reset,
+  input  logic         ready_reset, // a copy of reset, for the ready port alone
 
   // ANSWER PORT
   input  logic         sel_valid,
@@ -31,6 +32,7 @@ module motion_update (
   output logic         above_write_busy
 );
 
+  logic         ready_held;
   logic [191:0] answer;
   logic [2:0]   groups_left;   // 8-column groups of the above row still to write
 
@@ -39,15 +41,18 @@ module motion_update (
   logic [7:0] narrow_mask;
 
   // ANSWER PORT
+  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
+  assign sel_ready = ready_held & ~ready_reset;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      sel_ready <= 1'b0;
+      ready_held <= 1'b0;
       update_valid <= 1'b0;
     end else begin
       if (parser_took_last) begin
-        sel_ready <= 1'b1;
+        ready_held <= 1'b1;
       end else if (sel_valid) begin
-        sel_ready <= 1'b0;
+        ready_held <= 1'b0;
       end
       update_valid <= sel_valid & sel_ready;
     end

@@ -51,19 +51,29 @@ module napoli #(
 );
 
   // RESETS
-  logic reset;
-  logic preset;
+  // Each ready port is gated by a copy of its domain's synchronized reset: hdr_ready, sel_ready, tmv_ready and
+  // apb_pready
+  logic       reset;
+  logic [2:0] ready_reset;
+  logic       preset;
+  logic       pready_reset;
 
-  reset_sync u_clk_reset (
+  reset_sync #(
+    .COPIES (3)
+  ) u_clk_reset (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .reset      (reset)
+    .reset      (reset),
+    .reset_copy (ready_reset)
   );
 
-  reset_sync u_pclk_reset (
+  reset_sync #(
+    .COPIES (1)
+  ) u_pclk_reset (
     .clk        (pclk),
     .reset_n_in (presetn),
-    .reset      (preset)
+    .reset      (preset),
+    .reset_copy (pready_reset)
   );
 
   assign scan_out = 8'd0;
@@ -86,6 +96,7 @@ module napoli #(
   apb_registers u_apb_registers (
     .pclk                 (pclk),
     .preset               (preset),
+    .ready_reset          (pready_reset),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),
     .apb_pwrite           (apb_pwrite),
@@ -133,6 +144,7 @@ module napoli #(
   header_queue u_header_queue (
     .clk        (clk),
     .reset      (reset),
+    .ready_reset (ready_reset[0]),
     .scan_en    (scan_en),
     .hdr_valid  (hdr_valid),
     .hdr_ready  (hdr_ready),
@@ -219,6 +231,7 @@ module napoli #(
   motion_update u_motion_update (
     .clk                 (clk),
     .reset               (reset),
+    .ready_reset         (ready_reset[1]),
     .sel_valid           (sel_valid),
     .sel_ready           (sel_ready),
     .sel_data            (sel_data),
@@ -306,6 +319,7 @@ module napoli #(
   temporal_buffer u_temporal_buffer (
     .clk            (clk),
     .reset          (reset),
+    .ready_reset    (ready_reset[2]),
     .scan_en        (scan_en),
     .tmv_valid      (tmv_valid),
     .tmv_ready      (tmv_ready),

@@ -2,6 +2,7 @@
 module temporal_buffer (
   input  logic            clk,
   input  logic            reset,
+  input  logic            ready_reset, // a copy of reset, for the ready port alone
   input  logic            scan_en,
 
   // PROJECTED MOTION FIELD
@@ -37,6 +38,7 @@ module temporal_buffer (
   logic [2:0]   write_slot;      // one-hot: entry 0, 1 or 2 of the beat is written
   logic         current;         // buffer that holds the current field
   logic         read_buffer_held;
+  logic         ready_held;
 
   logic [1:0]  entry_number;
   logic [8:0]  write_index;
@@ -67,6 +69,8 @@ module temporal_buffer (
   // ENTRY WRITES
   // Each beat is written one entry per cycle, so tmv_ready is high in one
   // cycle of three and stays low from a last beat until its field is used.
+  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
+  assign tmv_ready = ready_held & ~ready_reset;
   assign next_slot = {write_slot[1:0], tmv_valid & tmv_ready};
   assign field_ready_next = field_switch ? 1'b0 : (field_ready | (write_slot[2] & beat[110]));
 
@@ -74,12 +78,12 @@ module temporal_buffer (
     if (reset) begin
       write_slot <= 3'd0;
       field_ready <= 1'b0;
-      tmv_ready <= 1'b0;
+      ready_held <= 1'b0;
       current <= 1'b0;
     end else begin
       write_slot <= next_slot;
       field_ready <= field_ready_next;
-      tmv_ready <= ~next_slot[0] & ~next_slot[1] & ~(next_slot[2] & beat[110]) & ~field_ready_next;
+      ready_held <= ~next_slot[0] & ~next_slot[1] & ~(next_slot[2] & beat[110]) & ~field_ready_next;
       if (field_switch) begin
         current <= ~current;
       end

@@ -14,6 +14,7 @@ module warp_gain (
   input  logic [14:0]        reciprocal,
   input  logic [4:0]         exponent,
   output logic signed [15:0] scaled,
+  output logic signed [27:0] total_low,   // the unshifted sum, for the mean
   output logic               in_range
 );
 
@@ -81,6 +82,7 @@ module warp_gain (
   assign total = (49'(scale_high) <<< 8) + 49'(scale_low);
   assign shifted = total >>> shift;
   assign scaled = shifted[15:0];
+  assign total_low = total[27:0];
   assign in_range = operand_fits && ((shifted[48:12] == '0) || (shifted[48:12] == '1));
 
 endmodule

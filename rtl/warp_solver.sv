@@ -22,7 +22,8 @@ module warp_solver (
   // Sample positions are taken from the corner at (-2, -2) in units of 4 pixels. The centred
   // sums do not move with the origin, and the scale drops out of the gains exactly: the
   // determinant is 1/256 of the one in pixels with the same table index, the numerators are
-  // 1/64, and the final shift is the exponent plus 6 instead of plus 4.
+  // 1/64, and the final shift is the exponent plus 6 instead of plus 4. The translation needs the
+  // position sums in pixels, 4 times the unit sum less 2 n.
 
   typedef logic [14:0] reciprocal_table_t [257];
 
@@ -37,7 +38,7 @@ module warp_solver (
   localparam reciprocal_table_t RECIPROCAL = build_reciprocal_table();
 
   logic [5:0]  geometry_step;
-  logic [5:0]  phase;
+  logic [6:0]  phase;
   logic        geometry_clk;
   logic        product_clk;
   logic        numerator_clk;
@@ -68,6 +69,8 @@ module warp_solver (
   logic [7:0]  left_first;
   logic [12:0] left_second;
   logic [10:0] mean_factor;
+  logic signed [21:0] position_x;   // Sx N(n), the pixel position sum times 4096 / n
+  logic signed [21:0] position_y;
 
   logic [13:0] centred_xx;
   logic [13:0] centred_yy;
@@ -102,8 +105,10 @@ module warp_solver (
   logic        in_range_u;
   logic        in_range_v;
 
-  logic signed [15:0] mean_u;
-  logic signed [15:0] mean_v;
+  logic signed [27:0] total_u;
+  logic signed [27:0] total_v;
+  logic signed [27:0] mean_u;       // Su N(n) plus 2^11
+  logic signed [27:0] mean_v;
   logic [12:0] gain_a;
   logic [12:0] gain_b;
   logic [12:0] gain_c;
@@ -115,6 +120,16 @@ module warp_solver (
   logic        range_b;
   logic        range_c;
   logic        range_d;
+  logic        translation_clk;
+  logic signed [12:0] offset_gain_u;
+  logic signed [12:0] offset_gain_v;
+  logic signed [21:0] offset_position;
+  logic signed [38:0] translation_base_u;
+  logic signed [38:0] translation_base_v;
+  logic signed [38:0] translation_u;
+  logic signed [38:0] translation_v;
+  logic signed [15:0] tx;
+  logic signed [15:0] ty;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -123,11 +138,11 @@ module warp_solver (
       phase <= '0;
     end else begin
       geometry_step <= {geometry_step[4:0], geometry_start};
-      phase <= {phase[4:0], sums_done};
+      phase <= {phase[5:0], sums_done};
     end
   end
 
-  assign fit_done = phase[5];
+  assign fit_done = phase[6];
 
   // Geometry registers reload through the whole window. Their inputs settle stage by stage
   // and hold until the next block, so the last load of each stage is the right one.
@@ -218,6 +233,14 @@ module warp_solver (
     left_first <= left_first_next;
     left_second <= left_second_next;
     mean_factor <= mean_factor_next;
+  end
+
+  // SCALED POSITION SUMS
+  always_ff @(posedge geometry_clk) begin
+    position_x <= 22'((12'sd4 * $signed({4'b0, above_first}) - 12'sd2 * $signed({8'b0, count}))
+                      * $signed({1'b0, mean_factor}));
+    position_y <= 22'((12'sd4 * $signed({4'b0, left_first}) - 12'sd2 * $signed({8'b0, count}))
+                      * $signed({1'b0, mean_factor}));
   end
 
   // CENTRED TERMS
@@ -320,6 +343,7 @@ module warp_solver (
     .reciprocal      (reciprocal),
     .exponent        (exponent),
     .scaled          (scaled_u),
+    .total_low       (total_u),
     .in_range        (in_range_u)
   );
 
@@ -338,6 +362,7 @@ module warp_solver (
     .reciprocal      (reciprocal),
     .exponent        (exponent),
     .scaled          (scaled_v),
+    .total_low       (total_v),
     .in_range        (in_range_v)
   );
 
@@ -364,8 +389,8 @@ module warp_solver (
   );
 
   always_ff @(posedge mean_clk) begin
-    mean_u <= scaled_u;
-    mean_v <= scaled_v;
+    mean_u <= total_u;
+    mean_v <= total_v;
   end
 
   always_ff @(posedge first_gain_clk) begin
@@ -382,9 +407,40 @@ module warp_solver (
     range_d <= in_range_v;
   end
 
+  // TRANSLATION
+  // The fitted motion at the anchor, the mean motion less each gain times the mean position:
+  // 1024 Su N(n) + 2^21 - da Sx N(n) - db Sy N(n), shifted down by 22. Phase 4 takes off the
+  // first gain's term and phase 5 the second's, each in the cycle after its gain is registered.
+  clock_gate u_translation_gate (
+    .clk         (clk),
+    .enable      (phase[4] || phase[5]),
+    .test_enable (scan_en),
+    .gated_clk   (translation_clk)
+  );
+
+  assign offset_gain_u = phase[5] ? gain_b : gain_a;
+  assign offset_gain_v = phase[5] ? gain_d : gain_c;
+  assign offset_position = phase[5] ? position_y : position_x;
+  assign translation_base_u = phase[5] ? translation_u : 39'(mean_u) <<< 10;
+  assign translation_base_v = phase[5] ? translation_v : 39'(mean_v) <<< 10;
+
+  always_ff @(posedge translation_clk) begin
+    translation_u <= translation_base_u - 39'(offset_gain_u * offset_position);
+    translation_v <= translation_base_v - 39'(offset_gain_v * offset_position);
+  end
+
+  function automatic logic signed [15:0] clamp16(logic signed [16:0] value);
+    if (value > 17'sd32767) return 16'sh7fff;
+    if (value < -17'sd32768) return 16'sh8000;
+    return value[15:0];
+  endfunction
+
+  assign tx = clamp16(translation_u[38:22]);
+  assign ty = clamp16(translation_v[38:22]);
+
   // 8192 plus a gain within -4096..4095 only flips bit 13 of the sign-extended gain.
   assign fit_valid = solvable && range_a && range_b && range_c && range_d;
-  assign fit_key = {mean_v, mean_u,
+  assign fit_key = {ty, tx,
                     2'b00, !gain_d[12], gain_d,
                     {3{gain_c[12]}}, gain_c,
                     {3{gain_b[12]}}, gain_b,

@@ -127,6 +127,8 @@ module warp_unit #(
 
   logic         fit_done;
   logic         fit_valid;
+  logic         result_ready;
+  logic [511:0] result_held;
   logic [95:0]  fit_key;
 
   logic [4:0]   present;
@@ -490,6 +492,8 @@ module warp_unit #(
   // RESULT
   // One gate a model on the same enable, since the list output reads model m
   // into its quarter m. A single gate spread its branch over 130 x 250 um.
+  // The result is offered in the cycle in which the fit is done, straight from
+  // the rank, and from the held registers after it.
   for (genvar m = 0; m < 4; m++) begin : g_result
     logic model_clk;
 
@@ -501,16 +505,19 @@ module warp_unit #(
     );
 
     always_ff @(posedge model_clk) begin
-      result_models[128 * m +: 128] <= ranked[128 * m +: 128];
+      result_held[128 * m +: 128] <= ranked[128 * m +: 128];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset || result_taken) begin
-      result_valid <= 1'b0;
+      result_ready <= 1'b0;
     end else if (fit_done) begin
-      result_valid <= 1'b1;
+      result_ready <= 1'b1;
     end
   end
+
+  assign result_valid = result_ready | fit_done;
+  assign result_models = fit_done ? ranked : result_held;
 
 endmodule

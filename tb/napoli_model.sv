@@ -207,9 +207,12 @@ package napoli_model_pkg;
     outcome = 0;
 
     // MODEL
+    // The translation is the fitted motion at the anchor: the mean motion less each gain times the mean position
     mean_scale = '{0, 0, 0, 1365, 1024, 819, 683, 585, 512};
-    tx = clamp(rshift(su * mean_scale[count], 12), -32768, 32767);
-    ty = clamp(rshift(sv * mean_scale[count], 12), -32768, 32767);
+    tx = clamp(rshift((1024 * su - longint'(gains[0]) * sx - longint'(gains[1]) * sy) * mean_scale[count], 22),
+               -32768, 32767);
+    ty = clamp(rshift((1024 * sv - longint'(gains[2]) * sx - longint'(gains[3]) * sy) * mean_scale[count], 22),
+               -32768, 32767);
     model[15:0] = 16'(gains[0] + 8192);
     model[31:16] = gains[1][15:0];
     model[47:32] = gains[2][15:0];

@@ -110,6 +110,8 @@ module napoli_tb;
   int     clk_reset_cycles = 16;
   int     clk_reset_count = 0;
   bit     offer_after_reset = 1'b0;
+  bit     reset_entry_probe = 1'b0;   // the next clk reset starts as the parser takes beat 1
+  bit     reset_entry_offer = 1'b0;   // transfers offered to that reset's third edge
   int     rst_low_edges = 0;
   int     rst_high_edges = 100;
 
@@ -352,6 +354,11 @@ module napoli_tb;
       rst_high_edges++;
       rst_low_edges = 0;
     end
+    // No port takes a transfer while the logic behind it is in reset. The synchronizer's second stage takes rst_n
+    // at the second edge after it fell, so from the third edge on the clk side is in reset.
+    if (!rst_n && rst_low_edges >= 3 && (hdr_fire || sel_fire || tmv_fire))
+      fail($sformatf("transfer taken %0d edges after rst_n fell, with the clk side in reset: hdr %b sel %b tmv %b",
+                     rst_low_edges, hdr_fire, sel_fire, tmv_fire));
     if ((!rst_n && rst_low_edges >= 5) || (rst_n && rst_high_edges <= 3)) begin
       if (hdr_ready !== 1'b0 || sel_ready !== 1'b0 || tmv_ready !== 1'b0 || lst_parser_valid !== 1'b0
           || lst_inter_valid !== 1'b0)
@@ -459,6 +466,11 @@ module napoli_tb;
         answer_pending = 1'b1;
         answer_wait = 0;
         if (stim.answer_delay_max > 0 && stim.drive_chance(70)) answer_wait = stim.drive_range(0, stim.answer_delay_max);
+        if (reset_entry_probe && !in_clk_reset) begin
+          reset_entry_probe = 1'b0;
+          reset_entry_offer = 1'b1;
+          clk_reset_request = 1'b1;
+        end
       end
     end
 
@@ -539,6 +551,16 @@ module napoli_tb;
       hdr_valid <= 1'b0;
       sel_valid <= 1'b0;
       tmv_valid <= 1'b0;
+      // The answer, a frame-start header and a field beat are offered to the third edge after rst_n fell
+      if (reset_entry_offer && clk_reset_count == 2) begin
+        reset_entry_offer = 1'b0;
+        sel_valid <= 1'b1;
+        sel_data <= answer_next;
+        hdr_valid <= 1'b1;
+        hdr_data <= {stim.drive_bits(), stim.drive_bits()} | (64'h1 << 34);
+        tmv_valid <= 1'b1;
+        tmv_data <= {stim.drive_bits(), stim.drive_bits(), stim.drive_bits(), stim.drive_bits()} & ~(128'h1 << 110);
+      end
       lst_parser_ready <= 1'b0;
       lst_inter_ready <= 1'b0;
       stim.taken_queue.delete();
@@ -656,6 +678,7 @@ module napoli_tb;
   bit          apb_pending = 1'b0;
   bit          apb_reset_op = 1'b0;
   int          apb_reset_cycles = 4;
+  bit          apb_entry_probe = 1'b0;   // the pending access starts after presetn fell and is held through the reset
   bit          apb_op_write;
   logic [11:0] apb_op_address;
   logic [31:0] apb_op_wdata;
@@ -687,12 +710,29 @@ module napoli_tb;
       end
       APB_RESET: begin
         apb_count++;
+        if (apb_entry_probe && apb_count == 1) begin
+          apb_psel <= 1'b1;
+          apb_penable <= 1'b0;
+          apb_pwrite <= apb_op_write;
+          apb_paddr <= apb_op_address;
+          apb_pwdata <= apb_op_write ? apb_op_wdata : stim.bus_bits();
+        end
+        if (apb_entry_probe && apb_count == 2)
+          apb_penable <= 1'b1;
+        // The access phase reaches the third edge after presetn fell, where the registers are in reset
+        if (apb_entry_probe && apb_count >= 3 && apb_pready === 1'b1)
+          fail($sformatf("APB access completed %0d edges after presetn fell, with the pclk side in reset", apb_count));
         if (apb_count >= apb_reset_cycles) begin
           presetn <= 1'b1;
           model.pclk_reset_end($realtime);
           foreach (variants[v]) variants[v].pclk_reset_end($realtime);
-          start = apb_pending;
-          apb_phase = APB_IDLE;
+          if (apb_entry_probe) begin
+            apb_count = 0;
+            apb_phase = APB_ACCESS;
+          end else begin
+            start = apb_pending;
+            apb_phase = APB_IDLE;
+          end
         end
       end
       APB_SETUP: begin
@@ -798,6 +838,19 @@ module napoli_tb;
     while (apb_pending) @(posedge pclk);
   endtask
 
+  // pclk reset with a read of CTRL started after presetn fell and held until the reset ends
+  task automatic pclk_reset_held_access(int low_cycles);
+    apb_op_write = 1'b0;
+    apb_op_address = ADDR_CTRL;
+    apb_op_wdata = 32'h0;
+    apb_reset_cycles = low_cycles;
+    apb_reset_op = 1'b1;
+    apb_entry_probe = 1'b1;
+    apb_pending = 1'b1;
+    while (apb_pending) @(posedge pclk);
+    apb_entry_probe = 1'b0;
+  endtask
+
   // CLK RESET CONTROL
 
   task automatic clk_reset_enter(int low_cycles);
@@ -817,6 +870,16 @@ module napoli_tb;
   task automatic clk_reset_pulse(int low_cycles, bit offer);
     clk_reset_enter(low_cycles);
     clk_reset_leave(offer);
+  endtask
+
+  // clk reset that starts as the parser takes beat 1, with transfers offered to its third edge
+  task automatic clk_reset_at_answer(int low_cycles);
+    clk_reset_cycles = low_cycles;
+    clk_reset_hold = 1'b0;
+    reset_entry_probe = 1'b1;
+    while (!in_clk_reset) @(posedge clk);
+    while (in_clk_reset) @(posedge clk);
+    repeat (2) @(posedge clk);
   endtask
 
   // Config that the next frame start will use
@@ -1229,11 +1292,23 @@ module napoli_tb;
     clk_reset_leave(1'b1);
     wait_idle();
 
+    // clk reset as the parser takes beat 1: no port takes the answer, header or beat offered once the reset acts
+    apply_set(stim.random_set(48, 32, 1'b1));
+    stim.push_frame(next_frame_config(), MODE_MIXED);
+    wait_answers(stim.stim_range(5, 15));
+    clk_reset_at_answer(stim.stim_range(5, 12));
+    stim.push_frame(next_frame_config(), MODE_MIXED, 1);
+    wait_idle();
+
     // pclk reset in mid-traffic, an access in the first cycle after it
     apply_set(stim.random_set(48, 24, 1'b1));
     stim.push_frame(next_frame_config(), MODE_MIXED);
     wait_answers(stim.stim_range(10, 30));
     pclk_reset_pulse(stim.stim_range(3, 8));
+    wait_idle();
+
+    // pclk reset with an access started after presetn fell: it completes only once the reset has ended
+    pclk_reset_held_access(stim.stim_range(5, 8));
     wait_idle();
 
     // clk reset under random stalls
