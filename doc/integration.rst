@@ -618,8 +618,9 @@ Rules the core must keep
 - Configuration is applied once per frame: write the registers, write
   ``APPLY``, poll ``STATUS`` until bit 2 reads 1, then send the frame's first
   header. After a reset of ``clk`` alone, apply again.
-- With temporal candidates enabled, the projection unit sends one field per
-  superblock, in superblock order.
+- The projection unit sends fields in order, one for each block that starts a
+  superblock in a frame whose active set enables temporal candidates. A field
+  may arrive while an earlier frame still runs.
 - ``scan_en`` is held at 0 in functional use.
 
 Known limits

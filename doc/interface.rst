@@ -136,7 +136,7 @@ The block is ``w4 = 2 << wcode`` columns wide and ``h4 = 2 << hcode`` rows
 tall. The parser sends the blocks of a frame in the order of its partition
 tree (Z-order inside each superblock, superblocks in raster order), each block
 aligned to its own size and inside one superblock, and the blocks cover the
-frame. A header with ``frame_start`` may follow any block, and the blocks of a
+frame and no block lies wholly outside it. A header with ``frame_start`` may follow any block, and the blocks of a
 frame that ends this way need not cover it. Results
 for headers that break these rules are not specified.
 
@@ -245,12 +245,16 @@ superblock, cell ``(y, x)`` at index ``16y + x``.
 A ``tmv_`` beat carries three entries in bits 33:0, 67:34 and 101:68, for the
 indices ``base``, ``base+1`` and ``base+2``, where ``base`` is in bits 109:102.
 Entries whose index would pass 255 are dropped. Bit 110 (``last``) closes the
-field. Bits 127:111 are ignored. A field must write all 256 entries before its
-``last`` beat; entries that it leaves out read as unspecified values.
+field. Bits 127:111 are ignored. A field must write all 256 entries by its
+last beat, whose own entries are written like any other beat's; entries that
+it leaves out read as unspecified values.
 
-Fields are sent in superblock order, one for every superblock of every frame,
-as long as temporal candidates are enabled. napoli holds the field of the
-current superblock and takes the next one while it works. ``tmv_ready`` is low
+Fields are sent in order, one for each block that starts a superblock in a
+frame whose active set enables temporal candidates. A field may arrive while
+an earlier frame still runs. napoli holds the field of the current superblock
+and takes the next one while it works. A waiting field becomes current when
+the block that starts its superblock starts, before that block's beat 0
+appears. ``tmv_ready`` is low
 while the next field is complete and not yet in use, and for two of every
 three cycles while a beat is written. Each transfer is followed by two cycles with
 ``tmv_ready`` low. Apart from these and a waiting complete field,
@@ -317,7 +321,8 @@ napoli keeps one block open at a time. For block N:
 
 #. header N is taken (``hdr_ready`` is a skid buffer of two headers besides
    the open block, so headers N+1 and N+2 can be taken while block N waits for
-   its answer);
+   its answer; ``hdr_ready`` is low exactly while two taken headers wait to
+   start their blocks);
 #. list N goes out, once the answer of block N-1 has been taken;
 #. ``sel_ready`` rises once the parser has taken beat 1 of list N, and is
    low at all other times;
@@ -624,15 +629,16 @@ header with ``frame_start`` is taken. The steps are:
    clears the waiting mark. Without a waiting set, a frame start keeps the
    active set. The pending set becomes active when the header leaves the
    skid buffer to start its block; while software keeps the ``STATUS[2]``
-   rule below, this cannot be told from the port transfer.
+   rule of the next step, this cannot be told from the port transfer;
+#. software applies a set for every frame, and sends the frame's first header
+   only after ``STATUS[2]`` has read 1.
 
 An ``APPLY`` write, whatever the value of bit 0, completes with
 ``apb_pslverr`` high and has no effect while a request is open, while the
 acknowledge is still high, or while ``STATUS[2]`` shows a waiting set. After a reset of either side ends, ``STATUS``
 settles within 8 ``pclk`` cycles, and software reads it only after that.
 Software therefore applies the set of frame
-F+1 once ``STATUS`` reads 0, and sends F+1's first header only after
-``STATUS[2]`` has read 1. A set is never overwritten before a frame has used
+F+1 once ``STATUS`` reads 0. A set is never overwritten before a frame has used
 it.
 
 Resets
@@ -640,7 +646,8 @@ Resets
 
 ``rst_n`` and ``presetn`` act after a two-flop synchronizer in their own
 domain, so each takes effect two or three cycles after the port falls and ends
-two or three cycles after it rises.
+two or three cycles after it rises. Each reset must stay low for at least four
+cycles of its own clock.
 The ready outputs (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
 ``apb_pready``) are registered and gated by a copy of their domain's
 synchronized reset, so each is low from the cycle in which its domain's reset
