@@ -154,8 +154,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_FILES)
 # ECO
 # A round of repair on the extracted, routed layout. It is written back as the fill stage's result, and the final
 # report and the GDS are made again from it.
-# The 950 MHz grade's late clock branches are judged first, in a session of their own, and the round moves them.
-CLOCK_BRANCH_LIST = $(if $(filter 850,$(GRADE)),,$(abspath $(LAYOUT_DIR)/clock_branches.txt))
+# Late clock branches are judged first, in a session of their own, and the round moves them.
+CLOCK_BRANCH_LIST = $(abspath $(LAYOUT_DIR)/clock_branches.txt)
 $(LAYOUT_DIR)/eco.done: $(RESULTS)/6_final.gds flow/eco.tcl flow/clock_branches.tcl
 	mkdir -p $(LAYOUT_DIR)
 	$(if $(CLOCK_BRANCH_LIST),$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_branches.tcl CLOCK_BRANCH_LIST=$(CLOCK_BRANCH_LIST) \
@@ -224,10 +224,15 @@ test: check-grade-files check-grade-files-fails
 
 check-clock: $(LAYOUT_DIR)/clock_tree.txt
 
-# Bounds of 300 ps and 20 ps must fail the clock tree
-check-clock-fails: $(FINAL_DEF)
-	mkdir -p $(LAYOUT_DIR)
-	! CLOCK_STAGE=6_final CLOCK_SPEF=$(RESULTS)/6_final.spef INSERTION_LIMIT=300 SKEW_LIMIT=20 \
+# A tree that passes when judged midway and misses late must fail: the bound is set halfway between the routed
+# tree's midway and late figures, and the skew to 20 ps
+check-clock-fails: $(LAYOUT_DIR)/clock_tree.txt
+	line=$$(grep -E '^(PASS|FAIL)  clk:' $<) && \
+	late=$$(echo "$$line" | sed -n 's/.*insertion \([0-9.]*\) ps late.*/\1/p') && \
+	midway=$$(echo "$$line" | sed -n 's/.*midway \([0-9.]*\) ps.*/\1/p') && \
+	limit=$$(awk -v late="$$late" -v midway="$$midway" 'BEGIN { if (!(late > midway + 1)) exit 1; printf "%.1f", (late + midway) / 2 }') && \
+	echo "clk: midway $$midway ps passes a bound of $$limit ps, late $$late ps must fail it" && \
+	! CLOCK_STAGE=6_final CLOCK_SPEF=$(RESULTS)/6_final.spef INSERTION_LIMIT=$$limit SKEW_LIMIT=20 \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl \
 	  > $(LAYOUT_DIR)/clock_tree_tight.log 2>&1
 	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log

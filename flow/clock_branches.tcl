@@ -1,18 +1,21 @@
 # LATE CLOCK BRANCHES
 # The tree builder can hang a group of leaves at the end of a branch that doubles back. On seed 3 of the 950 MHz
 # grade the MV bank's leaves and SRAMs hung below a chain of leaf buffers that ran from (30.7, 128.1) down to
-# (16.0, 91.4) and back up to (14.4, 165.4), and their sinks came at 349 to 352 ps against the bound of 350 ps.
+# (16.0, 91.4) and back up to (14.4, 165.4), and their sinks came at 349 to 352 ps midway between early and late.
 # Placement parasitics did not show it at the tree stage, so the branches are judged on the routed layout with its
 # extracted parasitics, in a session of their own, because timing queries ahead of the ECO round's repairs changed
 # what they built even where nothing moved.
 #
-# While a sink of clk comes later than CLOCK_BRANCH_LIMIT, the lowest un-gated buffer on its path that can be hung on
+# Arrivals are late ones at SS, with the block's derates, as the tree's own check judges them. While a sink of clk
+# comes later than CLOCK_BRANCH_LIMIT, the lowest un-gated buffer on its path that can be hung on
 # another net is moved there: the net that brings the buffer's latest sink nearest to 5 ps inside the limit without
 # bringing its earliest sink ahead of the tree's earliest, so that skew does not grow. The nets tried are those up to
 # three levels above the buffer and above its six nearest leaves. A net's arrival is taken at its driver's output,
 # with 0.15 ps a micron from its nearest pin to the buffer's input, plus what that estimate misses on the buffer's
-# own net. The moves go to CLOCK_BRANCH_LIST, one line a buffer with its output net and its new net, and the ECO
-# round (eco.tcl) makes them.
+# own net. The new net must not have taken a move already, and its own sinks must lie 15 ps or more inside the limit,
+# since the moved buffer's load delays them (on the 950 MHz grade's first draw of 9c28711 four moves onto one leaf net
+# took the warp solver's mean registers below it from 354 to 378 ps). The moves go to CLOCK_BRANCH_LIST, one line a
+# buffer with its output net and its new net, and the ECO round (eco.tcl) makes them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 foreach corner {slow fast} {
@@ -35,7 +38,7 @@ proc ::clock_arrival {term} {
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "clock branches: no arrival of clk at [[$term getInst] getName]"
   }
-  return [expr {($early + $late) / 2}]
+  return $late
 }
 
 proc ::is_buffer {inst} { regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName] }
@@ -108,6 +111,8 @@ foreach net $tree {
 
 # MOVES
 set moves {}
+set targets [dict create]
+set target_room 15
 set handled [dict create]
 set order [lsort -real -decreasing -index 1 [lmap {term at} $arrival { list $term $at }]]
 foreach entry $order {
@@ -159,13 +164,21 @@ foreach entry $order {
         set driver [::driver_term $candidate]
         if {$driver eq "" || ![::is_buffer [$driver getInst]]} break
         set candidate [[[$driver getInst] findITerm A] getNet]
-        if {$candidate eq "NULL" || $candidate in $own || $candidate ni $tree} break
+        if {$candidate eq "NULL" || $candidate eq $root || $candidate in $own || $candidate ni $tree} break
         if {$candidate ne $parent && $candidate ni $candidates} { lappend candidates $candidate }
       }
     }
 
     set best ""
     foreach candidate $candidates {
+      # A moved buffer loads its new net, which delays every sink already below it: a net takes one move, and only
+      # if its own sinks keep TARGET_ROOM ps inside the limit
+      if {[dict exists $targets $candidate]} continue
+      set own_times {}
+      foreach term [::sinks_below $candidate] {
+        if {$term ni $below} { lappend own_times [dict get $arrival $term] }
+      }
+      if {[llength $own_times] && [tcl::mathfunc::max {*}$own_times] > $limit - $target_room} continue
       set shift [expr {[::reach_arrival $candidate $input $x $y] + $offset - $now}]
       if {$high + $shift <= $limit - 5 && $low + $shift >= $earliest && ($best eq "" || $shift > [lindex $best 0])} {
         set best [list $shift $candidate]
@@ -173,6 +186,7 @@ foreach entry $order {
     }
     if {$best eq ""} continue
     lassign $best shift target
+    dict set targets $target 1
     lappend moves [list [$out getName] [$target getName]]
     foreach term $below { dict set handled $term 1 }
     puts [format "clock branches: %s from %s to %s, %d sinks from %.1f to %.1f ps, estimated %.1f to %.1f ps" \

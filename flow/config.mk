@@ -49,10 +49,10 @@ export BANK_LOOP_ROOM = 200
 export ECO_TAP_BUFFERS = BUF*
 # Spare gates and buffers in SLVT, so that the compare's cells are as fast as revision A's (flow/spare_cells.tcl)
 export SPARE_FLAVOUR = SL
-# Sinks of clk later than this on the routed layout, in ps, have their branch hung on an earlier net before the ECO
-# round (flow/clock_branches.tcl), 10 ps inside the tree's bound
-export CLOCK_BRANCH_LIMIT = 340
 endif
+# Sinks of clk later than this on the routed layout (late arrival at SS), in ps, have their branch hung on an earlier
+# net before the ECO round (flow/clock_branches.tcl), 10 ps inside the tree's bound
+export CLOCK_BRANCH_LIMIT = 340
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
