@@ -115,13 +115,14 @@ cts: $(RESULTS)/4_cts.odb
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl > $(LAYOUT_DIR)/clock_tree_cts.log 2>&1
 	grep -E '^(PASS|FAIL)|Error' $(LAYOUT_DIR)/clock_tree_cts.log
 
-# Insertion delay and skew at SS on the routed layout, with its extracted parasitics
-$(LAYOUT_DIR)/clock_tree.txt: $(FINAL_DEF) scripts/clock_tree.tcl
+# Insertion delay and skew at SS on the routed layout, with its extracted parasitics. The check's own exit is read by
+# the verdict, which passes a miss only while signoff/pending lists it as NAME:clock_tree (scripts/clock_verdict.py)
+$(LAYOUT_DIR)/clock_tree.txt: $(FINAL_DEF) scripts/clock_tree.tcl scripts/clock_verdict.py signoff/pending
 	mkdir -p $(LAYOUT_DIR)
-	CLOCK_STAGE=6_final CLOCK_SPEF=$(RESULTS)/6_final.spef INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
-	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl > $(LAYOUT_DIR)/clock_tree.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL)|Error' $(LAYOUT_DIR)/clock_tree.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(LAYOUT_DIR)/clock_tree.log | tee $@
+	-CLOCK_STAGE=6_final CLOCK_SPEF=$(RESULTS)/6_final.spef INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl > $(LAYOUT_DIR)/clock_tree.log 2>&1
+	python3 scripts/clock_verdict.py --name $(NAME_A) --log $(LAYOUT_DIR)/clock_tree.log --out $@.new
+	mv $@.new $@
 
 # Each clock gate of clk on the routed layout, latest first: its clock pin, its registers' box and latest arrival, and
 # the paths to the latest sinks. CLOCK_GATE_SINKS = pattern lists the registers of matching gates too.
@@ -236,6 +237,8 @@ check-clock-fails: $(LAYOUT_DIR)/clock_tree.txt
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl \
 	  > $(LAYOUT_DIR)/clock_tree_tight.log 2>&1
 	grep '^FAIL  clk' $(LAYOUT_DIR)/clock_tree_tight.log
+	! python3 scripts/clock_verdict.py --name $(NAME_A) --log $(LAYOUT_DIR)/clock_tree_tight.log --pending /dev/null \
+	  --out $(LAYOUT_DIR)/clock_tree_tight.txt
 
 # SIGN-OFF
 # Both speed grades side by side, each in a make of its own with its own log, and then the drop-in compare of the

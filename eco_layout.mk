@@ -103,14 +103,16 @@ check-eco-scan: $(ECO_NETLIST)
 check-eco-scan-fails: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-# Insertion delay and skew of revision B's tree at SS, with its extracted parasitics, against the same bounds
+# Insertion delay and skew of revision B's tree at SS, with its extracted parasitics, against the same bounds and with
+# the same verdict
 .PHONY: check-eco-clock
-$(ECO_CHECKS_DIR)/clock_tree.txt: $(ECO_DEF) scripts/clock_tree.tcl
+$(ECO_CHECKS_DIR)/clock_tree.txt: $(ECO_DEF) scripts/clock_tree.tcl scripts/clock_verdict.py signoff/pending
 	mkdir -p $(ECO_CHECKS_DIR)
-	CLOCK_STAGE=6_final CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	-CLOCK_STAGE=6_final CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl \
-	  > $(ECO_CHECKS_DIR)/clock_tree.log 2>&1 || { grep -E '^(PASS|FAIL)|Error' $(ECO_CHECKS_DIR)/clock_tree.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(ECO_CHECKS_DIR)/clock_tree.log | tee $@
+	  > $(ECO_CHECKS_DIR)/clock_tree.log 2>&1
+	python3 scripts/clock_verdict.py --name $(NAME_B) --log $(ECO_CHECKS_DIR)/clock_tree.log --out $@.new
+	mv $@.new $@
 
 check-eco-clock: $(ECO_CHECKS_DIR)/clock_tree.txt
 

@@ -44,8 +44,11 @@ proc ::clock_arrival {term} {
 proc ::is_buffer {inst} { regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName] }
 proc ::is_gate {inst} { regexp {^ICG} [[$inst getMaster] getName] }
 
-# Sinks below a net, through buffers, inverters and clock gates
+# Sinks below a net, through buffers, inverters and clock gates; the tree does not change here, so each net's list is
+# kept once found
+set ::sinks_found [dict create]
 proc ::sinks_below {net} {
+  if {[dict exists $::sinks_found $net]} { return [dict get $::sinks_found $net] }
   set sinks {}
   foreach term [$net getITerms] {
     if {[$term getIoType] ne "INPUT"} continue
@@ -57,6 +60,7 @@ proc ::sinks_below {net} {
       lappend sinks $term
     }
   }
+  dict set ::sinks_found $net $sinks
   return $sinks
 }
 
@@ -144,6 +148,9 @@ foreach entry $order {
     set out [[$buffer getFirstOutput] getNet]
     set own [::tree_nets $out]
     set below [::sinks_below $out]
+    set below_set [dict create]
+    foreach term $below { dict set below_set $term 1 }
+    set latest_below [dict create]
     set times [lmap term $below { dict get $arrival $term }]
     set high [tcl::mathfunc::max {*}$times]
     set low [tcl::mathfunc::min {*}$times]
@@ -174,11 +181,17 @@ foreach entry $order {
       # A moved buffer loads its new net, which delays every sink already below it: a net takes one move, and only
       # if its own sinks keep TARGET_ROOM ps inside the limit
       if {[dict exists $targets $candidate]} continue
-      set own_times {}
-      foreach term [::sinks_below $candidate] {
-        if {$term ni $below} { lappend own_times [dict get $arrival $term] }
+      if {![dict exists $latest_below $candidate]} {
+        set own_latest ""
+        foreach term [::sinks_below $candidate] {
+          if {[dict exists $below_set $term]} continue
+          set at_term [dict get $arrival $term]
+          if {$own_latest eq "" || $at_term > $own_latest} { set own_latest $at_term }
+        }
+        dict set latest_below $candidate $own_latest
       }
-      if {[llength $own_times] && [tcl::mathfunc::max {*}$own_times] > $limit - $target_room} continue
+      set own_latest [dict get $latest_below $candidate]
+      if {$own_latest ne "" && $own_latest > $limit - $target_room} continue
       set shift [expr {[::reach_arrival $candidate $input $x $y] + $offset - $now}]
       if {$high + $shift <= $limit - 5 && $low + $shift >= $earliest && ($best eq "" || $shift > [lindex $best 0])} {
         set best [list $shift $candidate]
