@@ -501,14 +501,15 @@ Revision B stays metal-only on all three draws of global placement, and
 revision A keeps the first draw.
 
 The tree builder can hang a group of leaves below a branch that doubles
-back, and on one draw that put the MV bank's leaves and SRAMs 2.2 ps past
-the tree's 350 ps bound. Before revision A's ECO round, a session of its
+back, and on one draw that put the MV bank's leaves and SRAMs past the
+tree's bound. Before revision A's ECO round, in both grades, a session of its
 own reads the routed layout with its extracted parasitics, and every
-un-gated buffer whose sinks come after 340 ps is hung on a nearby net that
-brings them near 335 ps without moving them ahead of the tree's earliest
-sink (``flow/clock_branches.tcl``). The round makes the moves and repairs
-after them. A draw with no sink past 340 ps is left as it was, and the
-850 MHz grade sets no such limit.
+un-gated buffer whose sinks come after 340 ps late is hung on a nearby net
+that brings them near 335 ps without moving them ahead of the tree's
+earliest sink (``flow/clock_branches.tcl``). A net takes one such buffer,
+and only where its own sinks stay 15 ps inside 340 ps, since the new load
+delays them. The round makes the moves and repairs after them. A draw with no
+sink past 340 ps is left as it was.
 
 Clock and power
 ---------------
@@ -587,10 +588,14 @@ The latest sink, an MV bank SRAM in the northwest, sets the budget at SS:
      - 334
      - 350
 
-So only about 16 ps of insertion margin is left at SS, and a change that adds
-a level anywhere on the latest path spends all of it. The bound is judged at
-SS without the timing derates (midway between the early and the late
-arrival). With the 5% late derate the latest sink would read about 350.7 ps.
+So only about 16 ps of insertion margin is left at SS without the derates,
+and a change that adds a level anywhere on the latest path spends all of it.
+The bound holds with OCV: the own clock check judges the latest sink's late
+arrival at SS, with the 5% late derate, against 350 ps, where this budget's
+latest sink would read about 350.7 ps, and the timer's skew with the same
+derates against 80 ps. A late-branch step on the routed layout hangs a branch
+whose sinks come after 340 ps late on an earlier net, before the ECO round
+(``flow/clock_branches.tcl``).
 
 The ECO's new flop takes an existing ungated leaf near the bank control. It
 must not be the leaf of the latest sink, the leaf must stay within the 30
