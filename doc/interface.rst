@@ -644,16 +644,19 @@ it.
 Resets
 ------
 
-``rst_n`` and ``presetn`` act after a two-flop synchronizer in their own
-domain, so each takes effect two or three cycles after the port falls and ends
-two or three cycles after it rises. Each reset must stay low for at least four
-cycles of its own clock.
+``rst_n`` and ``presetn`` each pass a two-flop synchronizer in their own
+domain. The synchronizer's output closes the domain's ready ports two or three
+cycles after the port falls. ``presetn`` takes effect on the ``pclk`` side in
+the same cycle; ``rst_n`` takes effect on the ``clk`` side one cycle later,
+three or four cycles after the port falls, and ends three or four cycles
+after it rises. Each reset must stay low for at least four cycles of its own
+clock.
 The ready outputs (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
-``apb_pready``) are registered and gated by a copy of their domain's
-synchronized reset, so each is low from the cycle in which its domain's reset
-takes effect until one cycle after the reset ends. Both list valids are registered, so each is
-low from one cycle after the ``clk`` reset takes effect until one cycle after
-it ends. An access phase in that last cycle completes one cycle later. Once a reset of
+``apb_pready``) are registered and gated by their domain's synchronizer
+output, so each is low from the cycle in which its domain's reset takes effect
+(on the ``clk`` side from the cycle before) until one cycle after the reset
+ends. Both list valids are registered, so each is low from one cycle after
+the ``clk`` reset takes effect until one cycle after it ends. An access phase in that last cycle completes one cycle later. Once a reset of
 ``clk`` ends, ``hdr_ready`` and ``tmv_ready`` are high, and ``sel_ready``,
 both list valids and ``lst_last`` are low until a transfer changes them.
 

@@ -320,15 +320,16 @@ Clocks, resets and test
   flops have no asynchronous pins. ``rst_n`` and ``presetn`` each enter a
   two-flop synchronizer in their own domain, and nothing else reads them.
 - Each ready port (``hdr_ready``, ``sel_ready``, ``tmv_ready``,
-  ``apb_pready``) is its registered ready gated by a copy of its domain's
-  synchronized reset, so that no port accepts a transfer in a cycle in which
-  its domain is in reset. Each copy is a flop of its own that takes the first
-  stage on the same edge as the second stage, so it sits beside its port.
-  Gated by the second stage itself, which sits among the registers it resets,
-  the three ``clk`` ports' paths crossed the die, and the tree builder made
-  the tree later to give them room: 332 to 355 ps at the tree stage of the
-  850 MHz grade's seed 3, against 307 to 326 ps with the copies and 294 to
-  315 ps before the gating.
+  ``apb_pready``) is its registered ready gated by its domain's synchronizer
+  output, so that no port accepts a transfer in a cycle in which its domain
+  is in reset. On ``clk`` that output drives the three ports' gates and one
+  more register, and that register resets the domain one cycle later, so the
+  synchronizer sits beside the ports and the register among the logic. Gated
+  by the one flop that reset the whole domain, the ports' paths crossed the
+  die, and the 850 MHz grade's tree on seed 3 came 332 to 355 ps at the tree
+  stage against 294 to 315 ps before the gating; a copy of the second stage
+  for each port is refused by sign-off's crossing check, since a first stage
+  must feed one flop alone.
 - Eight scan chains: 0 to 6 on ``clk``, balanced within two flops, and 7 on
   ``pclk``. No chain mixes clocks or ends on a synchronizer's first stage. The
   scan flop has only QN, so the chains invert.

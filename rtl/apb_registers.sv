@@ -2,7 +2,7 @@
 module apb_registers (
   input  logic            pclk,
   input  logic            preset,
-  input  logic            ready_reset, // a copy of preset, for the ready port alone
+  input  logic            port_reset,  // the reset synchronizer's output, equal to preset
 
   // APB
   input  logic            apb_psel,
@@ -89,8 +89,8 @@ module apb_registers (
   // Read data and error are registered before the access phase, and again in
   // a held access phase, so both come from flops when the master samples them.
   // The apply decision is made at the same edge as the error it reports.
-  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
-  assign apb_pready = ready_held & ~ready_reset;
+  // The ready port is low in every cycle in which the reset is asserted.
+  assign apb_pready = ready_held & ~port_reset;
   assign capture = apb_psel & ~(apb_penable & apb_pready);
   assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
 

@@ -2,7 +2,7 @@
 module header_queue (
   input  logic        clk,
   input  logic        reset,
-  input  logic        ready_reset, // a copy of reset, for the ready port alone
+  input  logic        port_reset,  // the reset synchronizer's output, one cycle ahead of reset
   input  logic        scan_en,
 
   // HEADER PORT
@@ -29,8 +29,8 @@ module header_queue (
   logic skid_clk;
 
   // TRANSFERS
-  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
-  assign hdr_ready = ready_held & ~ready_reset;
+  // The ready port is low in every cycle in which the reset is asserted, and in the cycle before it.
+  assign hdr_ready = ready_held & ~port_reset;
   assign push = hdr_valid & hdr_ready;
   assign head_load = (~head_valid | head_taken) & (skid_valid | push);
   assign skid_load = push & head_valid & ~head_taken;

@@ -2,7 +2,7 @@
 module motion_update (
   input  logic         clk,
   input  logic         reset,
-  input  logic         ready_reset, // a copy of reset, for the ready port alone
+  input  logic         port_reset,  // the reset synchronizer's output, one cycle ahead of reset
 
   // ANSWER PORT
   input  logic         sel_valid,
@@ -41,8 +41,8 @@ module motion_update (
   logic [7:0] narrow_mask;
 
   // ANSWER PORT
-  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
-  assign sel_ready = ready_held & ~ready_reset;
+  // The ready port is low in every cycle in which the reset is asserted, and in the cycle before it.
+  assign sel_ready = ready_held & ~port_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

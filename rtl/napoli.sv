@@ -51,29 +51,26 @@ module napoli #(
 );
 
   // RESETS
-  // Each ready port is gated by a copy of its domain's synchronized reset: hdr_ready, sel_ready, tmv_ready and
-  // apb_pready
-  logic       reset;
-  logic [2:0] ready_reset;
-  logic       preset;
-  logic       pready_reset;
+  // Each ready port (hdr_ready, sel_ready, tmv_ready, apb_pready) is gated by its domain's synchronizer output
+  logic reset;
+  logic port_reset;
+  logic preset;
+  logic pport_reset;
 
   reset_sync #(
-    .COPIES (3)
+    .PORT_STAGE (1'b1)
   ) u_clk_reset (
     .clk        (clk),
     .reset_n_in (rst_n),
     .reset      (reset),
-    .reset_copy (ready_reset)
+    .port_reset (port_reset)
   );
 
-  reset_sync #(
-    .COPIES (1)
-  ) u_pclk_reset (
+  reset_sync u_pclk_reset (
     .clk        (pclk),
     .reset_n_in (presetn),
     .reset      (preset),
-    .reset_copy (pready_reset)
+    .port_reset (pport_reset)
   );
 
   assign scan_out = 8'd0;
@@ -96,7 +93,7 @@ module napoli #(
   apb_registers u_apb_registers (
     .pclk                 (pclk),
     .preset               (preset),
-    .ready_reset          (pready_reset),
+    .port_reset           (pport_reset),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),
     .apb_pwrite           (apb_pwrite),
@@ -144,7 +141,7 @@ module napoli #(
   header_queue u_header_queue (
     .clk        (clk),
     .reset      (reset),
-    .ready_reset (ready_reset[0]),
+    .port_reset (port_reset),
     .scan_en    (scan_en),
     .hdr_valid  (hdr_valid),
     .hdr_ready  (hdr_ready),
@@ -231,7 +228,7 @@ module napoli #(
   motion_update u_motion_update (
     .clk                 (clk),
     .reset               (reset),
-    .ready_reset         (ready_reset[1]),
+    .port_reset          (port_reset),
     .sel_valid           (sel_valid),
     .sel_ready           (sel_ready),
     .sel_data            (sel_data),
@@ -319,7 +316,7 @@ module napoli #(
   temporal_buffer u_temporal_buffer (
     .clk            (clk),
     .reset          (reset),
-    .ready_reset    (ready_reset[2]),
+    .port_reset     (port_reset),
     .scan_en        (scan_en),
     .tmv_valid      (tmv_valid),
     .tmv_ready      (tmv_ready),

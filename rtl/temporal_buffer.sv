@@ -2,7 +2,7 @@
 module temporal_buffer (
   input  logic            clk,
   input  logic            reset,
-  input  logic            ready_reset, // a copy of reset, for the ready port alone
+  input  logic            port_reset,  // the reset synchronizer's output, one cycle ahead of reset
   input  logic            scan_en,
 
   // PROJECTED MOTION FIELD
@@ -69,8 +69,8 @@ module temporal_buffer (
   // ENTRY WRITES
   // Each beat is written one entry per cycle, so tmv_ready is high in one
   // cycle of three and stays low from a last beat until its field is used.
-  // The ready port is low in every cycle in which the reset is asserted, by a copy of it beside the port.
-  assign tmv_ready = ready_held & ~ready_reset;
+  // The ready port is low in every cycle in which the reset is asserted, and in the cycle before it.
+  assign tmv_ready = ready_held & ~port_reset;
   assign next_slot = {write_slot[1:0], tmv_valid & tmv_ready};
   assign field_ready_next = field_switch ? 1'b0 : (field_ready | (write_slot[2] & beat[110]));
 
