@@ -116,7 +116,7 @@ cts: $(RESULTS)/4_cts.odb
 	grep -E '^(PASS|FAIL)|Error' $(LAYOUT_DIR)/clock_tree_cts.log
 
 # Insertion delay and skew at SS on the routed layout, with its extracted parasitics. The check's own exit is read by
-# the verdict, which passes a miss only while signoff/pending lists it as NAME:clock_tree (scripts/clock_verdict.py)
+# the verdict, which passes a miss only while signoff/pending lists it as clock_tree:NAME (scripts/clock_verdict.py)
 $(LAYOUT_DIR)/clock_tree.txt: $(FINAL_DEF) scripts/clock_tree.tcl scripts/clock_verdict.py signoff/pending
 	mkdir -p $(LAYOUT_DIR)
 	-CLOCK_STAGE=6_final CLOCK_SPEF=$(RESULTS)/6_final.spef INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \

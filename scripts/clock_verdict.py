@@ -2,7 +2,7 @@
 """Verdict of the own clock-tree check (scripts/clock_tree.tcl) for one sign-off configuration.
 
 The check's log must hold a PASS or FAIL line for every clock it names and no error. A FAIL is pending, and ends this
-script with 0, only while signoff/pending has a row NAME:clock_tree for the configuration; a row under which nothing
+script with 0, only while signoff/pending has a row clock_tree:NAME for the configuration; a row under which nothing
 fails is itself a failure, as sign-off treats its own rows. The PASS, FAIL and PENDING lines go to --out.
 """
 import argparse
@@ -35,7 +35,7 @@ def main():
     try:
         with open(args.pending) as handle:
             for line in handle:
-                if re.match(rf"^{re.escape(args.name)}:clock_tree\s", line):
+                if re.match(rf"^clock_tree:{re.escape(args.name)}\s", line):
                     row = line.split(None, 1)[1].strip() if len(line.split(None, 1)) > 1 else ""
     except FileNotFoundError:
         pass
@@ -43,16 +43,16 @@ def main():
     failed = [line for line in lines if line.startswith("FAIL")]
     out = list(lines)
     if problems:
-        out += [f"FAIL  {args.name}:clock_tree: {problem}" for problem in problems]
+        out += [f"FAIL  clock_tree:{args.name}: {problem}" for problem in problems]
         status = 1
     elif failed and row is not None:
-        out.append(f"PENDING  {args.name}:clock_tree: {row}")
+        out.append(f"PENDING  clock_tree:{args.name}: {row}")
         status = 0
     elif failed:
-        out.append(f"FAIL  {args.name}:clock_tree: the tree misses its bounds and no pending row lists it")
+        out.append(f"FAIL  clock_tree:{args.name}: the tree misses its bounds and no pending row lists it")
         status = 1
     elif row is not None:
-        out.append(f"FAIL  {args.name}:clock_tree: pending, but nothing fails; the row must be removed")
+        out.append(f"FAIL  clock_tree:{args.name}: pending, but nothing fails; the row must be removed")
         status = 1
     else:
         status = 0
