@@ -261,10 +261,11 @@ alone. The review recomputed the budget, the counts and the margins.
        it reads 350.7 ps against 350, and the budget column leaves nothing
        for derates or the ECO.
      - minor
-     - None in this revision. The insertion bound is judged at SS midway
-       between the early and the late arrival, as the own clock check has
-       always done, and the plan now says so and gives the derated figure.
-       The small margin is listed as open in the README.
+     - The own clock check judges the latest sink's late arrival at SS,
+       with the 5% derate, against 350 ps, and the timer's skew with the
+       same derates against 80 ps (DR-35). The 950 MHz grade's tree misses
+       the bound, and the miss stands as a pending row and is open in the
+       README.
      - own clock check on each layout
    * - CR-2
      - The plan's rule "the register leaf nearest to it" would allow an
@@ -452,3 +453,38 @@ Findings after closure
        window touches, but for one tap cell. The script fails on two
        windows of one tile and on shapes that fit two tiles or none.
      - ``make drc-windows-fails``; the six stored draws (DRC records)
+   * - DR-33
+     - A 128x128 block whose neighbours follow an affine field got a fitted
+       candidate whose translation was the samples' mean motion put at the
+       block's corner: 238 units (30 pixels) off the least-squares model
+       at the anchor, and up to 344 units over random fields.
+     - serious
+     - The translation is the fitted motion at the anchor,
+       ``rshift((1024 Su - da Sx - db Sy) N(n), 22)`` (Interface, Fitted
+       model). The solver takes off each gain's term in the cycle after the
+       gain, and the warp unit offers its result from the rank in the cycle
+       in which the fit is done, so the interval stays 16 cycles.
+     - bench (the model's translation), all 12 runs; interval with two and
+       three lanes
+   * - DR-34
+     - A reset of ``clk`` that starts as the parser takes beat 1: the
+       answer, a header and a field beat offered in the cycle after the
+       synchronizer's second stage takes the low level were taken, since the
+       ready flops clear on the same edge as the logic, and were lost. The
+       same held for an APB access on ``pclk``.
+     - serious
+     - Each ready port is its registered ready gated by the synchronizer's
+       output. On ``clk`` the logic takes that output one register later, so
+       the synchronizer sits beside the ports.
+     - bench run ``resets`` (the reset that starts at beat 1, and the APB
+       access held through a reset); sign-off's crossing check
+   * - DR-35
+     - The own clock check took each sink midway between its early and late
+       arrival, so a tree up to about 367 ps late passed the 350 ps bound
+       that the requirements set with OCV.
+     - serious
+     - The check judges the latest late arrival and the timer's skew with
+       the derates (the clock gates' enable checks left out). A miss passes
+       ``make`` only as a pending row ``clock_tree:NAME``.
+     - ``make check-clock-fails`` (a bound between the midway and late
+       figures); the own clock check on every draw
