@@ -27,20 +27,15 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # FLOORPLAN
-# The scan flops are swapped in before the core is sized, so that the core takes the netlist as it is placed, with
-# the macros, at 52% utilization, 1.6 times as tall as wide and 2.16 um inside the die. Macro columns, channels,
-# blockages, the ECO room, the grid and the pins follow from the outline that this gives.
+# Both grades take release 1.4's die and core. Release 1.4 sized its core from the netlist as placed, with the macros,
+# at 52% utilization, 1.6 times as tall as wide and 2.16 um inside the die, and macro columns, channels, blockages, the
+# ECO room, the grid and the pins follow from that outline. Sized so, release 1.6's larger netlist took a die of
+# 54,500 um2 against at most 54,140 and left the 950 MHz grade's outline (REL8), so the utilization at the floorplan
+# is now measured instead of set, and the 950 MHz grade stays a drop-in for the 850 MHz grade.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-ifeq ($(GRADE),850)
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 2.16
-else
-# A faster grade is a drop-in for the 850 MHz grade of release 1.4: it takes that release's die and core as they
-# came from the lines above, so that rows, macro columns, grid and pins are the same, and its utilization at the
-# floorplan is measured instead of set
 export DIE_AREA = 0 0 184.334 292.342
 export CORE_AREA = 2.16 2.16 182.142 289.98
+ifneq ($(GRADE),850)
 # The MV bank's insert registers are held in a region this far around the bank's top edge (flow/bank_region.tcl)
 export BANK_REGION_MARGIN = 20
 # Room left in the bank loop for revision B's compare, in ps (constraints/flow.sdc), and the buffer types that

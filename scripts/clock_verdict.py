@@ -2,8 +2,10 @@
 """Verdict of the own clock-tree check (scripts/clock_tree.tcl) for one sign-off configuration.
 
 The check's log must hold a PASS or FAIL line for every clock it names and no error. A FAIL is pending, and ends this
-script with 0, only while signoff/pending has a row clock_tree:NAME for the configuration; a row under which nothing
-fails is itself a failure, as sign-off treats its own rows. The PASS, FAIL and PENDING lines go to --out.
+script with 0, only while signoff/pending has a row clock_tree:NAME for the configuration whose first figure
+"N ps late" is at least the failing clock's late insertion delay, and only where the skew is within its limit: a row
+covers the insertion delay it states and nothing more. A row under which nothing fails is itself a failure, as
+sign-off treats its own rows. The PASS, FAIL and PENDING lines go to --out.
 """
 import argparse
 import re
@@ -41,7 +43,25 @@ def main():
         pass
 
     failed = [line for line in lines if line.startswith("FAIL")]
+    uncovered = []
+    if failed and row is not None:
+        stated = re.search(r"(\d+(?:\.\d+)?) ps late", row)
+        if not stated:
+            uncovered.append("the pending row states no late figure")
+        for line in failed:
+            figures = re.match(r"^FAIL  (\S+): insertion ([0-9.]+) ps late \(limit ([0-9.]+);.*?\), "
+                               r"skew ([0-9.]+) ps \(limit ([0-9.]+)[;)]", line)
+            if not figures:
+                uncovered.append(f"unread line: {line}")
+                continue
+            clock, late, _, skew, skew_limit = figures.groups()
+            if float(skew) > float(skew_limit):
+                uncovered.append(f"{clock} skew {skew} ps over its limit of {skew_limit} ps, which no pending row lists")
+            if stated and float(late) > float(stated.group(1)) + 0.05:
+                uncovered.append(f"{clock} arrives {late} ps late, later than the pending row's {stated.group(1)} ps")
     out = list(lines)
+    if uncovered:
+        problems += uncovered
     if problems:
         out += [f"FAIL  clock_tree:{args.name}: {problem}" for problem in problems]
         status = 1

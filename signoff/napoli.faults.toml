@@ -75,11 +75,13 @@ says = "FAIL  utilisation"
 
 # CLOCK TREE
 # Bounds that no routed tree meets. An earlier result does not depend on the Makefile, so it is removed.
+# A pending row covers only the late figure it states, with the skew within its bound, so the 1 ps skew bound is
+# caught as a miss that no row lists.
 [[fault]]
 name = "clock_bounds"
 build = '''sed -i -E 's/^(CLOCK_INSERTION_LIMIT =).*/\1 50/; s/^(CLOCK_SKEW_LIMIT =).*/\1 1/' Makefile && rm -f build/layout/clock_tree.txt'''
 command = "make check-clock NUM_CORES=1 -o build/layout/eco.done"
-says = "FAIL  clk"
+says = "FAIL  clock_tree:"
 needs = ["build/flow/results/asap7/napoli/base/6_final.odb", "build/flow/results/asap7/napoli/base/6_final.spef"]
 
 # HAND-OFF VIEWS

@@ -64,11 +64,13 @@ needs = ["build/eco/layout/napoli_eco_final.v"]
 
 # CLOCK TREE
 # Bounds that no routed tree meets. An earlier result does not depend on the Makefile, so it is removed.
+# A pending row covers only the late figure it states, with the skew within its bound, so the 1 ps skew bound is
+# caught as a miss that no row lists.
 [[fault]]
 name = "clock_bounds"
 build = '''sed -i -E 's/^(CLOCK_INSERTION_LIMIT =).*/\1 50/; s/^(CLOCK_SKEW_LIMIT =).*/\1 1/' Makefile && rm -f build/eco/checks/clock_tree.txt'''
 command = "make check-eco-clock NUM_CORES=1 -o build/eco/layout/eco.done"
-says = "FAIL  clk"
+says = "FAIL  clock_tree:"
 needs = ["build/flow/results/asap7/napoli/eco/6_final.odb", "build/flow/results/asap7/napoli/eco/6_final.spef"]
 
 # HAND-OFF VIEWS
