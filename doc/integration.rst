@@ -2,22 +2,44 @@ Integration notes
 =================
 
 napoli is one hard block per decoder core, so the media chip places two
-copies. Each copy is a flat ASAP7 layout of 184.334 by 292.342 um (REL7)
-with a clock tree, power grid and scan chains of its own. The block comes
-in two speed grades from one RTL, 850 MHz (1.176 ns) and 950 MHz
-(1.052 ns), and each grade in revision A and revision B. The 950 MHz grade
-drops into the 850 MHz grade's place, with the same outline, pins, macros
-and grid. These notes give what the core integrator receives and what the
+copies. Each copy is a flat ASAP7 layout with a clock tree, power grid and
+scan chains of its own. The block comes in two speed grades from one RTL,
+850 MHz (1.176 ns) and 950 MHz (1.052 ns), and each grade in revision A and
+revision B. These notes give what the core integrator receives and what the
 core must provide around the block. Port behaviour is in the interface
 specification.
 
-Release 1.4 (9b2dd46) released the 850 MHz grade, and release 1.5
-(a4c4d00) adds the 950 MHz grade. The release run REL7 built and signed off
-all four layouts from a clean clone of a4c4d00, with no stop and no step
-done by hand. L5's final DEF is release 1.4's byte for byte, and L6's and
-RB9's equal those of the candidate run REL6 (badac5e), which failed the
-grade's faults groups on two generated fault entries since mended. Every
-figure below names its run.
+Release 1.4 (9b2dd46) released the 850 MHz grade and release 1.5 (a4c4d00)
+added the 950 MHz grade. Release 1.6 (e96b36f) makes three changes that the
+core sees:
+
+- the fitted warp model's translation is the least-squares motion at the
+  anchor (interface specification, Fitted model);
+- the ready ports are gated by their domain's reset synchronizer, and the
+  ``clk`` side's logic enters and leaves reset a cycle later than before
+  (Resets below);
+- the own clock check judges the latest sink's late arrival at SS, with the
+  block's derates, against 350 ps and the timer's skew against 80 ps.
+
+The release run REL8 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of e96b36f. It ran for 52 minutes, ended with exit 2 and stopped after
+revision A's sign-offs. The faults group failed in both grades on its fault
+``clock_bounds``, which looked for a line that the clean copy printed too.
+957433e and bf81e64 give both grades release 1.4's die and core again and
+mend the entry, which now looks for the verdict's ``FAIL  clock_tree:``.
+REL8's 850 MHz layout is superseded, and its figures are not given here.
+
+No release run of the mended flow was made, so release 1.6 is not released.
+The layouts of bf81e64's flow were signed off one configuration at a time,
+in the builds of the draws (SG1 to SG4). L7 is the 850 MHz grade's revision
+A in release 1.4's outline (seed 2 of global placement) and RB10 its
+revision B. L8 is REL8's 950 MHz layout (seed 1), unchanged, and RB11 its
+revision B. SG2 ran L8's faults group again, and REL8 had passed its other
+28 checks. No views, power-up check, layer report, spare report or gate
+report was made for these layouts; the drop-in compare ran on the two
+abstracts alone. Every figure below names
+its run. A figure of REL7 is of release 1.5's layouts (L5, RB8, L6, RB9) and
+is given only where no later run made one.
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +47,27 @@ figure below names its run.
    * - Grade
      - Revision
      - Layout
-     - Sign-off in REL7
+     - Sign-off
    * - 850 MHz
      - A
-     - L5
-     - OPEN, 28 checks passed, faults 10 of 10, the placed-instance goal
-       open (a pending row), as in release 1.4
+     - L7
+     - SG1: OPEN, 28 checks passed, faults 10 of 10, the placed-instance
+       goal open (a pending row)
    * - 850 MHz
      - B
-     - RB8
-     - OPEN, 29 checks passed, faults 13 of 13, the placed-instance goal
-       open
+     - RB10
+     - SG4: FAIL, 27 checks passed, faults 13 of 13. Setup failed at SS
+       (-157.9 ps, 255 of 28,804 endpoints) and so did the RTL compare
+       (Revision A and revision B). The placed-instance goal is open
    * - 950 MHz
      - A
-     - L6
-     - PASS, 29 checks passed, faults 10 of 10
+     - L8
+     - REL8: FAIL, 28 checks passed, faults 9 of 10 (``clock_bounds``).
+       SG2: faults 10 of 10
    * - 950 MHz
      - B
-     - RB9
-     - PASS, 30 checks passed, faults 13 of 13
+     - RB11
+     - SG3: not finished, no verdict or report
 
 Hand-off views
 --------------
@@ -63,8 +87,8 @@ B abstract, for example, is ``build/g950/views/napoli_eco.lef``.
    :header-rows: 1
 
    * - View
-     - Revision A (L5, L6)
-     - Revision B (RB8, RB9)
+     - Revision A
+     - Revision B
      - Made by
    * - layout
      - ``napoli.gds``
@@ -99,9 +123,7 @@ B abstract, for example, is ``build/g950/views/napoli_eco.lef``.
 The cell is ``napoli`` in every view of both grades, and the model
 libraries are named ``napoli_slow`` and ``napoli_fast`` (``napoli_eco_slow``
 and ``napoli_eco_fast``) in both grades. The core must therefore take all
-its views from one grade's folder. In REL7 each GDS file is about 153 MB
-(850 MHz) or 167 MB (950 MHz), each parasitics file 172 to 198 MB, each
-netlist about 12 MB, each model about 2.5 MB and each abstract 156 kB.
+its views from one grade's folder.
 
 The checks load the abstract in a fresh OpenROAD session and the GDS in
 KLayout with the abstract's outline, read each model into OpenSTA, and read
@@ -110,18 +132,24 @@ The abstract, the GDS labels and both models carry exactly the 1,009 ports of
 the netlist, and revision B's abstract must equal revision A's. Each model
 is also timed in a top that holds one instance of it, under the same
 constraints as the layout, and every port's worst setup and hold slack must
-match the routed layout's within 3 ps. REL7 built and checked the views of
-all four layouts inside ``make signoff``. Over the 1,958 port slacks of
-each model, those of L5 and RB8 matched within 1.06 ps and those of L6 and
-RB9 within 0.95 ps. In both grades the largest difference is a setup slack
-at the slow corner.
+match the routed layout's within 3 ps.
 
-In REL7 the 950 MHz grade's abstract had the size (184.334 x 292.342 um) and
-the 1,011 pins of the 850 MHz grade's, each with the same direction, layer
-and shapes, and a copy with ``tmv_valid`` moved failed the compare.
+The views of release 1.6 have been neither built nor checked, because REL8
+stopped before them and SG1 to SG4 are sign-offs only. On release 1.5's
+layouts, REL7's models matched the layout's port slacks within 1.06 ps (L5
+and RB8) and 0.95 ps (L6 and RB9).
 
 Outline and pins
 ----------------
+
+Both grades take release 1.4's die of 184.334 by 292.342 um (53,889 um2,
+against a goal of at most 54,140 um2) and its core of 179.982 by 287.82 um.
+Sign-off measured these on L7 (SG1) and L8 (REL8). Macro columns, channels
+and pins follow from the outline, so the 950 MHz grade is again a drop-in
+outline for the 850 MHz grade. The drop-in compare of L8's abstract with
+L7's found the same size and all 1,011 pins with their direction, layer and
+shapes, and a copy with ``tmv_valid`` moved failed (runs/drop_in_SG1.txt,
+the abstracts written from the final DEFs of SG1 and REL8).
 
 Signal pins are 0.024 by 0.084 um on the 48 nm tracks that M4 and M5 share.
 
@@ -155,21 +183,21 @@ Signal pins are 0.024 by 0.084 um on the 48 nm tracks that M4 and M5 share.
 The floorplan spreads the west pins from 2 um above the bottom edge to 2 um
 below the top edge and the south pins from 10 um inside each corner, and
 puts ``clk`` 2.004 um and ``rst_n`` 3.444 um west of the southeast corner,
-where the core's clock spine ends. The pins' coordinates on release 1.4's
-outline are not recorded, but the drop-in compare found every pin of L6 in
-the place of L5's (REL7). The abstract obstructs every layer from M1 to M9
-over the whole outline, so no core wire crosses the block.
+where the core's clock spine ends. The pins' coordinates are not recorded.
+On release 1.5's layouts the drop-in compare found every pin of L6 in the
+place of L5's (REL7). The abstract obstructs every layer from M1 to M9 over
+the whole outline, so no core wire crosses the block.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9, nine straps each, 1.6 um wide at a pitch
-of 20 um (18 M9 pin shapes in the layer reports of both grades, REL7). The
-``VDD`` straps are centred at x = 8.76 + 20k um and the ``VSS`` straps at
-x = 6.16 + 20k um (k = 0 to 8), as sign-off's power sources give them.
-``make signoff`` checks those sources against each grade's final DEF before
-its sign-off, so both grades have the same straps (REL7). The straps' ends
-on release 1.4's outline are not recorded. The models have no supply pins.
+of 20 um. The ``VDD`` straps are centred at x = 8.76 + 20k um and the
+``VSS`` straps at x = 6.16 + 20k um (k = 0 to 8), as sign-off's power
+sources give them. ``make signoff`` checks those sources against each
+grade's final DEF before its sign-off, and L8 passed in REL8. SG1 ran
+sign-off alone, and no check of the sources against L7's final DEF is on
+record. The straps' ends are not recorded. The models have no supply pins.
 
 The drop figures hold only if the core's grid joins every strap at least
 every 50 um along it. Sign-off holds the supplies at those points (y = 25,
@@ -177,19 +205,21 @@ every 50 um along it. Sign-off holds the supplies at those points (y = 25,
 against the specification's 3% a rail. The core's drop down to the M9 straps
 comes on top and must be budgeted at the core level.
 
-.. list-table:: Static IR drop, REL7
+.. list-table:: Static IR drop at sign-off
    :header-rows: 1
 
    * - Layout
-     - Drop
-   * - L5
-     - 2.54% (17.81 mV)
-   * - RB8
-     - 2.54% (17.81 mV)
-   * - L6
-     - 2.75% (19.23 mV)
-   * - RB9
-     - 2.75% (19.24 mV)
+     - Run
+     - ``VDD``
+     - ``VSS``
+   * - L7
+     - SG1
+     - 2.52% (17.6 mV)
+     - 2.11% (14.7 mV)
+   * - L8
+     - REL8
+     - 2.76% (19.3 mV)
+     - 2.31% (16.1 mV)
 
 Clocks and insertion delay
 --------------------------
@@ -207,94 +237,94 @@ gives sign-off's mean arrivals, with that driver and sign-off's own
 extraction, and the spread of the port registers around the mean, which may
 be at most 5% of the ``clk`` period.
 
-.. list-table:: Mean clock arrival at the registers, sign-off REL7
+.. list-table:: Mean clock arrival at the registers, sign-off
    :header-rows: 1
 
    * - Layout
+     - Run
      - ``clk``, slow (ps)
      - ``clk``, fast (ps)
      - ``pclk``, slow (ps)
      - ``pclk``, fast (ps)
      - ``clk`` port registers from the mean, slow (ps)
-   * - L5
-     - 291.14
-     - 189.48
-     - 103.67
-     - 70.79
-     - 19.9 (58.8 allowed)
-   * - RB8
-     - 291.21
-     - 189.52
-     - 103.67
-     - 70.79
-     - 19.9 (58.8 allowed)
-   * - L6
-     - 297.62
-     - 196.95
-     - 88.58
-     - 58.81
-     - 18.4 (52.6 allowed)
-   * - RB9
-     - 297.77
-     - 197.04
-     - 88.58
-     - 58.81
-     - 18.2 (52.6 allowed)
+   * - L7
+     - SG1
+     - 307.33
+     - 204.68
+     - 105.94
+     - 71.12
+     - 28.4 (58.8 allowed)
+   * - L8
+     - REL8
+     - 308.10
+     - 203.13
+     - 86.60
+     - 57.04
+     - 14.1 (52.6 allowed)
 
-The ``pclk`` port registers lie within 2.6 ps of their mean at every
-corner. Sign-off read a ``clk`` skew of 39.1 ps (L5), 39.0 ps (RB8),
-52.2 ps (L6) and 52.4 ps (RB9) at the slow corner. The own clock check in
-REL7 read an insertion delay and skew of 313.0 and 41.9 ps on L5 and 329.1
-and 51.2 ps on L6, against 330 and 65 ps.
+The ``pclk`` port registers lie within 1.1 ps of their mean on L7 (SG1)
+and within 0.8 ps on L8 (REL8) at every corner, against 500 ps allowed.
+Sign-off's clock skew, the widest spread of sink arrivals at any corner, was
+50.9 ps on L7 (SG1) and 34.2 ps on L8 (REL8).
+
+The own clock check times the routed layout at SS with the block's
+derates. It judges the latest sink's late arrival against 350 ps and the
+timer's skew against 80 ps, and prints the arrival midway between early and
+late beside them, unjudged. The table gives the check as run in each
+layout's build: L7 and RB10 in the draws D2, L8 in D1 (whose final DEF is
+L8's) and RB11 after its ECO on that build. REL8's clean copy gave L8 the
+same figures.
+
+.. list-table:: Own clock check, ``clk``
+   :header-rows: 1
+
+   * - Layout
+     - Run
+     - Latest sink, late (ps)
+     - Midway (ps)
+     - Skew (ps)
+     - Verdict
+   * - L7
+     - D2
+     - 364.6
+     - 341.6
+     - 71.7
+     - misses 350 ps, pending row ``clock_tree:napoli``
+   * - RB10
+     - D2
+     - 366.2
+     - 342.3
+     - 71.8
+     - misses 350 ps, pending row ``clock_tree:napoli_eco``
+   * - L8
+     - D1 and REL8
+     - 350.2
+     - 326.5
+     - 56.2
+     - misses 350 ps, pending row ``clock_tree:napoli_950``
+   * - RB11
+     - after its ECO
+     - 350.2
+     - 326.5
+     - 56.2
+     - misses 350 ps, pending row ``clock_tree:napoli_950_eco``
+
+``pclk`` passed on every one, at 115.3 ps late and 8.7 ps of skew on L7 and
+RB10 and 94.4 ps and 5.4 ps on L8 and RB11. The other draws of the mended
+flow also miss and stand as pending rows: the 850 MHz grade's seeds 1 and 3
+at 392.7 ps and 360.6 ps late (D2), and the 950 MHz grade's seed 2 at
+357.2 ps (D1). Its seed 3 failed the detailed placement check (D1), and
+revision B's ECO on the 850 MHz grade's seed 3 left 23 shorts (D2).
 
 The models and the standalone constraint files take their mean arrival from
 the views' own timing on the flow's extraction, not from sign-off's, and
 each constraint file states the arrival that it used in a comment. The
 models carry the insertion delay for an ideal edge, without the driver, in
-their clock tree path arcs, whose minimum and maximum the table gives.
-
-.. list-table:: Clock arrival of the views, REL7
-   :header-rows: 1
-
-   * - Layout
-     - ``clk`` mean, slow (ps)
-     - ``clk`` mean, fast (ps)
-     - ``pclk`` mean, slow (ps)
-     - ``pclk`` mean, fast (ps)
-     - ``clk`` tree path arcs, slow (ps)
-     - ``clk`` tree path arcs, fast (ps)
-   * - L5
-     - 290.06
-     - 187.54
-     - 100.23
-     - 67.87
-     - 249.0 to 303.0
-     - 165.3 to 197.2
-   * - RB8
-     - 290.17
-     - 187.60
-     - 100.23
-     - 67.87
-     - 249.2 to 303.0
-     - 165.4 to 197.5
-   * - L6
-     - 296.14
-     - 194.88
-     - 87.45
-     - 57.65
-     - 258.5 to 320.4
-     - 171.6 to 214.8
-   * - RB9
-     - 296.33
-     - 194.99
-     - 87.45
-     - 57.65
-     - 258.5 to 320.6
-     - 171.6 to 214.9
-
-The ``pclk`` arcs run from 82.8 to 89.8 ps (slow) and 57.6 to 63.7 ps (fast)
-in the 850 MHz grade, and from 70.4 to 76.5 ps and 49.4 to 53.2 ps in the
-950 MHz grade.
+their clock tree path arcs. No views of release 1.6 were built, so the arcs
+of its models are not known. Those of release 1.5 (REL7) do not apply, as
+release 1.6's trees are later: sign-off's mean ``clk`` arrival at SS is
+307.33 ps on L7 (SG1) and 308.10 ps on L8 (REL8), against 291.14 ps on L5 and
+297.62 ps on L6 (REL7).
 
 We give one model for each corner because a session with both corners loaded
 gives the fast model the slow corner's clock-to-output times, which hides hold
@@ -354,67 +384,62 @@ Resets
 - ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are asynchronous and active
   low, and each feeds only a two-flop synchronizer in its own domain. Either
   can be asserted alone.
+- Each reset must stay low for at least four cycles of its own clock.
+- The synchronizer's output gates the domain's ready ports (``hdr_ready``,
+  ``sel_ready``, ``tmv_ready``, ``apb_pready``), so they go low two or three
+  cycles after the reset port falls. On ``pclk`` the same output resets the
+  logic, so the ``pclk`` side's reset takes effect two or three cycles after
+  ``presetn`` falls and ends two or three cycles after it rises.
+- On ``clk`` the logic takes the synchronizer's output one register later.
+  The ``clk`` side's reset therefore takes effect three or four cycles after
+  ``rst_n`` falls and ends three or four cycles after it rises, and its ready
+  ports close a cycle before the logic behind them. The interface
+  specification (Resets) gives every port's level in and after a reset.
 - Inside the block the wire from each reset port to its first stage is bounded
   to one ``clk`` period (1,176 or 1,052 ps) by ``set_max_delay
   -ignore_clock_latency``, with no hold check.
 - The models leave out exceptions with ``-to`` or ``-through``, so their reset
   arcs are setup checks that do not carry that bound. The core must bound its
   reset wires with a ``set_max_delay`` of its constraints and not rely on the
-  model for them. In REL7 the slow models give ``rst_n`` 1,080.0 ps of setup
-  slack on L5 and 864.1 ps on L6, where the layout keeps 807.4 and 618.5 ps
-  under its bound, and ``presetn`` 982.6 and 974.5 ps against 889.8 and
-  897.7 ps.
+  model for them.
 
 Power
 -----
 
-All figures are from sign-off REL7 at the typical corner, on the bench's
-workload at each grade's period (9,000 ns at 1.176 ns, 8,000 ns at
-1.052 ns), with activity from a run without cell delays, so glitch power is
-left out. The macros' power is only what their Liberty states, so it and the
+The figures are sign-off's, L7's from SG1 and L8's from REL8, at the
+typical corner. They are taken on the bench's workload at each grade's
+period (9,000 ns at 1.176 ns, 8,000 ns at 1.052 ns), with activity from a
+run without cell delays, so glitch power is left out. The macros' power is only what their Liberty states, so it and the
 total are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part (mW)
-     - L5
-     - RB8
-     - L6
-     - RB9
+     - L7 (SG1)
+     - L8 (REL8)
    * - SRAM macros (estimate)
-     - 66.98
-     - 66.98
-     - 72.59
+     - 66.99
      - 72.59
    * - registers
-     - 1.969
-     - 1.969
-     - 2.224
-     - 2.224
+     - 2.002
+     - 2.276
    * - clock tree and clock gates
-     - 2.190
-     - 2.192
-     - 2.557
-     - 2.561
+     - 2.308
+     - 2.379
    * - other logic
-     - 1.472
-     - 1.476
-     - 1.866
-     - 1.873
+     - 1.772
+     - 1.999
    * - logic and clock (goal 6.17 mW at 850 MHz, 6.90 mW at 950 MHz)
-     - 5.631
-     - 5.637
-     - 6.648
-     - 6.658
+     - 6.082
+     - 6.654
    * - total (estimate)
-     - 72.61
-     - 72.62
+     - 73.07
      - 79.24
-     - 79.25
 
-Per cycle the logic and clock take 6.62 pJ at 850 MHz and 6.99 pJ at
-950 MHz (L5 and L6, REL7).
+Per cycle the logic and clock take 7.15 pJ at 850 MHz (L7, SG1) and
+7.00 pJ at 950 MHz (L8, REL8). RB10 draws 6.093 mW of logic and clock
+power, 0.011 mW more than L7 (SG4). SG3 has given no figure for RB11.
 
 Revision A and revision B
 -------------------------
@@ -425,39 +450,37 @@ does not insert a record whose vector key and type equal those of the write
 register while the flag is set. In both grades it is a metal-only change:
 revision A carries spare cells, and revision B's ECO wires some of them into
 the compare, the flag and the gates beside the MV bank's write register and
-beside its count and pointer registers. Sign-off's frozen check, with the
-base layers, ports, clock tree, pins, pin order, outline, M8 and M9 held,
-counted no cell added, removed, resized or moved in either grade (REL7).
+beside its count and pointer registers. Sign-off's frozen check holds the
+base layers, ports, clock tree, pins, pin order, outline, M8 and M9, and
+fill is left as it is, so the two revisions of a grade share every base
+mask. The outline, pins, macros, power grid and clock tree stay as they
+are. Both revisions have the same ports and budgets, and revision B has one
+``clk`` register more, the flag, which is a spare flop of revision A.
 
-.. list-table::
-   :header-rows: 1
+RB10's ECO took 154 spares and rerouted 337 nets of L7 (D2), and RB11's took
+117 spares and rerouted 284 nets of L8. SG4's frozen check found no change
+from L7 in ports, base layers, clock tree, pins, pin order, outline, M8 or
+M9, and RB10's mean ``clk`` arrival at SS is 0.3 ps later than L7's (SG4 and
+SG1). SG4 failed on two checks, though:
 
-   * - Revision B
-     - Base
-     - Spares taken
-     - Nets rerouted
-     - Run
-   * - RB8
-     - L5
-     - 124
-     - 487
-     - REL7 (a4c4d00)
-   * - RB9
-     - L6
-     - 129
-     - 490
-     - REL7 (a4c4d00)
+- setup at SS misses by 157.9 ps, on 255 of 28,804 endpoints, the worst from
+  ``u_motion_update.answer[55]`` to ``u_mv_bank.pointer[26]``;
+- the RTL compare finds 260 of 13,511 registers' next states different from
+  revision B's RTL, starting with ``u_mv_bank.count``. Sign-off notes that
+  every difference comes through the flag, ``u_mv_bank.write_valid``, which
+  has no partner in the netlist. The netlist's register without a partner is
+  ``spare_bank_write_159``, the spare flop that the ECO took for the flag.
 
-Fill is unchanged, so the two revisions of a grade share every base mask.
-The outline, pins, macros, power grid and clock tree stay as they are. Both
-revisions have the same ports and budgets, and revision B has one ``clk``
-register more (13,331 against 13,330), the flag, which is a spare flop of
-revision A. Revision B's mean ``clk`` arrival is within 0.2 ps of revision
-A's in both grades (table above).
+SG3 has not finished, so RB11 has no sign-off figure. In release 1.5 the frozen
+check counted no cell added, removed, resized or moved in either grade, RB8
+took 124 spares and rerouted 487 nets of L5, RB9 took 129 and rerouted 490
+of L6, and revision B's mean ``clk`` arrival was within 0.2 ps of revision
+A's (REL7).
 
 A layer-by-layer XOR of the two GDS files of a grade (``make gds-layers``)
-finds them different in these layers only, which is the mask list of a
-revision B spin:
+gives the mask list of a revision B spin. It was not run on release 1.6's
+layouts. On release 1.5's layouts it found them different in these layers
+only:
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +498,8 @@ revision B spin:
      - differ
      - differ
 
-Active, gate, local interconnect, V0, M1, the Vt layers, V7, M8 and M9 are
-equal. M1 holds 116 shapes more in RB8 than in L5 and 122 more in RB9 than
+Active, gate, local interconnect, V0, M1, the Vt layers, V7, M8 and M9 were
+equal. M1 held 116 shapes more in RB8 than in L5 and 122 more in RB9 than
 in L6, with no area of difference. This is a report for the mask list, not
 a sign-off check.
 
@@ -491,122 +514,58 @@ net (``spare_<group>_tie<n>_lo``). The spare flops are SDFHx1 on free
 change that takes one needs no new clock net or chain. The 850 MHz grade's
 spares are RVT. The 950 MHz grade's spare gates and buffers are SLVT, so
 that the bank compare is as fast as revision A's own logic, and its spare
-flops are RVT. L5 holds 1,016 spares and ties and L6 1,039 (REL7).
+flops are RVT.
 
-The table gives L5's groups as ``make spare-report`` listed them in REL7,
-with centres in um from the die's lower left.
+The flow places ``bank_write`` at the centre of the MV bank's write
+register, ``bank_count`` at the centre of its count and pointer registers
+and ``bank_room`` in the room west of the bank. A regional group stands at
+the centre of the logic of every 40 um tile that holds at least 150 cells.
+Each group has one TIELO for every eight spares. The groups hold these cells
+in both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Centre
      - Cells
      - Types
    * - ``bank_count``
-     - 136.8, 116.4
-     - 106 (ties included)
+     - 106 (12 ties included)
      - AND2x2 22, BUFx2 10, BUFx3 6, BUFx4f 8, BUFx5 2, BUFx6f 12, NOR2x1 10, NOR3x1 4, OR2x2 6, OR3x1 2, OR5x1 2, XNOR2x2 10
    * - ``bank_room``
-     - 22.6, 127.8
-     - 72 (ties included)
+     - 72 (8 ties included)
      - BUFx2 4, HB1xp67 1, NAND2x1 1, NOR2x1 4, NOR3x1 1, OA21x2 1, OR3x1 1, OR5x1 8, SDFHx1 1, XNOR2x2 18, XOR2x2 24
    * - ``bank_write``
-     - 31.6, 166.7
-     - 194 (ties included)
+     - 194 (22 ties included)
      - AND2x2 10, BUFx2 8, BUFx4f 8, BUFx6f 12, HB1xp67 1, NAND2x1 3, NOR2x1 8, NOR3x1 5, OA21x2 1, OR2x2 8, OR3x1 5, OR4x1 2, OR5x1 20, SDFHx1 1, XNOR2x2 48, XOR2x2 32
-   * - 28 regional groups
-     - ``r0_0`` (25.8, 22.2), ``r0_1`` (23.1, 60.5), ``r0_2`` (20.2, 97.7), ``r0_3`` (16.7, 143.2), ``r0_4`` (24.0, 182.4), ``r0_5`` (24.1, 221.3), ``r0_6`` (21.5, 247.6), ``r1_0`` (59.3, 21.1), ``r1_1`` (60.2, 48.5), ``r1_2`` (71.5, 96.1), ``r1_3`` (75.6, 138.6), ``r1_4`` (71.5, 177.3), ``r1_5`` (57.3, 226.2), ``r1_6`` (55.2, 246.1), ``r2_0`` (99.5, 22.4), ``r2_1`` (91.0, 53.9), ``r2_2`` (85.5, 98.2), ``r2_3`` (85.4, 138.7), ``r2_4`` (85.0, 176.2), ``r2_5`` (93.8, 226.9), ``r2_6`` (89.3, 243.1), ``r2_7`` (97.9, 287.2), ``r3_0`` (127.1, 18.1), ``r3_1`` (125.2, 45.1), ``r3_2`` (137.2, 113.2), ``r3_3`` (140.2, 138.8), ``r3_4`` (139.0, 179.6), ``r3_5`` (138.8, 207.7)
-     - 23 each (3 ties included)
-     - the regional set below
+   * - each regional group
+     - 23 (3 ties included)
+     - AND2x2 1, AOI22x1 1, BUFx2 2, BUFx4f 2, BUFx6f 1, HB1xp67 1, INVx2 2, NAND2x1 2, NOR2x1 2, OA21x2 1, OR2x2 1, SDFHx1 2, XNOR2x2 1, XOR2x2 1
 
-Each regional group holds 2 SDFHx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2,
-XOR2x2, XNOR2x2, OA21x2, AOI22x1, 2 INVx2, 2 BUFx2, 2 BUFx4f, BUFx6f and
-HB1xp67, and three TIELO cells.
-
-REL7's spare report gives L6 the same three bank pools (106, 72 and 194
-cells with their ties) and 29 regional groups of 23, ``r0_0`` to ``r3_6``,
-of which ``r3_6`` (133.1, 255.7) is new. The grade holds the bank's write,
-count and pointer registers in one region at the top edge of the MV bank's
-macro column, and the ``bank_write`` and ``bank_count`` pools are placed at
-those registers' centres (plan, Speed grade), at (31.3, 169.5) and (31.4,
-196.5). ``bank_room`` stays at (22.6, 127.8), and ``make spare-report
-GRADE=950`` lists the places of the regional groups.
-The spares that revision B took are listed by the ECO in
+The 950 MHz grade holds the bank's write, count and pointer registers in one
+region at the top edge of the MV bank's macro column (plan, Speed grade),
+so its ``bank_write`` and ``bank_count`` pools stand there. The number of
+regional groups and their places follow from the placement. The global
+placement logs give L7 29 regional groups, 910 spares and 129 ties (1,039
+instances, D2) and L8 28 groups, 890 spares and 126 ties (1,016, REL8).
+``make spare-report`` lists every group with its centre in um from the
+die's lower left. It was not run on L7 or L8, so their places are not given
+here. The spares that revision B took are listed by the ECO in
 ``build/eco/layout/eco_spares.txt`` and
 ``build/g950/eco/layout/eco_spares.txt``.
 
-Placed instances of the 950 MHz grade
--------------------------------------
+Placed instances
+----------------
 
-L6 places 91,304 instances against L5's 87,765, that is 3,539 more in the
-same core (REL7). We classed the cells of a build of each grade by the
-step that added them with ``make size`` at 36e84d0, which runs
-``scripts/size_by_class.py`` on the synthesized netlist and the final DEF
-and ``scripts/repair_breakdown.py`` on the final netlist. It was run with
-``-o`` on the final DEF, since the work tree's flow files are newer than
-the build and make would otherwise lay it out again.
-
-The 950 MHz side is the build of trial A5 on seed 1, whose final DEF is
-L6's (REL7) byte for byte. The 850 MHz side is REL7's own build of the
-850 MHz grade at a4c4d00, whose final DEF is L5's and so release 1.4's byte
-for byte. On
-both builds the counts of timing buffering, electrical repair, hold cells,
-port buffers and clock tree equal those of the power breakdowns of L5
-(REL5A, 272b489) and L6 (REL6, badac5e).
-
-.. list-table:: Placed instances by the step that added them
-   :header-rows: 1
-
-   * - Cause
-     - L5
-     - L6
-     - L6 less L5
-   * - from synthesis, after repair removed or remapped some
-     - 74,588
-     - 75,305
-     - +717
-   * - timing buffering (``rebuffer``)
-     - 4,334
-     - 6,783
-     - +2,449
-   * - electrical repair (``load_slew``)
-     - 3,987
-     - 4,167
-     - +180
-   * - cells remapped by repair, and three other repair buffers in L6
-     - 189
-     - 625
-     - +436
-   * - hold cells
-     - 1,305
-     - 1,187
-     - -118
-   * - clock tree
-     - 1,365
-     - 1,229
-     - -136
-   * - port and scan port buffers
-     - 981
-     - 969
-     - -12
-   * - spares and ties
-     - 1,016
-     - 1,039
-     - +23
-   * - placed instances
-     - 87,765
-     - 91,304
-     - +3,539
-
-Repair accounts for most of the difference. Its three classes add 3,065
-cells, 2,449 of them timing buffering, which grows by 1,599 cells in trees
-driven by logic and by 565 in trees driven by the candidate stack's
-registers. Synthesis at 1.052 ns gives 1,125 cells more (75,830 against
-74,705, REL7), but repair removed or remapped 525 of L6's synthesized cells
-against 117 of L5's, so 717 more reach the layout as synthesis made them.
-L6 has 118 hold cells and 136 clock tree cells fewer than L5, and one
-regional spare group more (``r3_6``, 23 cells with its ties).
+Sign-off counted 91,246 placed instances in L7 (SG1) and 91,829 in L8
+(REL8), against 87,765 in L5 and 91,304 in L6 (REL7). Synthesis gave 76,743
+cells for the 850 MHz grade (SG1) and 77,907 for the 950 MHz grade (REL8).
+The 850 MHz grade's goal of at most 85,000 placed instances stays open as a
+pending row. ``make size`` classes the cells by the step that added them,
+and was not run on L7 or L8. On release 1.5's layouts it put most of L6's
+3,539 extra instances over L5 down to repair, 3,065 cells of which 2,449
+were timing buffering (``make size`` at 36e84d0 on builds whose final DEFs
+equal L5's and L6's).
 
 Rules the core must keep
 ------------------------
@@ -626,29 +585,30 @@ Rules the core must keep
 Known limits
 ------------
 
-- The 950 MHz grade's tree meets its bounds of 350 and 80 ps on all three
-  draws of global placement since the late clock branches of a4c4d00
-  (trial A9), but seed 3 keeps only 4.3 ps of the insertion bound (345.7 ps,
-  skew 58.3 ps, speed grade record, Late clock branches). L6 is seed 1
-  (329.1 and 51.2 ps).
+- Neither grade's tree meets the bound of 350 ps late at SS. The latest
+  sink arrives 364.6 ps late on L7, 366.2 ps on RB10 (D2) and 350.2 ps on
+  L8 (D1 and REL8) and RB11 (Clocks and insertion delay). Every miss stands
+  as a ``clock_tree:NAME`` pending row and is open. The late-branch step
+  moved one branch on L7 and none on L8.
+- RB10 failed sign-off (SG4) on setup at SS and on the RTL compare, and
+  SG3 has given RB11 no verdict, so neither revision B is signed off
+  (Revision A and revision B).
 - The SRAM macros have typical views only. The block's constraints give them
   twice the derate (10%). ``make views`` marks any figure of a model that
   rests on a macro path as an estimate, in the model's header and in the
-  pin's group. REL7's eight models time no port to or from an SRAM and set
-  no minimum period by an SRAM path, so none carries the mark. The macros'
-  power is an estimate.
+  pin's group. No model of release 1.6 was built. Release 1.5's eight models (REL7)
+  timed no port to or from an SRAM and set no minimum period by an SRAM
+  path, so none carried the mark. The macros' power is an estimate.
 - The kit ships no layout for the macros. They are empty cells in the GDS,
   and the chip's GDS will need their layout from elsewhere.
-- DRC was run on windows drawn by seed, 114 of the 570 tiles a draw, on
-  each revision's final GDS, and no recorded draw found a marker. The
-  850 MHz grade's draws of release 1.4 cover 325 tiles of L5 (57.0%) and
-  every tile that holds a spare RB8 takes (REL5 and later draws). In the
-  950 MHz grade, REL7's draw and six more on RB9's geometry (DB15) cover
-  315 tiles of RB9 (55.3%) and all 13 tiles that hold a spare RB9 takes.
-  REL7's draw and three more on L6's geometry (DA15) cover 262 tiles of L6
-  (46.0%). Not every tile was drawn.
-- LVS traced the GDS's metal and vias to the cells' pins and compared nets
-  only. The kit has no device extraction, and the macros were black boxes
-  taken as their LEF pins.
+- DRC is run on windows drawn by seed, 114 of the 570 tiles a draw, on
+  each revision's final GDS. On release 1.6 only sign-off's own draw was
+  run, on L7 (SG1), RB10 (SG4) and L8 (REL8), and none found a marker. The
+  further draws of earlier releases covered 46.0% to 57.0% of the tiles of
+  L5, L6 and RB9 and every tile that holds a spare RB8 or RB9 takes, with
+  no marker (REL5, REL7 and later draws). They do not cover L7 or L8.
+- LVS in SG1, SG4 and REL8 traced the GDS's metal and vias to the cells' pins
+  and compared nets only. The kit has no device extraction, and the macros
+  were black boxes taken as their LEF pins.
 - There is no model at the typical corner, and the models give the clock
   ports no supply pins.

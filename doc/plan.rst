@@ -342,14 +342,17 @@ Floorplan
 ---------
 
 The first estimate was 6,900 um2 of cells and 14,990 um2 of macros, which at
-52% utilisation and 1.6:1 gave a core of about 162 by 259 um. As built, the
-core is sized by the flow from the netlist as it is placed: the scan flops
+52% utilisation and 1.6:1 gave a core of about 162 by 259 um. Up to release
+1.5 the flow sized the 850 MHz grade's core from the netlist as it is placed: the scan flops
 are swapped in first, and the cells and macros (27,160 um2 in release 1.2)
 then fill 52% of a core of 179.982 by 287.820 um. With 2.16 um around it, the
 die of release 1.2 is 184.302 by 292.291 um (53,870 um2), under the locked
 bound of 54,140 um2, release 1.1's outline (184.761 by 293.026 um), which the
 die may not exceed. Release 1.0's die was 185.313 by 293.909 um, sized before the scan swap
-and held fixed since the RTL freeze. The columns, channels, blockages, ECO
+and held fixed since the RTL freeze. Since release 1.6 both grades take
+release 1.4's die (184.334 by 292.342 um, 53,889 um2) and core as given, and the utilisation at the floorplan is
+measured: sized from its netlist, release 1.6's larger 850 MHz netlist took
+a die of 54,500 um2 (REL8). The columns, channels, blockages, ECO
 room, grid and pins are placed from the outline by query, and each macro's
 halo edge stands 0.25 um over a row boundary, so that moving the macros onto
 the M4 tracks at the tree stage keeps clear of the rows. Macro pins all

@@ -541,6 +541,66 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - 0
      -
      - `drc/README.rst`
+   * - C0 to C4
+     - 624a548 to 9c28711
+     - tree stage, 850 MHz seed 3 (and 950 MHz seed 1 for C0 and C4): the readies gated by the synchronized reset pulled the tree from 294.1-314.9 to 331.9-354.5 ps; a copy of the second stage for each port gave 306.7-326.0 ps and fails sign-off's crossing check
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults_1.6.rst`
+   * - D0
+     - 9c28711 to cb6d890
+     - routed draws with the readies' copies and the late-arrival clock check: 850 MHz seed 3 349.6 ps and seed 2 351.9 ps late; 950 MHz seed 1 362.3 ps (377.5 ps after nine branch moves, four onto one net) and seed 3 355.3 ps; seed 2 did not finish global routing
+     - 26.1 (850 seed 3, flow)
+     - 0
+     - 10.0 (FF, flow)
+     - seed 2 of 950: overflow beside the parser's ports
+     -
+     -
+     - `faults_1.6.rst`
+   * - D1
+     - a4e6045
+     - routed draws of the mended RTL, both grades, late-branch step in both: 850 MHz seeds 1 and 2 386.9 and 356.9 ps late, seed 3 one open in detailed routing; 950 MHz seeds 1 and 2 350.2 and 357.2 ps, seed 3 failed the detailed placement check; kept 850 seed 2 and 950 seed 1
+     - 18.7 (950 seed 1, flow)
+     - 0
+     -
+     - 850 seed 3: one open after detailed routing
+     -
+     -
+     - `faults_1.6.rst`
+   * - REL8
+     - e96b36f
+     - release run of the 1.6 candidate (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, 52 minutes, exit 2): stopped after revision A's sign-offs; 850 MHz SIGNOFF FAIL (die 54,500 um2 from the netlist-sized core; faults 9 of 10 on ``clock_bounds``); 950 MHz L8 SIGNOFF FAIL, 28 checks passed, faults 9 of 10
+     - 28.4 (L8, sign-off)
+     - 0
+     - 10.2 (L8)
+     -
+     - 0 (L8)
+     - 13,812 (L8)
+     - `release.rst`
+   * - D2
+     - 957433e
+     - 850 MHz draws in release 1.4's outline: seeds 1 to 3 read 392.7, 364.6 and 360.6 ps late; revision B's ECO routes on seeds 1 and 2 and leaves 23 shorts on M6 on seed 3; kept seed 2 (L7, RB10 366.2 ps)
+     - 22.6 (seed 2, flow)
+     - 0
+     - 12.7 (FF, flow)
+     - seed 3's ECO: 23 shorts on M6
+     -
+     -
+     - `faults_1.6.rst`
+   * - SG1 to SG4
+     - bf81e64
+     - whole sign-offs one configuration at a time in the draws' builds, not a release run: L7 (SG1) SIGNOFF OPEN, 28 passed, faults 10 of 10; L8's faults group again (SG2) 10 of 10; RB11 (SG3) not finished (a first run killed by the machine's memory); RB10 (SG4) SIGNOFF FAIL on slack (−157.9 ps, bank loop) and the register compare
+     - 32.3 (L7, sign-off)
+     - 0
+     - 12.5 (L7)
+     -
+     - 0 (L7)
+     - 13,735 (L7)
+     - `release.rst`
 
 ``signoff.csv`` holds the main figures of REL7 for the four configurations, written by the sign-off command (``--record``); REL7 wrote it equal to REL6's. Later whole runs are
 compared with it.
@@ -601,6 +661,14 @@ Bench, mutants and coverage
      - ``--only mutants`` with the default draw and ``--seed 1``, ``2``, ``3``
      - PASS in all four draws, 28, 27, 27 and 28 of 30 and 20, 20, 18 and 20
        of 20 caught
+   * - B0
+     - 624a548 with the locked bench of release 1.6
+     - ``signoff run signoff/napoli.toml --only lock,design,bench``
+     - FAIL, 11 of 12 runs on a fitted translation; the previous readies with the mended translation fail the resets run on a transfer taken with the clk side in reset
+   * - B1, B2
+     - trials before 9c28711
+     - the same, with the fit done two cycles (B1) and one cycle (B2) later
+     - FAIL, beat 1 not on the bus 3 cycles after beat 0 (all 12 runs in B1; zorder and gaps in B2, whose other runs failed on the translation left unfinished)
    * - M4
      - 1a43821 (bench of both merges)
      - the default draw in F4, and ``--only mutants --seed 1``, ``2``, ``3``

@@ -55,6 +55,47 @@ Each release is named by its commit; the repository holds no tags.
        hung on earlier nets before the ECO round; 91,304 placed instances
        (90,265 without spares), 6.648 mW
 
+Release 1.6 candidate
+---------------------
+
+Main holds the candidate for release 1.6, which mends the fitted warp model's
+translation, the ready ports in the first cycle of a reset and the insertion
+bound judged without OCV (``faults_1.6.rst``). It is not released.
+
+The release run REL8 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of e96b36f, started at 04:13 and ended at 05:05 with exit 2, with no step
+done by hand. Each grade laid out revision A and stopped after its sign-off:
+
+- 850 MHz grade: SIGNOFF FAIL, 27 checks passed; the goals group failed on
+  the die area (54,500 um2 against at most 54,140, since the core was sized
+  from the larger netlist) and the faults group on ``clock_bounds`` (9 of 10).
+- 950 MHz grade, L8: SIGNOFF FAIL, 28 checks passed; the faults group
+  failed on ``clock_bounds`` (9 of 10). L8's final DEF equals that of
+  a4e6045's draw on seed 1.
+
+957433e and bf81e64 mend both (``faults_1.6.rst``). No release run of the
+mended flow was made. The layouts of bf81e64's flow were signed off one
+configuration at a time, in the builds of the draws:
+
+- SG1, L7 (850 MHz revision A, seed 2 in release 1.4's outline): SIGNOFF
+  OPEN, 28 checks passed, faults 10 of 10, only the placed-instance goal
+  open (pending); setup +32.3 ps, hold +12.5 ps, 6.082 mW, IR drop 2.52%.
+- SG2, L8's faults group with the mended ``clock_bounds`` entry: 10 of 10.
+  With REL8's 28 passed checks, L8 has passed every check, though in no
+  single run.
+- SG3, RB11 (950 MHz revision B): its first run was killed by the machine's
+  memory while SG1 ran beside it; the second had not finished when these
+  records were written.
+- SG4, RB10 (850 MHz revision B): SIGNOFF FAIL, 27 checks passed, faults 13
+  of 13, frozen 0/0/0/0 with 2,293 nets rerouted; setup at SS −157.9 ps on
+  255 endpoints of the bank loop (``u_motion_update.answer`` to
+  ``u_mv_bank.pointer``), and the register compare found 260 registers
+  behind the ECO's flag, ``spare_bank_write_159``, which has no partner in
+  the RTL's names.
+- The drop-in compare of L8's abstract with L7's passed, and the copy with
+  ``tmv_valid`` moved failed (``drop_in_SG1.txt``). ``make test-eco``
+  passed on the mended RTL.
+
 Release 1.5
 -----------
 

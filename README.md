@@ -1,6 +1,6 @@
 # napoli
 
-<img src="doc/napoli_floorplan.png" alt="floorplan of napoli, layout L5 of release 1.4, with the spare cells">
+<img src="doc/napoli_floorplan.png" alt="floorplan of napoli, layout L7 of the release 1.6 candidate, with the spare cells">
 
 napoli is the motion vector and warp candidate list builder of an AV2 decoder
 core. For each block header from the entropy parser it scans the above and
@@ -13,7 +13,7 @@ a flat ASAP7 block with 19 SRAM macros in two speed grades from one RTL:
 850 MHz (1.176 ns) and 950 MHz (1.052 ns), each in a revision A and a
 revision B.
 
-The picture is the floorplan of layout L5 (850 MHz grade), drawn from its
+The picture is the floorplan of layout L7 (850 MHz grade, SG1), drawn from its
 final DEF without the wiring by `make doc-floorplan`. Both grades share this
 die of 184.334 x 292.342 um, its macro columns, grid and pins. The grey shade
 is the standard-cell density, the hatched boxes are placement blockages (the
@@ -25,77 +25,93 @@ by `make doc-picture`, and the 950 MHz grade's routed layout is
 
 ## Releases
 
-**Release 1.5 is commit a4c4d00.** It adds the 950 MHz grade of both
-revisions as a drop-in for release 1.4's outline, and leaves the 850 MHz
-grade as release 1.4 released it (9b2dd46). Its release run REL7 is
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of a4c4d00 with the
-build folder empty (15:45 to 17:48), with no stop and no step done by hand.
-It rebuilt all four layouts and ran every sign-off. L5's final DEF is
-release 1.4's byte for byte, and L6's is REL6's. Records:
-[runs/release.rst](runs/release.rst), [runs/speed_grade.rst](runs/speed_grade.rst),
-excerpts in [runs/signoff/](runs/signoff/), DRC window lists and coverage in
-[runs/drc/](runs/drc/README.rst). Releases 1.4 (9b2dd46) to 1.0 (32e21ac)
-are listed in runs/release.rst. The repository holds no tags.
+**Release 1.5 (a4c4d00) is the last release.** Main holds the release
+1.6 candidate, which mends three faults: the fitted warp model's
+translation is the least-squares motion at the anchor, no ready port
+accepts a transfer while its domain is in reset, and the own clock check
+judges the insertion bound with OCV (late arrivals at SS with the block's
+derates). Records: [runs/faults_1.6.rst](runs/faults_1.6.rst) and
+[runs/release.rst](runs/release.rst).
+
+The candidate's release run REL8 (`make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of e96b36f) stopped after revision A's sign-offs, on two
+faults of the flow that 957433e mends: the 850 MHz grade sized its die from
+the larger netlist (54,500 um2 against at most 54,140) and the faults
+group's `clock_bounds` entry could not tell the clean copy from the fault
+while the trees miss 350 ps. No release run of the mended flow has been
+made. The four layouts of the mended flow were signed off one
+configuration at a time (SG1 to SG4 below), not by `make signoff` from a
+clean clone, so release 1.6 is not released. The repository holds no tags.
 
 ## Targets and measured results
 
 Revision B adds the codec draft's MV bank rule to revision A by a
-metal-only ECO on revision A's routed database, in both grades. Every figure
-is from REL7 at a4c4d00 unless a row names another run. The 850 MHz
-grade's layouts are L5 and RB8, and the 950 MHz grade's are L6 and RB9.
+metal-only ECO on revision A's routed database, in both grades. The
+850 MHz grade's layouts are L7 and RB10 (seed 2 of global placement, made
+by bf81e64's flow; its sign-offs SG1 and SG4), and the 950 MHz grade's are
+L8 and RB11 (seed 1; L8 is REL8's layout, byte for byte that of a4e6045's
+draw, and its sign-off REL8 with the faults group again in SG2; RB11's is
+SG3). Every figure names its run.
 
-| Target | Limit | 850 A (L5) | 850 B (RB8) | 950 A (L6) | 950 B (RB9) | State |
+| Target | Limit | 850 A (L7) | 850 B (RB10) | 950 A (L8) | 950 B (RB11) | State |
 |---|---|---|---|---|---|---|
-| sign-off verdict in REL7 | SIGNOFF PASS | OPEN, 28 passed (placed-instance goal pending) | OPEN, 29 passed (same) | PASS, 29 passed, faults 10 of 10 | PASS, 30 passed, faults 13 of 13 | 950 closed; 850 open on its pending goal |
-| setup slack at SS, func and shift (5% derates, 35 ps) | not negative | +32.4 ps | +32.5 ps | +24.5 ps | +24.5 ps | met |
-| hold slack at SS/TT/FF (8 ps) | not negative | +10.8 ps (FF) | +10.8 ps | +10.4 ps (FF) | +10.4 ps | met |
-| own clock check, three draws (seeds 1, 2, 3) | 350 and 80 ps each; kept at most 330 and 65 ps | 343.6/57.5, 335.9/62.5, 313.0/41.9 (kept) ps (REL5) | frozen tree | 329.1/51.2 (kept, REL7), 328.5/44.2, 345.7/58.3 ps (trial A9) | frozen tree | met |
-| port registers from the mean clock arrival | 5% of the period | 19.9 ps (58.8) | 19.9 ps | 18.4 ps (52.6) | 18.2 ps | met |
-| logic and clock power on the workload | 6.17 mW (850), 6.90 mW (950) | 5.631 mW | 5.637 mW | 6.648 mW | 6.658 mW | met |
-| clock power; SLVT leakage | none | 2.190; 0.131 mW | 2.192 mW | 2.557; 0.175 mW (REL6) | 2.561 mW | measured |
-| static IR drop | 3% per rail | 2.54% | 2.54% | 2.75% | 2.75% | met |
-| revision B metal-only (frozen with `base_layers`, M8, M9): added, moved, resized, removed | 0 each; `eco_instances` at most 300 | | 0, 0, 0, 0; 487 nets | | 0, 0, 0, 0; 490 nets; 129 spares; `eco_instances` 0 | met |
-| GDS layers in which B differs (`make gds-layers`) | metal and vias only | | M2 to M7, V1 to V6 | | M2 to M7, V1 to V6 | met |
-| bank loop at SS on each draw (flow) | not negative | | +17.2 ps (kept draw) | | +17.0, +13.6, +20.3 ps on seeds 1 to 3 (trial A9) | met |
-| drop-in: die, pins, layers, shapes against the 850 MHz grade's LEF (`make drop-in`) | equal; a moved pin must fail | | | equal, 1,011 pins; the moved copy fails | abstract equal to A's | met |
-| die area | at most 54,140 um2 | 53,889 um2 | the same | 53,889 um2 (release 1.4's outline) | the same | met |
-| utilisation at the floorplan | 52% within 1.5 points | 52.5% | | 52.2% | | met |
-| SLVT share | at most 28% | 8.8% | | 13.0% | | met |
-| placed instances, without spares | 85,000/85,300 (850); none (950) | 87,765; 86,749 | 87,765 | 91,304; 90,265 | 91,304 | 850 open (pending); 950 measured |
-| list interval; bench, mutants, coverage, gate simulation | 16 cycles; pass | 16.00; pass | pass | 16.00; pass | pass | met |
-| equivalence proofs (600 s budget) | equivalent | equivalent | equivalent, bad copy not | equivalent | equivalent, bad copy not | met |
-| release-only faults | caught | planted in 1.4 (netlist unchanged) | | reset fault: 12 synthesised runs fail (REL6, same netlist) | bad copy not equivalent | met |
-| DRC on drawn windows | no marker; every tile of B's spares drawn | 0 markers (seed 1) | 0 markers | 0 markers in 4 draws, 262 of 570 tiles | 0 markers in 7 draws (seed 1 and 15, 2, 5, 4, 9, 21); all 13 spare tiles, 315 of 570 tiles | met |
-| hand-off views, own checks, power-up | pass | pass | pass | pass | pass | met |
+| sign-off verdict | SIGNOFF PASS | OPEN, 28 passed, faults 10 of 10 (placed-instance goal pending; SG1) | FAIL, 27 passed: slack and rtl (SG4); faults 13 of 13 | FAIL in REL8 on the faults group alone (28 passed); faults 10 of 10 in SG2 | SG3 not finished at this commit | open: no configuration has SIGNOFF PASS in one run |
+| setup slack at SS, func and shift (5% derates, 35 ps) | not negative | +32.3 ps (SG1) | **−157.9 ps** (SG4): the bank loop, `u_motion_update.answer` to `u_mv_bank.pointer`, 255 endpoints | +28.4 ps (REL8) | not judged | 850 B missed; others met |
+| hold slack at SS/TT/FF (8 ps) | not negative | +12.5 ps (FF, SG1) | +12.5 ps (SG4) | +10.2 ps (REL8) | not judged | met where judged |
+| own clock check: latest sink's late arrival at SS; skew with the same derates | 350 and 80 ps | 364.6 ps (341.6 midway); 71.7 ps | 366.2 ps; 71.8 ps | 350.2 ps (326.5 midway); 56.2 ps | 350.2 ps; 56.2 ps | open (pending rows) |
+| own clock check on the other draws | 350 ps | seed 1 392.7 ps, seed 3 360.6 ps | | seed 2 357.2 ps, seed 3 not built (placement check) | | open (pending rows) |
+| port registers from the mean clock arrival | 5% of the period | 28.4 ps (58.8, SG1) | 28.1 ps (SG4) | 14.1 ps (52.6, REL8) | not judged | met where judged |
+| logic and clock power on the workload | 6.17 mW (850), 6.90 mW (950) | 6.082 mW (SG1) | 6.093 mW (SG4) | 6.654 mW (REL8) | not judged | met where judged |
+| static IR drop | 3% per rail | 2.52% (SG1) | 2.52% (SG4) | 2.76% (REL8) | not judged | met where judged |
+| revision B metal-only (frozen with `base_layers`, M8, M9): added, moved, resized, removed | 0 each; `eco_instances` at most 300 | | 0, 0, 0, 0; 2,293 nets rerouted; `eco_instances` 0 (SG4) | | not judged | 850 met |
+| die area | at most 54,140 um2 | 53,889 um2 (release 1.4's outline) | the same | 53,889 um2 | the same | met |
+| SLVT share (`scripts/vt_share.py` on the final DEF) | at most 28% | 9.9% | | 12.7% | | met |
+| placed instances | 85,000/85,300 (850); none (950) | 91,246; 90,207 without spares (SG1) | the same | 91,829 (REL8) | the same | 850 open (pending); 950 measured |
+| list interval; bench, mutants, coverage, gate simulation | 16 cycles; pass | 16.00 (8x8), 16.85 (16x16); pass (SG1) | pass (SG4; `make test-eco`) | 16.00; pass (REL8) | `make test-eco` pass | met where judged |
+| fitted translation and readies in reset (locked bench) | every run passes | 12 of 12 | revision B's bench: pass (`make test-eco`) | 12 of 12 | pass | met |
+| equivalence of the final netlist with the RTL | equivalent | equivalent (SG1) | equivalent by sign-off's equiv (SG4); the register compare (rtl) fails on 260 registers behind the flag, which has no partner | equivalent (REL8) | not judged | 850 B open |
+| DRC on drawn windows | no marker | 0 markers (SG1, seed 1) | 0 markers (SG4, seed 1) | 0 markers (REL8, seed 1) | not judged | met where judged |
+| drop-in: die, pins, layers, shapes against the 850 MHz grade's LEF (`scripts/lef_dropin.py`) | equal; a moved pin must fail | | | equal, 1,011 pins; the moved copy fails ([runs/drop_in_SG1.txt](runs/drop_in_SG1.txt)) | | met |
+| hand-off views' checks, own checks but the clock check, power-up check | pass | not run | not run | not run | not run | open (no release run) |
 
-**Closed:** the 950 MHz grade of both revisions is signed off (SIGNOFF
-PASS) in release 1.4's outline, with revision B metal-only by sign-off's
-frozen check and its bank loop not negative on all three draws. The tree
-meets its bounds on all three draws: late branches are hung on earlier
-nets before the ECO round (`flow/clock_branches.tcl`), which took seed 3
-from 352.2 to 345.7 ps and left seeds 1 and 2 byte for byte as they were
-(speed grade record, trials A6 to A9). All 13 tiles of revision B's spares
-are drawn with no marker. One RTL serves both grades, unchanged since
-release 1.4. The 850 MHz grade's layouts are release 1.4's.
+**Closed:** the three faults are mended in the RTL and in the own clock
+check, each with a test that fails without the mend (the locked bench's
+model and resets run; `make check-clock-fails`). L7 (850 MHz revision A) ends SIGNOFF OPEN on its placed-instance goal alone (SG1), and L8 (950 MHz revision A) passed every check, 28 of them in REL8 and the faults group in SG2, though in no single run. Both revisions are back in release 1.4's outline, and the 950 MHz grade's abstract is a drop-in for the 850 MHz grade's.
 
 **Open:**
-- The 850 MHz grade's placed-instance goals stay pending rows, so its two
-  configurations end SIGNOFF OPEN as in release 1.4, and the release bars
-  (`--release`) were not applied.
-- DRC covers a draw of the die, not all of it: revision A of the 950 MHz
-  grade has 262 of 570 tiles in four draws. The ask of 90% of the tiles is
-  withdrawn. Two of revision B's seeds were found by reading the window
-  lists of started draws ([runs/drc/](runs/drc/README.rst)).
+- No draw's tree meets 350 ps late: every kept layout, revision B and
+  other draw stands in `signoff/pending` as a `clock_tree:` row with its
+  figure. The late-branch step moved one branch on L7 and none on L8.
+- No release run of the mended flow: the hand-off views and their checks,
+  the power-up check, the own checks after sign-off (but the clock check)
+  and the layer, spare and gate reports were not run on these layouts, and
+  DRC covers only sign-off's draw of seed 1. The drop-in compare was run on
+  the two abstracts alone.
+- The 850 MHz grade's placed-instance goals stay pending rows, so the
+  release bars (`--release`) cannot be applied.
+- RB10 (850 MHz revision B) fails sign-off (SG4): setup at SS is −157.9
+  ps on the bank loop, where revision B's compare sits, and the register
+  compare finds 260 registers behind the ECO's flag, a spare flop with no
+  partner in the RTL's names. The 850 MHz grade's flow leaves the bank loop
+  no room for the compare (the 950 MHz grade's bank region and room are not
+  set for it), and this draw's ECO rerouted 2,293 nets against 487 for
+  release 1.4's RB8.
+- RB11 (950 MHz revision B) is laid out and its own clock check read, but
+  its sign-off SG3 had not finished when this was written (an earlier run
+  was stopped by the machine's memory while SG1 ran beside it).
 
-Known weaknesses: the tree's latency moves about 17 to 30 ps between
-draws; hold at FF has about 10 ps of margin; the macros have typical views
-only; LVS traces pins and nets only; 885 RTL compare points rest on random
-cycles; surviving mutants rest on written arguments; the late-branch step
-estimates a moved branch's arrival from its new net's driver and distance,
-and on seed 3 the routed latest sinks of the eleven moved buffers came 7 ps
-earlier to 19 ps later than estimated.
+Known weaknesses: the tree's latency moves by up to 30 ps between draws
+(the 850 MHz grade's draws span 360.6 to 392.7 ps late); of six draws on
+a4e6045 and bf81e64's flows, one failed detailed routing (850 MHz, seed 3 of
+a4e6045, one open beside the parser's ports), one the detailed placement
+check (950 MHz, seed 3) and one revision B's ECO route (850 MHz, seed 3 of
+bf81e64's outline); hold at FF has about 10 ps of margin; the macros have
+typical views only; LVS traces pins and nets only; surviving mutants rest
+on written arguments.
 
-The runs are listed in [runs/](runs/README.rst). `WARP_LANES` is 2.
+The runs are listed in [runs/](runs/README.rst). `WARP_LANES` is 2. No
+script or patch of an earlier ECO or metal change became unused with these
+layouts: the late-branch step and revision B's patches run in the flow.
 
 ## Layout of the repository
 
@@ -142,6 +158,7 @@ step.
 | `make eco-netlist` | revision B's synthesised netlist: revision A's with the ECO carried back from the final netlists |
 | `make eco-equiv` | synthesis of the patched RTL (whose stages guide the proof), and equivalence of revision B's final netlist and of the carried-back netlist with the patched RTL; `make eco-equiv-fails` shows a bad copy failing |
 | `make check-eco-flop`, `check-eco-scan` | own checks of revision B's new flop and scan chains; each has a `-fails` target |
+| `make check-clock`, `check-clock-fails` | the own clock check: the latest sink's late arrival at SS against 350 ps and the timer's skew with the same derates against 80 ps, on the routed layout (revision B: `check-eco-clock`); a miss passes only under a `clock_tree:NAME` row of `signoff/pending` (`scripts/clock_verdict.py`); the `-fails` target sets a bound halfway between the midway and late figures, which must fail |
 | `make check-reset`, `check-scan`, `check-vt`, `check-util` | own checks; each has a `-fails` target that shows it failing on a bad input |
 | `make check-powerup` | the bench's apb run on the RTL from 30 random power-up states (DR-24) |
 | `make views` | the hand-off views of both revisions in `build/views/`, each checked to read ([doc/integration.rst](doc/integration.rst)); `make views-fails` shows the constraints check failing on a bad input |
