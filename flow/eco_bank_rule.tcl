@@ -639,8 +639,9 @@ puts "eco: $gates gates on the bank's side, $moved_pins pins moved"
 # VALID FLAG UPDATE
 # Cleared by a reset or a bank clear, set by an insert. The write enable's next state is the gated insert without
 # reset. The sequencer's stage[2] flop takes the launch without reset, which the header's bits 34 and 35 (frame and
-# row start) make a bank clear.
-set reset [lindex [tap u_clk_reset.second_stage 1] 0]
+# row start) make a bank clear. The clk side's logic takes its reset from the synchronizer's logic stage, one register
+# after the second stage, which gates only the ready ports.
+set reset [lindex [tap u_clk_reset.g_port_stage.logic_stage 1] 0]
 set frame_start_low [lindex [tap u_header_queue.head_data\[34\] 1] 0]
 set row_start_low [lindex [tap u_header_queue.head_data\[35\] 1] 0]
 set hold [add_cell NOR2x1_ASAP7_75t_R valid_hold [list A $reset B $valid_low] $compare_place]
