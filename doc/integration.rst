@@ -67,7 +67,9 @@ is given only where no later run made one.
    * - 950 MHz
      - B
      - RB11
-     - SG3: not finished, no verdict or report
+     - FAIL in SG3, 25 checks passed, faults 13 of 13; the gate
+       simulation and the register compare failed, since the ECO tapped
+       the synchronizer's second stage as its flag's reset
 
 Hand-off views
 --------------
@@ -439,7 +441,7 @@ total are estimates.
 
 Per cycle the logic and clock take 7.15 pJ at 850 MHz (L7, SG1) and
 7.00 pJ at 950 MHz (L8, REL8). RB10 draws 6.093 mW of logic and clock
-power, 0.011 mW more than L7 (SG4). SG3 has given no figure for RB11.
+power, 0.011 mW more than L7 (SG4). SG3 measured no power for RB11, having no gate-level activity.
 
 Revision A and revision B
 -------------------------
@@ -471,7 +473,7 @@ SG1). SG4 failed on two checks, though:
   has no partner in the netlist. The netlist's register without a partner is
   ``spare_bank_write_159``, the spare flop that the ECO took for the flag.
 
-SG3 has not finished, so RB11 has no sign-off figure. In release 1.5 the frozen
+SG3 failed on RB11, so RB11 has no signed-off figure. In release 1.5 the frozen
 check counted no cell added, removed, resized or moved in either grade, RB8
 took 124 spares and rerouted 487 nets of L5, RB9 took 129 and rerouted 490
 of L6, and revision B's mean ``clk`` arrival was within 0.2 ps of revision
@@ -591,7 +593,8 @@ Known limits
   as a ``clock_tree:NAME`` pending row and is open. The late-branch step
   moved one branch on L7 and none on L8.
 - RB10 failed sign-off (SG4) on setup at SS and on the RTL compare, and
-  SG3 has given RB11 no verdict, so neither revision B is signed off
+  SG3 failed RB11 on its gate simulation and register compare, so neither
+  revision B is signed off
   (Revision A and revision B).
 - The SRAM macros have typical views only. The block's constraints give them
   twice the derate (10%). ``make views`` marks any figure of a model that

@@ -593,7 +593,7 @@ derates and 35 ps of setup uncertainty. Cell area excludes taps and macros.
      - `faults_1.6.rst`
    * - SG1 to SG4
      - bf81e64
-     - whole sign-offs one configuration at a time in the draws' builds, not a release run: L7 (SG1) SIGNOFF OPEN, 28 passed, faults 10 of 10; L8's faults group again (SG2) 10 of 10; RB11 (SG3) not finished (a first run killed by the machine's memory); RB10 (SG4) SIGNOFF FAIL on slack (−157.9 ps, bank loop) and the register compare
+     - whole sign-offs one configuration at a time in the draws' builds, not a release run: L7 (SG1) SIGNOFF OPEN, 28 passed, faults 10 of 10; L8's faults group again (SG2) 10 of 10; RB11 (SG3) SIGNOFF FAIL on gatesim and the register compare (the ECO tapped the wrong reset), a first run killed by the machine's memory; RB10 (SG4) SIGNOFF FAIL on slack (−157.9 ps, bank loop) and the register compare
      - 32.3 (L7, sign-off)
      - 0
      - 12.5 (L7)

@@ -84,8 +84,13 @@ configuration at a time, in the builds of the draws:
   With REL8's 28 passed checks, L8 has passed every check, though in no
   single run.
 - SG3, RB11 (950 MHz revision B): its first run was killed by the machine's
-  memory while SG1 ran beside it; the second had not finished when these
-  records were written.
+  memory while SG1 ran beside it. The second: SIGNOFF FAIL, 25 passed,
+  faults 13 of 13; every gate-level run of the carried-back netlist
+  mismatched, the register compare failed, and power, IR and goals had no
+  activity. The ECO had tapped the synchronizer's second stage as the flag's
+  reset, which since a4e6045 resets no logic on ``clk``; the script now taps
+  the logic stage. RB10's ECO made again with it still misses the bank loop
+  by 163.4 ps (``--only rtl,slack``; the register compare had not finished).
 - SG4, RB10 (850 MHz revision B): SIGNOFF FAIL, 27 checks passed, faults 13
   of 13, frozen 0/0/0/0 with 2,293 nets rerouted; setup at SS −157.9 ps on
   255 endpoints of the bank loop (``u_motion_update.answer`` to

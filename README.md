@@ -55,7 +55,7 @@ SG3). Every figure names its run.
 
 | Target | Limit | 850 A (L7) | 850 B (RB10) | 950 A (L8) | 950 B (RB11) | State |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | OPEN, 28 passed, faults 10 of 10 (placed-instance goal pending; SG1) | FAIL, 27 passed: slack and rtl (SG4); faults 13 of 13 | FAIL in REL8 on the faults group alone (28 passed); faults 10 of 10 in SG2 | SG3 not finished at this commit | open: no configuration has SIGNOFF PASS in one run |
+| sign-off verdict | SIGNOFF PASS | OPEN, 28 passed, faults 10 of 10 (placed-instance goal pending; SG1) | FAIL, 27 passed: slack and rtl (SG4); faults 13 of 13 | FAIL in REL8 on the faults group alone (28 passed); faults 10 of 10 in SG2 | FAIL, 25 passed: gatesim, rtl, and power, IR and goals, which need the gate simulation's activity (SG3); faults 13 of 13 | open: no configuration has SIGNOFF PASS in one run |
 | setup slack at SS, func and shift (5% derates, 35 ps) | not negative | +32.3 ps (SG1) | **−157.9 ps** (SG4): the bank loop, `u_motion_update.answer` to `u_mv_bank.pointer`, 255 endpoints | +28.4 ps (REL8) | not judged | 850 B missed; others met |
 | hold slack at SS/TT/FF (8 ps) | not negative | +12.5 ps (FF, SG1) | +12.5 ps (SG4) | +10.2 ps (REL8) | not judged | met where judged |
 | own clock check: latest sink's late arrival at SS; skew with the same derates | 350 and 80 ps | 364.6 ps (341.6 midway); 71.7 ps | 366.2 ps; 71.8 ps | 350.2 ps (326.5 midway); 56.2 ps | 350.2 ps; 56.2 ps | open (pending rows) |
@@ -96,9 +96,14 @@ model and resets run; `make check-clock-fails`). L7 (850 MHz revision A) ends SI
   no room for the compare (the 950 MHz grade's bank region and room are not
   set for it), and this draw's ECO rerouted 2,293 nets against 487 for
   release 1.4's RB8.
-- RB11 (950 MHz revision B) is laid out and its own clock check read, but
-  its sign-off SG3 had not finished when this was written (an earlier run
-  was stopped by the machine's memory while SG1 ran beside it).
+- RB11 (950 MHz revision B) fails sign-off (SG3): every gate-level run
+  of its carried-back netlist mismatches (``context`` and ``mv_key``
+  fields), and the register compare fails as RB10's does. The cause found:
+  revision B's ECO (``flow/eco_bank_rule.tcl``) tapped the synchronizer's
+  second stage as the flag's reset, which since a4e6045 resets no logic on
+  ``clk`` (the logic takes the next register). The script now taps the logic
+  stage; RB10's ECO made again with it still misses the bank loop by 163.4
+  ps, and its register compare and RB11's ECO were not run again.
 
 Known weaknesses: the tree's latency moves by up to 30 ps between draws
 (the 850 MHz grade's draws span 360.6 to 392.7 ps late); of six draws on
